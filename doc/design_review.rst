@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and
+the plan, and who worked concrete cases through it. Each row gives the failing case,
+its severity, the fix that went into the plan, and the testbench run or sign-off item
+that covers it. Runs are the testbench's plusargs (``tb/README.rst``). A second reading
+of the plan added the rows SR-01 to SR-06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 30 14
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-01
+     - With two buffers and a writer that never waits, frame k+1 starts before the
+       display's blanking and overwrites the ready buffer. At 60 Hz on both sides and 100 ppm
+       apart the display repeats one frame for 37 to 148 s with no fault.
+     - high
+     - A frame that starts while the other buffer is ready and not yet shown is accepted
+       and dropped, so a display gets at least every second frame.
+     - Murphi handover model (progress: a ready buffer is shown within two blankings);
+       ``test=handover``
+   * - DR-02
+     - A signature over blended pixels changes every frame where a transparent palette
+       entry lets a changing background through, so every frame faults.
+     - high
+     - A region signs the output only where its layer is opaque and no higher layer
+       covers it (see SR-01 for the value signed elsewhere).
+     - ``test=regions``
+   * - DR-03
+     - 2160 = 33 x 64 + 48, so 1,024-beat tiles everywhere give false faults or misframing,
+       and the partition never closes tile row 33.
+     - medium
+     - Bottom tiles are 48 lines (768 beats), the write-back ends a tile on the last-beat
+       flag and checks its count, the partition closes the bottom row at the frame's last
+       line, and the load is 1,769 pixels per 1,000 cycles.
+     - ``test=frame_rows`` (a 112-line frame, so its bottom row is 48 lines; a padded
+       tile)
+   * - DR-04
+     - Three blend lanes split a 3-pixel group across a tile boundary, and four lanes
+       outrun a CRC loop of two pixels a cycle.
+     - low
+     - ``BLEND_LANES`` is 1, 2 or 4, and the tile CRC has its own two-pixel width
+       converter.
+     - trial synthesis at 1, 2 and 4 lanes (``runs/``); every bench run
+   * - DR-05
+     - The signature table has no write mask, so one CRC store wipes the other seven CRCs of
+       its word.
+     - low
+     - Read-modify-write in the wrapper, arbitrated against reference reads, and a buffer
+       is ready only after its last CRC store has completed.
+     - Murphi pipeline model; ``test=workload`` (four channels interleaved)
+   * - DR-06
+     - Enables reset to 0 close every gate through reset, so no flop behind them is reset
+       and control outputs come out unknown, also after scan shift.
+     - high
+     - Every gate is open while its domain's reset is asserted, and a disabled channel is
+       held in reset with its clocks running before its gates close.
+     - ``test=standby`` (no unknown control output after reset); the project's four-state
+       Icarus run (not yet written); ``test=disable``
+   * - DR-07
+     - Gates that close mid-transfer freeze ``wvalid``, ``awvalid``, ``rready`` and
+       ``bready`` and the stream's ready.
+     - high
+     - A disable drains first, the shared gate closes only when every channel is stopped
+       and AXI is idle, and ``cmp_ready`` comes from an ungated flop held at 1 while the
+       shared gate is closed.
+     - ``test=disable``, ``test=ring_reset``, with the bench's AXI protocol checker
+   * - DR-08
+     - A write error response left the buffer not ready for ever, unflagged.
+     - medium
+     - A write error response raises the channel's memory fault and the buffer stays not
+       ready.
+     - ``test=handover`` (injected SLVERR)
+   * - DR-09
+     - A pixel reset alone in mid-frame reset only the FIFO's read side, so the picture
+       came out shifted with no fault, and a fresh enable always underflowed.
+     - high
+     - A channel is restarted whole, the core starts at the next blanking, and the lane is
+       blank with underflow not counted until a shown frame begins.
+     - ``test=pixel_reset``, ``test=core_reset``
+   * - DR-10
+     - After a ring reset a packet sent in the first edges is cut, and stations that leave
+       reset apart can split a packet between them.
+     - medium
+     - One ring reset synchronizer feeds every station, a start-of-packet flag lets a
+       station drop a packet whose first byte it missed, and ``ring_ready`` stays low
+       until every station is out of reset.
+     - ``test=ring_reset``
+   * - DR-11
+     - The lane flop's clock-to-output against a clock-gate cell leaves data 80 ps behind
+       ``fwd_clk``, and 100 ps of uncertainty on ``fwd_clk`` leaves no valid window.
+     - high
+     - ``fwd_clk`` passes a delay matched to the flop's clock-to-output, every lane pin
+       leaves through one buffer type at both levels, and ``fwd_clk`` carries 8 ps of
+       uncertainty.
+     - sign-off timing of the ``lane`` ports at both levels (not yet run); the project's
+       flat lane-window script (not yet written)
+   * - DR-12
+     - Gate-enable and synchronizer flops on the ungated root branch are clocked about
+       430 ps before every other register.
+     - medium
+     - Those flops sit on an ungated leaf balanced with the other registers.
+     - the project's skew script (not yet written); gating checks in sign-off timing
+   * - DR-13
+     - An RVT clock tree gives 630 to 650 ps of flat insertion.
+     - medium
+     - LVT flops, clock buffers and gates, and M5 wire RC for the tree.
+     - the project's insertion script on the first trees (not yet run)
+   * - DR-14
+     - A 1% / 2% split of the IR drop fails at the top, whose SRAM strip draws about
+       1.6 W/mm2.
+     - medium
+     - 0.5% inside a partition and 2.5% at the top, with bumps modelled as pad-sized
+       groups of source points.
+     - sign-off drop analysis at both levels (not yet run)
+   * - SR-01
+     - A telltale of one opaque colour signs 900 equal values, so a displaced or
+       row-swapped icon keeps its signature.
+     - high
+     - Each region signs every pixel of a programmed rectangle in raster order, with the
+       constant 0xC0000000 where its layer is not opaque or is covered.
+     - ``test=regions`` (icon moved by 20 pixels, two icon rows swapped)
+   * - SR-02
+     - A ring reset or a disable left configuration writable while the channel still
+       drained, so base addresses could change under a tile being written.
+     - high
+     - Disabled means drained and stopped, that status is synchronized to the ring clock,
+       configuration writes and icon loads are taken only then, and a ring reset clears
+       the configuration only after the stop.
+     - ``test=ring_reset``, ``test=disable``
+   * - SR-03
+     - A pixel reset alone reset the channel's memory control with reads outstanding,
+       whose data then displaced the next frame or blocked the shared R channel.
+     - high
+     - A pixel reset starts the same drain as a disable, and the memory control and both
+       FIFO sides are reset only when nothing is outstanding.
+     - ``test=pixel_reset``
+   * - SR-04
+     - A new frame could be written into a buffer whose complete frame still waited for
+       its write responses, giving mixed frames or a frozen picture with back-to-back
+       frames.
+     - high
+     - A frame is also dropped when the other buffer is complete and waiting for responses
+       or its last CRC store.
+     - Murphi handover model (back-to-back frames); ``test=handover``
+   * - SR-05
+     - One underflow left the picture shifted by two pixels in every later frame with no
+       further fault.
+     - medium
+     - The pixel FIFO marks each frame start; after an underflow the rest of the frame is
+       blank and its remaining words are discarded up to the next marker.
+     - ``test=underflow``
+   * - SR-06
+     - A normal disable early in an active line emptied the prefetch buffer before the
+       channel reset and raised a false underflow fault.
+     - medium
+     - A stop first blanks the lane and turns off underflow detection in the pixel domain,
+       and reads stop only after the pixel side has acknowledged.
+     - ``test=disable``

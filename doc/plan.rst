@@ -1,0 +1,393 @@
+Saury-SCMP plan
+===============
+
+Saury-SCMP is the render-side safety compositor of a cockpit SoC. It takes finished
+tiles from the SoC's compositor, writes them to memory with a CRC per tile and
+SEC-DED check bytes, reads every frame back ahead of scanout, and drives four
+displays. Each display channel blends two telltale layers over the re-fetched
+background, recomputes the background's tile CRCs and the signatures of the telltales'
+safety regions, and raises its fault when one of them differs. The block is built in
+ASAP7 at 1.125 GHz as one top level and four copies of one hardened channel
+partition.
+
+What is seen at the ports and registers is specified in the interface document
+(``doc/interface.rst``). This document gives the structure, the clocks, the floorplan
+and the budgets, and derives the main sizes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - limits
+   * - top
+     - ``scmp_top``
+     - 1
+     - 16,000
+     - ``signoff/scmp_top.limits.toml``
+   * - partition
+     - ``scmp_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 23,000 each
+     - ``signoff/scmp_channel.limits.toml``
+
+The partition is hardened once and placed four times. Its size follows
+``BLEND_LANES`` in ``rtl/common/scmp_pkg.sv``, the number of pixels that the blend
+takes each core cycle (1, 2 or 4; 3 is excluded because a 128-pixel tile segment
+does not divide by it). The tile CRC always takes two pixels a cycle through its own
+width converter, so four lanes raise only the blend's burst rate.
+
+Data flow
+---------
+
+The compositor stream carries 8 pixels a beat. The top's write-back unit frames each
+tile (1,024 beats, or 768 in the 48-line bottom tile row of a 2160-line frame),
+absorbs two pixels a cycle into one CRC-32 engine, adds one Hsiao (72,64) check byte
+per 64-bit word, and writes each tile line as a 16-beat AXI burst followed by its
+2-beat check burst. The tile's CRC goes into the channel's signature table by a
+read-modify-write, since the SRAM has no write mask.
+
+A buffer manager per channel owns the state of the channel's two frame buffers (free,
+writing, complete, ready, shown). A new frame goes into the buffer that is not shown.
+It is accepted and dropped instead when that buffer is ready and not yet taken, or
+complete and still waiting for write responses or its last CRC store, so a frame in
+memory is never overwritten before it can be shown, and a display gets at least
+every second frame. A buffer is ready only after its last CRC store has completed and
+every write response of the frame has returned OKAY. At the start of the display's
+vertical blanking the channel takes the ready buffer, or shows the same one again.
+
+The re-fetch scheduler reads the shown buffer in raster order, one 128-pixel segment
+at a time (2 check beats, then 16 data beats), always for the channel whose prefetch
+buffer is emptiest, and only when the segment's 16 words are free there. The decoder
+corrects single-bit errors, counts them, and flags uncorrectable errors and error
+responses on the channel's memory fault.
+
+A registered link of about 330 bits carries the background words, the reference CRCs
+and the icon rows from each channel's memories in the south up to its partition. The
+partition unpacks the background to ``BLEND_LANES`` pixels a cycle, recomputes the tile
+CRCs (the running CRCs of the 30 tiles of the current tile row are held in registers),
+looks up the two layers, blends, signs the two safety regions, and passes the result
+through an asynchronous FIFO into its pixel clock. The display timing generator reads
+two pixels a pixel-clock cycle and launches the lane from registers beside the
+``pix_clk`` pin.
+
+Rates
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - display load, four channels
+     - 4 x 3840 x 2160 x 60 Hz
+     - 1.991 Gpixel/s
+   * - the same per 1,000 core cycles
+     - 1.991 G / 1.125 GHz
+     - 1,769 pixels
+   * - stream peak
+     - one CRC engine, two pixels a cycle
+     - 2,000 pixels per 1,000 cycles
+   * - write-back load
+     - 1,769 / 2,000
+     - 88.5% of the peak
+   * - stream capacity goal
+     - locked goal
+     - at least 1,900 pixels per 1,000 cycles
+   * - AXI W beats
+     - 1,769 / 8 x (18 / 16)
+     - 249 per 1,000 cycles (25% of the port)
+   * - AXI R beats
+     - the same frames read back once
+     - 249 per 1,000 cycles (25% of the port)
+   * - partition blend peak
+     - ``BLEND_LANES`` x 1.125 GHz
+     - 2.25 Gpixel/s at 2 lanes, against 498 Mpixel/s of active video
+   * - display pixel rate
+     - 297 MHz x 2 pixels (4400 x 2250 x 60)
+     - 594 Mpixel/s
+
+The 4K60 display timing is 2200 x 2250 pixel-clock cycles a frame (1920 active cycles of
+two pixels, front porch 88, sync 44, back porch 148; 2160 active lines, front porch 8,
+sync 10, back porch 72), the reset values of the timing registers.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - sizing
+     - power estimate
+   * - signature table
+     - ``fakeram7_256x256``
+     - 4
+     - 33.25 x 84
+     - 1,020 CRCs of 4 bytes a buffer = 128 words of 32 bytes, two buffers = 256 words
+     - 6 mW
+   * - prefetch buffer
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84
+     - two side by side, 256 words of 8 pixels = 16 segments, 4.6 us of one display
+     - 3.5 mW
+   * - icon store
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+     - 2 layers x 64 x 64 pixels x 2 bits = 16,384 bits = 256 x 64
+     - 2 mW
+
+The SRAMs draw an estimated 4 x 6 + 8 x 3.5 + 4 x 2 = 60 mW. These figures are estimates
+given by the specification and rest on the kit's abstract SRAM models, which carry no
+measured power.
+
+Link
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - signals
+     - bits
+   * - top to partition
+     - background word 256, its valid and start-of-frame flag 2, side word 64, its valid and kind 2
+     - 324
+   * - partition to top
+     - two credits, icon request with layer and row 8, start of blanking 1
+     - 11
+
+The link is launched from flops of the top placed under the partition and captured in
+flops at the partition's pins. Credit flow keeps the partition's background and side
+FIFOs (four entries each) from overflowing. With a credit loop of about six cycles,
+four credits give 0.67 words a cycle, against the 0.25 words a cycle that two blend
+lanes take (0.5 with four).
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+     - notes
+   * - ``core_clk``
+     - south pin
+     - 0.888 ns
+     - 27 / 8 ps
+     - five gates near the root, one per channel and one for the shared units
+   * - ``pix_clk0`` .. ``pix_clk3``
+     - north pins
+     - 3.367 ns
+     - 100 / 8 ps
+     - gated at the top beside its pin
+   * - ``fwd_clk0`` .. ``fwd_clk3``
+     - lane output pins
+     - generated from ``pix_clkN``
+     - 8 / 8 ps
+     - forwarded clock of lane N
+   * - ``ring_clk``
+     - west pin
+     - 10 ns
+     - 300 / 8 ps
+     - never gated
+
+The lane window of +/-75 ps is a skew between signals launched by one edge of
+``pix_clkN``, so the pixel PLL's jitter is common to data and forwarded clock and is not
+taken again as uncertainty on ``fwd_clkN``. All clocks are asynchronous to each other,
+and there are no clock groups. Every crossing has ``set_max_delay -ignore_clock_latency``
+with ``set_false_path -hold``, of at most the shorter of the two periods, and 700 ps on
+Gray-coded buses.
+
+In the ``func`` mode the clocks run as above. In the ``shift`` mode every clock port is
+driven at 10 ns by the tester, ``scan_en`` is 1 and every clock gate is open through its
+test enable.
+
+Each clock domain has its own reset, asserted asynchronously and released through one
+two-stage synchronizer at the top, clocked from an ungated leaf that is balanced with
+the other registers. The partitions get each reset as a synchronous input, so all five
+ring stations leave reset on the same edge. All other flops use a synchronous reset,
+because the kit's scan flop has no reset pin. The synchronizers are kept out of the scan
+chains.
+
+Channel restart
+~~~~~~~~~~~~~~~
+
+Every clock gate is open while its domain's reset is asserted, so synchronous resets
+reach the logic behind it. A channel is restarted whole, on its enable, on its pixel
+reset alone, or on the core reset. A stop (a disable or a pixel reset) runs in this
+order:
+
+#. The partition blanks its lane and stops counting underflows, and acknowledges this
+   from its pixel side. A requested stop therefore never raises an underflow fault.
+#. The channel drains: reads stop, the write-back finishes the tile in progress, and the
+   channel waits until no AXI burst is open or outstanding for it, every CRC store of the
+   channel has completed in its table, and no re-fetch read of the channel is
+   outstanding.
+#. The channel's core and pixel logic and its top-level memory control are held in
+   reset for a few cycles with their clocks running, which empties both sides of the
+   pixel FIFO and the prefetch buffer.
+#. The channel's gates close, and the channel is reported stopped.
+
+Configuration writes and icon loads are taken only while the channel is stopped, and
+the stopped status reaches the ring station through a synchronizer, so every
+configuration register is static while its channel runs and can cross into the core
+and pixel domains unsynchronized. A ring reset clears the enables at once and each
+channel's configuration only after that channel has stopped.
+
+After an enable, the core side starts the next frame at the next start of vertical
+blanking: tiles are dropped until then, and the first frame goes into buffer 0. The lane
+stays blank until that frame is shown. The blanking take itself waits until no re-fetch
+read of the channel is outstanding, and no read is issued between the start of
+blanking and the take, so late read data never becomes the first word of the next scan.
+These rules, and the others of the buffer handover, come from the protocol models
+(``doc/protocol_model.rst``). The shared gate closes
+only when every channel is stopped and the AXI port is idle. While it is closed,
+``cmp_ready`` comes from an ungated flop held at 1, so tiles are still accepted and
+dropped.
+
+Pixel side recovery
+~~~~~~~~~~~~~~~~~~~
+
+The pixel FIFO carries a frame-start marker with the first word of each frame. A frame
+is shown when the marker is at the head of the FIFO at the frame's first active cycle.
+An empty FIFO at an active cycle of a shown frame is an underflow. It is counted and
+raises the channel's fault, the rest of that frame is blank, and the frame's remaining
+words are discarded during blanking up to the next marker, so the next frame starts
+aligned.
+
+Clock and power structure
+-------------------------
+
+The core tree has its five gates near the root, in the centre of the band above the
+south pins. Their enables come from flops on an ungated leaf that is balanced with
+every other register, so an enable has the cycle less the tree's insertion below the
+gate (about 450 ps). No flop sits on the root branch. The SRAMs' clock pins hang on the
+register tree. Flops, clock buffers and clock gates are LVT, because an RVT tree would
+exceed the insertion limit, and the clock tree's wire RC is taken as M5's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - split
+     - total
+   * - core and pixel insertion, flat
+     - 300 ps to a partition's pin, 250 ps inside it
+     - at most 600 ps
+   * - skew, flat over every flop and SRAM of both levels
+     -
+     - at most 100 ps
+   * - static IR drop
+     - 0.5% inside a partition, 2.5% at the top (the top carries the SRAMs' 60 mW and the partitions' current)
+     - 3% of 0.7 V, 21 mV
+   * - standby standard-cell power
+     - every channel and the shared units gated, only the ring running
+     - at most 15% of the four-channel 4K60 load
+   * - SLVT cells
+     - on paths that need them, logic is RVT by default
+     - at most 25% of cells
+
+The partition's grid uses M1 to M6, with its supply pins on M6. The top's grid runs to
+M9 and is fed at pad-sized groups of points that stand for the SoC's bumps.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - budget in ``func``
+   * - compositor stream
+     - ``cmp_``
+     - south
+     - 400 ps in and out, ``core_clk``
+   * - memory NoC
+     - ``axi_``
+     - south
+     - 355 ps in and out, ``core_clk``
+   * - display lanes
+     - ``lane0_`` to ``lane3_``, ``fwd_clk0`` to ``fwd_clk3``
+     - north, above their partition
+     - within +/-75 ps of ``fwd_clkN`` at the pins, slow and fast corners
+   * - pixel clocks and resets
+     - ``pix_clk0`` to ``pix_clk3``, ``pix_rst_n0`` to ``pix_rst_n3``
+     - north
+     -
+   * - core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - south, centre
+     -
+   * - register ring
+     - ``ring_``, ``ring_clk``, ``ring_rst_n``
+     - west
+     - 4.5 ns in and out, ``ring_clk``
+   * - faults
+     - ``fault_``
+     - west
+     - 490 ps out, ``core_clk``
+   * - scan
+     - ``scan_``
+     - west
+     - 4.5 ns in and out in ``shift``
+
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The lane pins and
+``fwd_clkN`` leave through the same buffer type at both levels. ``fwd_clkN`` is taken
+from the lane leaf through a clock-gate cell and a delay matched to the lane flop's
+clock-to-output (about 60 ps at the slow corner and 30 ps at the fast one).
+
+Floorplan
+---------
+
+The outline is about twice as wide as it is tall. The four partitions sit in a row
+along the north edge, channel 0 in the west, with channels of at most 12 um between
+them. Each channel's four SRAMs form a group flush with the south edge, directly under
+its partition, so its link runs straight north. In each group the two prefetch SRAMs
+face each other across a pin channel, and so do the signature table and the icon store
+(mirrored so that their pins face). The top's logic fills the band between the SRAMs
+and the partitions, with each channel's memory control and link registers under its
+partition and the shared write-back, AXI and re-fetch logic in the centre, above the
+south pins. The SRAMs block M1 to M4 only, so south pins and links cross them on M5
+to M7.
+
+The first estimate, to be redone from the first synthesis: a partition of 23,000 cells is
+about 3,300 um2 of cells, 5,700 um2 at 58%, or 100 x 57 um. A group is about 107 um
+wide (2 x 16.72 + 33.25 + 16.72 = 83.4 um of SRAM and two pin channels), so the die is
+about 440 x 215 um. The top routes to M7 and the partitions to M6.
+
+Scan and test
+-------------
+
+Every flop except the reset synchronizers is scanned. Chains are built per clock
+domain, and each partition brings its own chains (core, pixel, ring) out on ``scan_``
+ports declared in its RTL. The top has ten chains (the interface document lists them).
+Clock gates take ``scan_en`` as their test enable. No chain ends on a synchronizer's
+first stage.
+
+Verification
+------------
+
+The reference model (``model/``, Python) gives what the ports show for a configuration
+and a sequence of tiles. The self-checking top-level testbench (``tb/``) is written from
+this specification and the interface document, by a different author than the RTL,
+and tests each partition where it stands. Its runs are listed in ``tb/README.rst``. The
+frame-buffer handover is model-checked in Murphi (``model/murphi``, ``make model``), and
+the protocol model document (``doc/protocol_model.rst``) records what the models
+contain, leave out and found.
