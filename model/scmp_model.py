@@ -365,13 +365,16 @@ class ChannelWriteBack:
     """Write-back, framing check and buffer manager of one channel, driven by events.
 
     A beat is offered with beat(). The bursts it completes are returned and their write
-    responses must be given back in issue order with write_response(). The CRC store of a
-    tile is taken as complete when the tile's last beat is accepted.
+    responses must be given back in issue order with write_response(). With
+    instant_stores a tile's CRC store completes at the tile's last beat, otherwise it
+    waits until store_done() is called. Re-fetch reads are counted with read_issue() and
+    read_return(), and blank_take() is the display's start of vertical blanking.
     """
 
-    def __init__(self, shape=FrameShape(), bases=(0, 0)):
+    def __init__(self, shape=FrameShape(), bases=(0, 0), instant_stores=True):
         self.shape = shape
         self.bases = list(bases)
+        self.instant_stores = instant_stores
         self.enabled = False
         self.pixel_reset = False
         self.draining = False
@@ -382,14 +385,17 @@ class ChannelWriteBack:
 
     def _clear(self):
         self.states = [BUFFER_FREE, BUFFER_FREE]
-        self.ready_sequence = [0, 0]
-        self.sequence = 0
+        self.bad = [False, False]
+        self.last_crc = False
         self.frames_dropped = 0
         self.fault_memory = False
         self.fault_stream = False
         self.ecc_count = 0
         self.outstanding = deque()
-        self.error = [False, False]
+        self.stores = deque()
+        self.reads = 0
+        self.take_pending = False
+        self.waiting_for_blank = True
         self.crcs = [{}, {}]
         self.target = None
         self.in_frame = False
@@ -406,6 +412,7 @@ class ChannelWriteBack:
     def _start_if_allowed(self):
         if self.stopped and self.enabled and not self.pixel_reset:
             self.stopped = False
+            self.waiting_for_blank = True
 
     def _begin_drain(self):
         if not self.stopped:
@@ -413,11 +420,14 @@ class ChannelWriteBack:
             self._check_drained()
 
     def _check_drained(self):
-        if self.draining and self.beat_index == 0 and not self.outstanding:
-            self.draining = False
-            self.stopped = True
-            self._clear()
-            self._start_if_allowed()
+        if not self.draining:
+            return
+        if self.beat_index or self.outstanding or self.stores or self.reads:
+            return
+        self.draining = False
+        self.stopped = True
+        self._clear()
+        self._start_if_allowed()
 
     def enable(self):
         self.enabled = True
@@ -443,25 +453,22 @@ class ChannelWriteBack:
 
     # Handover
 
-    def _choose_buffer(self):
-        for buffer in (0, 1):
-            if self.states[buffer] == BUFFER_WRITING:
-                self.states[buffer] = BUFFER_FREE
-        shown = [buffer for buffer in (0, 1) if self.states[buffer] == BUFFER_SHOWN]
-        if shown:
-            other = 1 - shown[0]
-            return other if self.states[other] == BUFFER_FREE else None
-        free = [buffer for buffer in (0, 1) if self.states[buffer] == BUFFER_FREE]
-        return free[0] if free else None
+    def _free(self, buffer):
+        self.states[buffer] = BUFFER_FREE
+        self.bad[buffer] = False
 
     def _start_frame(self):
-        self.target = self._choose_buffer()
-        if self.target is None:
-            self.frames_dropped = (self.frames_dropped + 1) & 0xFF
+        shown = self.shown_buffer
+        target = 0 if shown is None else 1 - shown
+        if self.states[target] in (BUFFER_FREE, BUFFER_WRITING):
+            self.target = target
+            self.states[target] = BUFFER_WRITING
+            self.last_crc = False
+            self.crcs[target] = {}
         else:
-            self.states[self.target] = BUFFER_WRITING
-            self.error[self.target] = False
-            self.crcs[self.target] = {}
+            # A dropped start keeps the last-CRC flag, so a complete target can still settle.
+            self.target = None
+            self.frames_dropped = (self.frames_dropped + 1) & 0xFF
         self.in_frame = True
         self.dropping = False
         self.tile = 0
@@ -469,22 +476,19 @@ class ChannelWriteBack:
         self.line_pixels = []
         self.tile_pixels = []
 
-    def _update_ready(self, buffer):
-        if self.states[buffer] != BUFFER_COMPLETE:
+    def _settle(self, buffer):
+        if self.states[buffer] != BUFFER_COMPLETE or not self.last_crc:
             return
         if any(entry == buffer for entry in self.outstanding):
             return
-        if self.error[buffer]:
-            self.states[buffer] = BUFFER_FREE
+        if self.bad[buffer]:
+            self._free(buffer)
         else:
-            self.sequence += 1
-            self.ready_sequence[buffer] = self.sequence
             self.states[buffer] = BUFFER_READY
 
     def _framing_error(self):
+        # The target stays writing, so the next frame start writes it again.
         self.fault_stream = True
-        if self.target is not None and self.states[self.target] == BUFFER_WRITING:
-            self.states[self.target] = BUFFER_FREE
         self.target = None
         self.in_frame = False
         self.dropping = True
@@ -494,16 +498,24 @@ class ChannelWriteBack:
         self._check_drained()
 
     def blank_take(self):
-        """Start of vertical blanking: take the newest ready buffer or keep the shown one."""
-        if not self.running:
-            return self.shown_buffer
+        """Start of vertical blanking: take the ready buffer or keep the shown one."""
+        if self.stopped:
+            return None
+        self.take_pending = True
+        self._take_if_allowed()
+        return self.shown_buffer
+
+    def _take_if_allowed(self):
+        if not self.take_pending or self.reads:
+            return
+        self.take_pending = False
+        self.waiting_for_blank = False
         ready = [buffer for buffer in (0, 1) if self.states[buffer] == BUFFER_READY]
         if ready:
-            newest = max(ready, key=lambda buffer: self.ready_sequence[buffer])
-            if self.states[1 - newest] in (BUFFER_SHOWN, BUFFER_READY):
-                self.states[1 - newest] = BUFFER_FREE
-            self.states[newest] = BUFFER_SHOWN
-        return self.shown_buffer
+            shown = self.shown_buffer
+            if shown is not None:
+                self._free(shown)
+            self.states[ready[0]] = BUFFER_SHOWN
 
     @property
     def shown_buffer(self):
@@ -512,11 +524,11 @@ class ChannelWriteBack:
                 return buffer
         return None
 
-    # Stream and responses
+    # Stream, stores and responses
 
     def beat(self, data, sof, last):
         """Offer one stream beat of this channel and return the bursts it completes."""
-        if self.stopped:
+        if self.stopped or self.waiting_for_blank:
             return []
         if self.draining and self.beat_index == 0:
             return []
@@ -550,27 +562,56 @@ class ChannelWriteBack:
         return bursts
 
     def _close_tile(self):
-        if self.target is not None:
-            self.crcs[self.target][self.tile] = tile_crc(self.tile_pixels)
+        last_tile = self.tile == self.shape.tile_count - 1
+        target = self.target
+        if target is not None:
+            if last_tile:
+                self.states[target] = BUFFER_COMPLETE
+            self.stores.append((target, self.tile, tile_crc(self.tile_pixels), last_tile))
         self.tile_pixels = []
         self.beat_index = 0
         self.tile += 1
-        if self.tile == self.shape.tile_count:
+        if last_tile:
             self.in_frame = False
-            if self.target is not None:
-                self.states[self.target] = BUFFER_COMPLETE
-                self._update_ready(self.target)
             self.target = None
         if self.draining:
             self.in_frame = False
-            self._check_drained()
+        if self.instant_stores and self.stores:
+            self.store_done()
+        self._check_drained()
+
+    def store_done(self):
+        """The oldest CRC store of the channel has been written into its table."""
+        buffer, tile, crc, last = self.stores.popleft()
+        self.crcs[buffer][tile] = crc
+        if last:
+            self.last_crc = True
+            self._settle(buffer)
+        self._check_drained()
 
     def write_response(self, response):
         buffer = self.outstanding.popleft()
         if response >= RESPONSE_SLVERR:
             self.fault_memory = True
-            self.error[buffer] = True
-        self._update_ready(buffer)
+            self.bad[buffer] = True
+        self._settle(buffer)
+        self._check_drained()
+
+    def read_issue(self):
+        """Issue one re-fetch read of the shown buffer and return the buffer, or None."""
+        if not self.running or self.take_pending or self.shown_buffer is None:
+            return None
+        self.reads += 1
+        return self.shown_buffer
+
+    def read_return(self, response=RESPONSE_OKAY):
+        """The last beat of the oldest outstanding re-fetch read has been taken."""
+        if not self.reads:
+            raise ValueError("no re-fetch read is outstanding")
+        self.reads -= 1
+        if response >= RESPONSE_SLVERR:
+            self.fault_memory = True
+        self._take_if_allowed()
         self._check_drained()
 
     def read_frame(self, memory):
@@ -893,7 +934,7 @@ def _channel_registers():
         RegisterSpec("H_BLANK", 0x21, "rw", 0x942C58, 0xFFFFFF, True),
         RegisterSpec("V_ACTIVE", 0x22, "rw", 2160, 0xFFF, True),
         RegisterSpec("V_BLANK", 0x23, "rw", 0x480A08, 0xFFFFFF, True),
-        RegisterSpec("STATUS", 0x24, "ro", 0, 0xFFFFF, False),
+        RegisterSpec("STATUS", 0x24, "ro", 0x80000, 0xFFFFF, False),
     ]
     return {spec.address: spec for spec in table}
 

@@ -4,12 +4,15 @@ import sys
 import zlib
 from pathlib import Path
 
+import pytest
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_vectors
 import scmp_model as model
 
 BASE = 0x0012_3400_0000
+BASES = (BASE, BASE + 0x100000)
 
 
 def small_frame(shape, salt=0):
@@ -17,10 +20,15 @@ def small_frame(shape, salt=0):
             for line in range(shape.lines)]
 
 
-def send_frame(channel, frame, memory=None, response=model.RESPONSE_OKAY):
+def offer(channel, beats):
     bursts = []
-    for beat in model.stream_beats(frame, channel.shape):
+    for beat in beats:
         bursts += channel.beat(beat.data, beat.sof, beat.last)
+    return bursts
+
+
+def send_frame(channel, frame, memory=None, response=model.RESPONSE_OKAY):
+    bursts = offer(channel, model.stream_beats(frame, channel.shape))
     for burst in bursts:
         if memory is not None:
             memory.write(burst)
@@ -171,9 +179,20 @@ def test_refetch_corrects_and_detects():
 
 # Buffer handover
 
-def test_handover_drops_frame_while_ready():
-    channel = model.ChannelWriteBack(model.FrameShape(1, 2), (BASE, BASE + 0x100000))
+def running_channel(shape, instant_stores=True):
+    channel = model.ChannelWriteBack(shape, BASES, instant_stores)
     channel.enable()
+    channel.blank_take()
+    return channel
+
+
+def respond_all(channel, bursts, response=model.RESPONSE_OKAY):
+    for _ in bursts:
+        channel.write_response(response)
+
+
+def test_handover_drops_frame_while_ready():
+    channel = running_channel(model.FrameShape(1, 2))
     send_frame(channel, small_frame(channel.shape, 1))
     assert channel.states == [model.BUFFER_READY, model.BUFFER_FREE]
     assert channel.blank_take() == 0
@@ -188,10 +207,8 @@ def test_handover_drops_frame_while_ready():
 
 
 def test_handover_ready_waits_for_responses():
-    channel = model.ChannelWriteBack(model.FrameShape(1, 1), (BASE, BASE + 0x100000))
-    channel.enable()
-    for beat in model.stream_beats(small_frame(channel.shape), channel.shape):
-        channel.beat(beat.data, beat.sof, beat.last)
+    channel = running_channel(model.FrameShape(1, 1))
+    offer(channel, model.stream_beats(small_frame(channel.shape), channel.shape))
     assert channel.states[0] == model.BUFFER_COMPLETE
     channel.write_response(model.RESPONSE_OKAY)
     assert channel.states[0] == model.BUFFER_COMPLETE
@@ -199,20 +216,141 @@ def test_handover_ready_waits_for_responses():
     assert channel.states[0] == model.BUFFER_READY
 
 
-def test_handover_write_error():
-    channel = model.ChannelWriteBack(model.FrameShape(1, 2), (BASE, BASE + 0x100000))
+def test_ready_waits_for_last_crc_store():
+    shape = model.FrameShape(2, 1)
+    channel = running_channel(shape, instant_stores=False)
+    frame = small_frame(shape, 4)
+    bursts = offer(channel, model.stream_beats(frame, shape))
+    assert (len(bursts), len(channel.stores)) == (4, 2)
+    respond_all(channel, bursts)
+    assert channel.states[0] == model.BUFFER_COMPLETE
+    channel.store_done()
+    assert channel.states[0] == model.BUFFER_COMPLETE
+    channel.store_done()
+    assert channel.states[0] == model.BUFFER_READY
+    assert channel.crcs[0] == dict(enumerate(model.frame_tile_crcs(frame, shape)))
+
+
+def test_frame_start_drops_while_complete():
+    shape = model.FrameShape(1, 1)
+    channel = running_channel(shape, instant_stores=False)
+    first = small_frame(shape, 1)
+    bursts = offer(channel, model.stream_beats(first, shape))
+    channel.store_done()
+    assert offer(channel, model.stream_beats(small_frame(shape, 2), shape)) == []
+    assert channel.buffers_register == 0x0102
+    assert not channel.stores
+    respond_all(channel, bursts)
+    assert channel.states[0] == model.BUFFER_READY
+    assert channel.blank_take() == 0
+    assert channel.crcs[0] == {0: model.frame_tile_crcs(first, shape)[0]}
+
+
+def test_first_frame_waits_for_blanking():
+    shape = model.FrameShape(1, 1)
+    channel = model.ChannelWriteBack(shape, BASES)
     channel.enable()
-    send_frame(channel, small_frame(channel.shape, 1))
+    assert send_frame(channel, small_frame(shape, 1)) == []
+    assert channel.buffers_register == 0
     channel.blank_take()
-    send_frame(channel, small_frame(channel.shape, 2), response=model.RESPONSE_SLVERR)
+    assert send_frame(channel, small_frame(shape, 2))[0].address == BASE
+    channel.blank_take()
+    send_frame(channel, small_frame(shape, 3))
+    assert channel.blank_take() == 1
+
+    channel.disable()
+    assert channel.stopped
+    channel.enable()
+    assert channel.running
+    assert send_frame(channel, small_frame(shape, 4)) == []
+    channel.blank_take()
+    assert send_frame(channel, small_frame(shape, 5))[0].address == BASE
+
+
+def test_blanking_in_mid_tile_after_enable():
+    shape = model.FrameShape(1, 2)
+    channel = model.ChannelWriteBack(shape, BASES)
+    channel.enable()
+    beats = model.stream_beats(small_frame(shape, 1), shape)
+    assert offer(channel, beats[:10]) == []
+    channel.blank_take()
+    assert offer(channel, beats[10:]) == []
+    assert not channel.fault_stream
+    assert send_frame(channel, small_frame(shape, 2))[0].address == BASE
+    assert channel.states == [model.BUFFER_READY, model.BUFFER_FREE]
+
+
+def test_target_is_buffer_zero_when_none_shown():
+    shape = model.FrameShape(2, 1)
+    channel = running_channel(shape)
+    frames = [small_frame(shape, salt) for salt in (1, 2, 3)]
+    cut = offer(channel, model.stream_beats(frames[0], shape)[:16])
+    assert channel.states == [model.BUFFER_WRITING, model.BUFFER_FREE]
+    second = offer(channel, model.stream_beats(frames[1], shape))
+    assert second[0].address == BASE
+    assert len(channel.outstanding) == 6
+    respond_all(channel, second)
+    assert channel.states == [model.BUFFER_COMPLETE, model.BUFFER_FREE]
+    respond_all(channel, cut)
+    assert channel.states == [model.BUFFER_READY, model.BUFFER_FREE]
+    assert offer(channel, model.stream_beats(frames[2], shape)) == []
+    assert channel.frames_dropped == 1
+    assert channel.blank_take() == 0
+    assert channel.crcs[0] == dict(enumerate(model.frame_tile_crcs(frames[1], shape)))
+
+
+def test_write_error_frees_buffer_where_it_would_be_ready():
+    shape = model.FrameShape(2, 1)
+    channel = running_channel(shape, instant_stores=False)
+    send_frame(channel, small_frame(shape, 1))
+    channel.store_done()
+    channel.store_done()
+    assert channel.blank_take() == 0
+
+    beats = model.stream_beats(small_frame(shape, 2), shape)
+    bursts = offer(channel, beats[:16])
+    channel.write_response(model.RESPONSE_SLVERR)
     assert channel.fault_memory
+    assert channel.states == [model.BUFFER_SHOWN, model.BUFFER_WRITING]
+    bursts += offer(channel, beats[16:])
+    assert bursts[2].address == BASE + 0x100000 + model.TILE_BYTES
+    respond_all(channel, bursts[1:])
+    assert channel.states == [model.BUFFER_SHOWN, model.BUFFER_COMPLETE]
+    channel.store_done()
+    channel.store_done()
     assert channel.states == [model.BUFFER_SHOWN, model.BUFFER_FREE]
     assert channel.blank_take() == 0
 
+    send_frame(channel, small_frame(shape, 3))
+    channel.store_done()
+    channel.store_done()
+    assert channel.states == [model.BUFFER_SHOWN, model.BUFFER_READY]
+    assert channel.blank_take() == 1
+    assert channel.fault_memory
+
+
+def test_restart_keeps_bad_mark():
+    shape = model.FrameShape(2, 1)
+    channel = running_channel(shape)
+    cut = offer(channel, model.stream_beats(small_frame(shape, 1), shape)[:16])
+    channel.write_response(model.RESPONSE_DECERR)
+    assert len(send_frame(channel, small_frame(shape, 2))) == 4
+    channel.write_response(model.RESPONSE_OKAY)
+    assert channel.states == [model.BUFFER_FREE, model.BUFFER_FREE]
+    send_frame(channel, small_frame(shape, 3))
+    assert channel.states == [model.BUFFER_READY, model.BUFFER_FREE]
+    channel.blank_take()
+
+    cut = offer(channel, model.stream_beats(small_frame(shape, 4), shape)[:16])
+    second = offer(channel, model.stream_beats(small_frame(shape, 5), shape))
+    assert second[0].address == BASE + 0x100000
+    channel.write_response(model.RESPONSE_SLVERR)
+    respond_all(channel, cut[1:] + second)
+    assert channel.states == [model.BUFFER_SHOWN, model.BUFFER_FREE]
+
 
 def test_take_applies_before_frame_start():
-    channel = model.ChannelWriteBack(model.FrameShape(1, 1), (BASE, BASE + 0x100000))
-    channel.enable()
+    channel = running_channel(model.FrameShape(1, 1))
     send_frame(channel, small_frame(channel.shape, 1))
     channel.blank_take()
     send_frame(channel, small_frame(channel.shape, 2))
@@ -222,51 +360,127 @@ def test_take_applies_before_frame_start():
     assert channel.states == [model.BUFFER_READY, model.BUFFER_SHOWN]
 
 
+def test_take_waits_for_reads():
+    shape = model.FrameShape(1, 1)
+    channel = running_channel(shape)
+    send_frame(channel, small_frame(shape, 1))
+    channel.blank_take()
+    assert channel.read_issue() == 0
+    assert channel.blank_take() == 0
+    assert channel.read_issue() is None
+    channel.read_return()
+    assert channel.read_issue() == 0
+
+    send_frame(channel, small_frame(shape, 2))
+    assert channel.blank_take() == 0
+    assert channel.states == [model.BUFFER_SHOWN, model.BUFFER_READY]
+    assert channel.read_issue() is None
+    channel.read_return()
+    assert channel.states == [model.BUFFER_FREE, model.BUFFER_SHOWN]
+    assert channel.read_issue() == 1
+    channel.read_return()
+    with pytest.raises(ValueError):
+        channel.read_return()
+
+
 def test_framing_error():
     shape = model.FrameShape(1, 2)
-    channel = model.ChannelWriteBack(shape, (BASE, BASE + 0x100000))
-    channel.enable()
+    channel = running_channel(shape)
     beats = model.stream_beats(small_frame(shape), shape)
+    bursts = []
     for index, beat in enumerate(beats[:20]):
-        channel.beat(beat.data, beat.sof, beat.last or index == 19)
+        bursts += channel.beat(beat.data, beat.sof, beat.last or index == 19)
     assert channel.fault_stream
-    assert channel.states == [model.BUFFER_FREE, model.BUFFER_FREE]
-    for beat in beats[20:]:
-        assert channel.beat(beat.data, beat.sof, beat.last) == []
-    while channel.outstanding:
-        channel.write_response(model.RESPONSE_OKAY)
+    assert channel.states == [model.BUFFER_WRITING, model.BUFFER_FREE]
+    assert offer(channel, beats[20:]) == []
+    respond_all(channel, bursts)
+    assert channel.states == [model.BUFFER_WRITING, model.BUFFER_FREE]
     send_frame(channel, small_frame(shape, 5))
-    assert channel.states[0] == model.BUFFER_READY
+    assert channel.states == [model.BUFFER_READY, model.BUFFER_FREE]
+    assert channel.frames_dropped == 0
     assert channel.fault_stream
 
 
 def test_disable_drains_then_restarts():
     shape = model.FrameShape(2, 1)
-    channel = model.ChannelWriteBack(shape, (BASE, BASE + 0x100000))
-    channel.enable()
+    channel = running_channel(shape)
     beats = model.stream_beats(small_frame(shape), shape)
     channel.beat(beats[0].data, beats[0].sof, beats[0].last)
-    channel.fault_stream = True
     channel.disable()
     assert not channel.stopped
-    bursts = []
-    for beat in beats[1:]:
-        bursts += channel.beat(beat.data, beat.sof, beat.last)
+    bursts = offer(channel, beats[1:])
     assert len(bursts) == 2
     assert not channel.stopped
     channel.write_response(model.RESPONSE_OKAY)
     channel.write_response(model.RESPONSE_OKAY)
     assert channel.stopped
-    assert not channel.fault_stream
     assert channel.states == [model.BUFFER_FREE, model.BUFFER_FREE]
     assert channel.beat(beats[0].data, True, False) == []
 
 
+def test_drain_waits_for_crc_stores():
+    shape = model.FrameShape(2, 1)
+    channel = running_channel(shape, instant_stores=False)
+    beats = model.stream_beats(small_frame(shape), shape)
+    bursts = offer(channel, beats[:16])
+    channel.disable()
+    respond_all(channel, bursts)
+    assert channel.draining
+    assert offer(channel, beats[16:]) == []
+    channel.store_done()
+    assert channel.stopped
+    assert channel.states == [model.BUFFER_FREE, model.BUFFER_FREE]
+
+
+def test_drain_waits_for_reads():
+    shape = model.FrameShape(1, 1)
+    channel = running_channel(shape)
+    send_frame(channel, small_frame(shape))
+    channel.blank_take()
+    assert channel.read_issue() == 0
+    channel.pixel_reset_assert()
+    assert channel.draining
+    assert channel.read_issue() is None
+    channel.read_return()
+    assert channel.stopped
+    assert channel.states == [model.BUFFER_FREE, model.BUFFER_FREE]
+    channel.pixel_reset_release()
+    assert channel.running
+    assert send_frame(channel, small_frame(shape)) == []
+
+
+def test_faults_clear_only_at_channel_reset():
+    shape = model.FrameShape(1, 2)
+    channel = running_channel(shape)
+    beats = model.stream_beats(small_frame(shape), shape)
+    channel.beat(beats[0].data, beats[0].sof, True)
+    send_frame(channel, small_frame(shape, 1), response=model.RESPONSE_SLVERR)
+    assert (channel.fault_stream, channel.fault_memory) == (True, True)
+    send_frame(channel, small_frame(shape, 2))
+    channel.blank_take()
+    assert channel.read_issue() == 0
+    channel.disable()
+    channel.enable()
+    assert channel.draining
+    assert (channel.fault_stream, channel.fault_memory) == (True, True)
+    channel.read_return()
+    assert channel.running
+    assert (channel.fault_stream, channel.fault_memory) == (False, False)
+
+    channel.blank_take()
+    channel.beat(beats[0].data, beats[0].sof, True)
+    assert channel.fault_stream
+    channel.core_reset()
+    assert channel.running
+    assert not channel.fault_stream
+
+
 def test_pixel_reset_and_core_reset():
     shape = model.FrameShape(1, 1)
-    path = model.MemoryPath([shape] * 4, [(BASE, BASE + 0x100000)] * 4)
+    path = model.MemoryPath([shape] * 4, [BASES] * 4)
     for channel in path.channels:
         channel.enable()
+        channel.blank_take()
     path.channels[2].pixel_reset_assert()
     assert path.channels[2].stopped
     beats = model.stream_beats(small_frame(shape), shape)
@@ -282,6 +496,9 @@ def test_pixel_reset_and_core_reset():
     assert not path.channels[1].fault_memory
     assert path.channels[1].running
     assert not path.write_order
+    assert all(path.beat(1, beat.data, beat.sof, beat.last) == [] for beat in beats)
+    path.channels[1].blank_take()
+    assert len(offer(path.channels[1], beats)) == 2
 
 
 # Layers, regions and faults
@@ -322,8 +539,7 @@ def test_compose_and_region_signature():
 
 def test_shown_frame_faults():
     shape = model.FrameShape(1, 2)
-    channel = model.ChannelWriteBack(shape, (BASE, BASE + 0x100000))
-    channel.enable()
+    channel = running_channel(shape)
     memory = model.Memory()
     frame = small_frame(shape, 9)
     send_frame(channel, frame, memory)
@@ -401,7 +617,8 @@ def test_register_reset_values():
     assert (timing.h_total, timing.v_total) == (2200, 2250)
     assert registers.layers(0)[1].width == 64
     assert registers.read(1, 0x12) == 0x00400040
-    assert model.CHANNEL_REGISTERS[0x24].reset == 0
+    assert model.CHANNEL_REGISTERS[0x24].reset == 0x80000
+    assert registers.read(4, 0x24) == 0x80000
 
 
 def test_register_access_rules():
