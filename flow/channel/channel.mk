@@ -1,0 +1,123 @@
+# Channel partition targets, included by the root Makefile
+CHANNEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CHANNEL_BUILD ?= $(CHANNEL_ROOT)/build/channel
+CHANNEL_CONFIG := $(CHANNEL_ROOT)/flow/channel/config.mk
+CHANNEL_RESULTS = $(CHANNEL_BUILD)/orfs/results/asap7/scmp_channel/base
+CHANNEL_REPORTS = $(CHANNEL_BUILD)/orfs/reports/asap7/scmp_channel/base
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+CHANNEL_RTL ?= $(sort $(wildcard $(CHANNEL_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(CHANNEL_ROOT)/rtl/channel/*.sv))
+
+# four threads, pinned when CHANNEL_CPUS names the cores (taskset list)
+CHANNEL_THREADS ?= 4
+CHANNEL_CPUS ?=
+CHANNEL_PIN = $(if $(CHANNEL_CPUS),taskset -c $(CHANNEL_CPUS))
+
+# floorplan target, in percent of the core
+CHANNEL_UTILIZATION := 58
+
+# The platform sets DONT_USE_CELLS itself, so it is given on make's command line.
+# DFFHQx4 has no scan twin.
+CHANNEL_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+CHANNEL_ORFS = $(CHANNEL_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_BUILD)/orfs NUM_CORES=$(CHANNEL_THREADS) \
+  CHANNEL_RTL="$(CHANNEL_RTL)" DONT_USE_CELLS="$(CHANNEL_DONT_USE)"
+
+# Stage keys
+# A key holds the hashes of a stage's inputs and settings, chained to the key
+# of the stage before. It is rewritten only when its content changes, so a
+# stage runs again on changed content and never on a touched date.
+CHANNEL_KEYS = $(CHANNEL_BUILD)/keys
+CHANNEL_SETTINGS = $(CHANNEL_RTL) $(CHANNEL_DONT_USE) $(CHANNEL_UTILIZATION)
+
+channel_synth_inputs = $(CHANNEL_RTL) $(CHANNEL_CONFIG) \
+  $(wildcard $(CHANNEL_ROOT)/constraints/channel/*.sdc) $(CHANNEL_ROOT)/flow/common/synth.tcl
+channel_floorplan_inputs = $(CHANNEL_ROOT)/flow/channel/floorplan.py \
+  $(CHANNEL_ROOT)/flow/channel/pins.tcl $(CHANNEL_ROOT)/flow/channel/post_floorplan.tcl \
+  $(CHANNEL_ROOT)/flow/common/scan_swap.tcl $(CHANNEL_ROOT)/flow/channel/pdn.tcl \
+  $(CHANNEL_ROOT)/flow/channel/parasitics.tcl
+channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
+channel_cts_inputs = $(CHANNEL_ROOT)/flow/common/post_cts.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
+channel_route_inputs =
+channel_final_inputs =
+channel_abstract_inputs =
+
+define channel_key
+$(CHANNEL_KEYS)/$(1).sha: FORCE $(if $(2),$(CHANNEL_KEYS)/$(2).sha)
+	@mkdir -p $$(@D)
+	@{ $(if $(2),cat $(CHANNEL_KEYS)/$(2).sha;) echo '$$(CHANNEL_SETTINGS)'; \
+	  sha256sum $$(channel_$(1)_inputs) /dev/null; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "channel: $(1) inputs changed"; fi
+endef
+$(eval $(call channel_key,synth,))
+$(eval $(call channel_key,floorplan,synth))
+$(eval $(call channel_key,place,floorplan))
+$(eval $(call channel_key,cts,place))
+$(eval $(call channel_key,route,cts))
+$(eval $(call channel_key,final,route))
+$(eval $(call channel_key,abstract,final))
+
+.PHONY: FORCE channel-synth channel-floorplan channel-place channel-cts channel-route \
+  channel-final channel-abstract channel-check-floorplan
+FORCE:
+
+channel-synth: $(CHANNEL_BUILD)/synth/1_synth.odb
+channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
+channel-place: $(CHANNEL_BUILD)/placed.odb
+channel-cts: $(CHANNEL_BUILD)/cts.odb
+channel-route: $(CHANNEL_BUILD)/routed.odb
+channel-final: $(CHANNEL_BUILD)/final/6_final.odb
+channel-abstract: $(CHANNEL_BUILD)/abstract/scmp_channel.lef
+
+# synthesis
+$(CHANNEL_BUILD)/synth/1_synth.odb: $(CHANNEL_KEYS)/synth.sha
+	$(CHANNEL_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(@D)
+	cp $(CHANNEL_RESULTS)/1_2_yosys.v $(@D)/1_synth.v
+	cp $(CHANNEL_RESULTS)/synchronizers.txt $(CHANNEL_REPORTS)/synth_stat.txt $(@D)/
+	cp $(CHANNEL_RESULTS)/1_synth.odb $@
+
+# Floorplan: the die follows the synthesized area and its scan flops.
+$(CHANNEL_BUILD)/floorplan.odb: $(CHANNEL_KEYS)/floorplan.sha | $(CHANNEL_BUILD)/synth/1_synth.odb
+	$(PYTHON_EXE) $(CHANNEL_ROOT)/flow/channel/floorplan.py \
+	  --stat $(CHANNEL_BUILD)/synth/synth_stat.txt \
+	  --synchronizers $(CHANNEL_BUILD)/synth/synchronizers.txt \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  --utilization $(CHANNEL_UTILIZATION) --out $(CHANNEL_BUILD)/floorplan.txt
+	$(CHANNEL_ORFS) do-floorplan "DIE_AREA=$$(sed -n 1p $(CHANNEL_BUILD)/floorplan.txt)" \
+	  "CORE_AREA=$$(sed -n 2p $(CHANNEL_BUILD)/floorplan.txt)"
+	cp $(CHANNEL_RESULTS)/2_floorplan.odb $@
+
+# placement, scan chains stitched after global placement
+$(CHANNEL_BUILD)/placed.odb: $(CHANNEL_KEYS)/place.sha | $(CHANNEL_BUILD)/floorplan.odb
+	$(CHANNEL_ORFS) do-place
+	cp $(CHANNEL_RESULTS)/3_place.odb $@
+
+$(CHANNEL_BUILD)/cts.odb: $(CHANNEL_KEYS)/cts.sha | $(CHANNEL_BUILD)/placed.odb
+	$(CHANNEL_ORFS) do-cts
+	cp $(CHANNEL_RESULTS)/4_cts.odb $@
+
+$(CHANNEL_BUILD)/routed.odb: $(CHANNEL_KEYS)/route.sha | $(CHANNEL_BUILD)/cts.odb
+	$(CHANNEL_ORFS) do-route
+	cp $(CHANNEL_RESULTS)/5_route.odb $@
+
+$(CHANNEL_BUILD)/final/6_final.odb: $(CHANNEL_KEYS)/final.sha | $(CHANNEL_BUILD)/routed.odb
+	$(CHANNEL_ORFS) do-finish do-gds
+	mkdir -p $(@D)
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.sdc $(@D)/
+	cp $(CHANNEL_RESULTS)/6_final.odb $@
+
+# One timing view per session, so that each corner keeps its own clock-to-output.
+$(CHANNEL_BUILD)/abstract/scmp_channel.lef: $(CHANNEL_KEYS)/abstract.sha | $(CHANNEL_BUILD)/final/6_final.odb
+	mkdir -p $(@D)
+	$(CHANNEL_ORFS) do-generate_abstract CORNERS=slow
+	cp $(CHANNEL_RESULTS)/scmp_channel_slow.lib $(@D)/
+	$(CHANNEL_ORFS) do-generate_abstract CORNERS=fast
+	cp $(CHANNEL_RESULTS)/scmp_channel_fast.lib $(@D)/
+	cp $(CHANNEL_RESULTS)/scmp_channel.lef $@
+
+# floorplan and scan targets of the placed partition
+channel-check-floorplan: $(CHANNEL_BUILD)/placed.odb
+	$(PYTHON_EXE) $(CHANNEL_ROOT)/scripts/check_floorplan.py --level channel
