@@ -51,6 +51,31 @@ modes = ["func", "shift"]
 output_ns = [0.060, -0.060]
 against = "pin"
 
+# scan chains outside shift, a third of each chain's clock period
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]"]
+modes = ["func"]
+input_ns = [0.0, 0.296]
+output_ns = [0.0, 0.296]
+
+[[timing.port]]
+name = ["scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 1.122]
+output_ns = [0.0, 1.122]
+
+[[timing.port]]
+name = ["scan_in[2]", "scan_out[2]"]
+modes = ["func"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+# fault pins read by the tester through the top in shift
+[[timing.port]]
+name = ["fault_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

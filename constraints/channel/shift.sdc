@@ -20,6 +20,11 @@ for {set chain 0} {$chain < 3} {incr chain} {
   set_output_delay {*}[at_mean_arrival $clock] -max 5000 [get_ports scan_out[$chain]]
   set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports scan_out[$chain]]
 }
+# The fault pins reach the top's fault_ ports, which the tester reads at 4.5 ns
+# in shift, so they take the scan ports' figure.
+set_output_delay {*}[at_mean_arrival core_clk] -max 5000 [get_ports {fault_crc fault_region fault_underflow}]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {fault_crc fault_region fault_underflow}]
+
 set_input_delay {*}[at_mean_arrival core_clk] -max 5000 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
 
