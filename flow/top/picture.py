@@ -1,0 +1,86 @@
+"""Layout picture of scmp_top: macros, standard cells and ports.
+
+    openroad -python -exit flow/top/picture.py dump DESIGN.odb SHAPES.txt
+    $PYTHON_EXE flow/top/picture.py draw SHAPES.txt PICTURE.png
+"""
+
+import sys
+
+
+def dump(odb_path, shapes_path):
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    block = db.getChip().getBlock()
+    unit = block.getDbUnitsPerMicron()
+    with open(shapes_path, "w") as out:
+        die = block.getDieArea()
+        out.write(f"die {die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()} {unit}\n")
+        for inst in block.getInsts():
+            master = inst.getMaster()
+            box = inst.getBBox()
+            if master.isBlock():
+                kind = "partition" if master.getName() == "scmp_channel" else "sram"
+            elif master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP"):
+                continue
+            elif master.getName().startswith(("ICG", "DFF", "SDF", "ASYNC")):
+                kind = "register"
+            else:
+                kind = "cell"
+            out.write(f"{kind} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        for bterm in block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    out.write(f"port {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+
+
+def draw(shapes_path, picture_path):
+    import klayout.db as kdb
+    import klayout.lay as lay
+
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("scmp_top")
+    styles = {
+        "die": (0x101010, 0, True), "sram": (0x3060c0, 1, False), "partition": (0x30a050, 2, False),
+        "cell": (0xd0a020, 3, False), "register": (0xe04040, 4, False), "port": (0xffffff, 5, False),
+    }
+    indices = {kind: layout.layer(number, 0) for kind, (_, number, _) in styles.items()}
+    scale = 1.0
+    with open(shapes_path) as shapes:
+        for line in shapes:
+            words = line.split()
+            kind, coordinates = words[0], [int(word) for word in words[1:5]]
+            if kind == "die":
+                scale = 1000.0 / int(words[5])
+            x0, y0, x1, y1 = (round(value * scale) for value in coordinates)
+            if kind == "port":
+                x0, y0, x1, y1 = x0 - 400, y0 - 400, x1 + 400, y1 + 400
+            top.shapes(indices[kind]).insert(kdb.Box(x0, y0, x1, y1))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#000000")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    for kind, (colour, number, outline) in styles.items():
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number}/0@1"
+        properties.fill_color = colour
+        properties.frame_color = 0x909090 if outline else colour
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(picture_path, 1600, 820)
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 4 and sys.argv[1] == "dump":
+        dump(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 4 and sys.argv[1] == "draw":
+        draw(sys.argv[2], sys.argv[3])
+    else:
+        sys.exit(__doc__)

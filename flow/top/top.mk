@@ -1,0 +1,141 @@
+# Top-level flow targets, included by the root Makefile
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BUILD ?= $(TOP_ROOT)/build/top
+TOP_CONFIG = $(TOP_ROOT)/flow/top/config.mk
+TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/base
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# four threads on four pinned cores by default
+TOP_THREADS ?= 4
+TOP_CPUS ?= 8-11
+TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
+
+# The platform sets DONT_USE_CELLS itself, so it is given here on the command line.
+# DFFHQx4 has no scan twin, and the scan flop replaces DFFHQN later.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) \
+	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+# partition views, as config.mk finds them
+TOP_CHANNEL_VIEWS = $(wildcard $(TOP_ROOT)/build/channel/abstract/scmp_channel*)
+TOP_STANDIN_LEF = $(TOP_BUILD)/partition/scmp_channel.lef
+TOP_PACKAGES = $(TOP_ROOT)/rtl/common/scmp_pkg.sv $(TOP_ROOT)/rtl/channel/scmp_channel_pkg.sv
+
+TOP_SOURCES ?= $(TOP_ROOT)/rtl/top
+TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_SOURCES)/*.sv))
+TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/top/*.sdc))
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl)
+TOP_CTS_HOOKS = $(TOP_ROOT)/flow/top/post_cts.tcl
+
+# Stage keys
+# Each stage keeps its database under build/top and runs again only when the content of
+# its inputs changes, never on a touched date. Its .inputs file holds the hashes of its
+# files and the flow's settings, and is rewritten only when one of them differs.
+TOP_SETTINGS = $(TOP_DONT_USE) | $(TOP_THREADS) | $(TOP_SOURCES)
+define top_hash
+	@mkdir -p $(dir $(1))
+	@{ echo '$(TOP_SETTINGS)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
+endef
+
+.PHONY: top-partition-views top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-check-floorplan top-check-floorplan-broken top-picture top-place-report top-clean FORCE
+FORCE:
+
+# The partition's ports for the top's synthesis, and a stand-in abstract until its
+# flow writes the real one.
+top-partition-views: $(TOP_STANDIN_LEF)
+$(TOP_BUILD)/partition.inputs: FORCE
+	$(call top_hash,$@,$(TOP_ROOT)/flow/top/floorplan.py $(TOP_ROOT)/rtl/channel/scmp_channel.sv $(TOP_PACKAGES))
+$(TOP_STANDIN_LEF): $(TOP_BUILD)/partition.inputs
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/top/floorplan.py standin $(TOP_ROOT)/rtl/channel/scmp_channel.sv $(TOP_PACKAGES) $(@D)
+
+# synthesis
+top-synth: $(TOP_BUILD)/synth/1_synth.odb
+$(TOP_BUILD)/synth.inputs: $(TOP_STANDIN_LEF) FORCE
+	$(call top_hash,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/synth.tcl $(TOP_STANDIN_LEF) $(TOP_CHANNEL_VIEWS))
+$(TOP_BUILD)/synth/1_synth.odb: $(TOP_BUILD)/synth.inputs
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(@D)/1_synth.v
+	cp $(TOP_BUILD)/orfs/reports/asap7/scmp_top/base/synth_stat.txt $(@D)/synth_stat.txt
+	cp $(TOP_RESULTS)/1_synth.odb $@
+
+# floorplan: outline, macros and pin sides from the netlist, then the flow's floorplan,
+# taps and power grid
+top-floorplan: $(TOP_BUILD)/floorplan/2_floorplan.odb
+$(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth/1_synth.odb FORCE
+	$(call top_hash,$@,$< $(TOP_FLOORPLAN_HOOKS) $(TOP_SDC) $(TOP_CONFIG))
+$(TOP_BUILD)/floorplan/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
+	$(TOP_PIN) openroad -python -exit $(TOP_ROOT)/flow/top/floorplan.py plan $(TOP_BUILD)/synth/1_synth.odb $(TOP_BUILD)
+	$(TOP_ORFS) do-floorplan
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+# global placement, then legal placement
+top-global-place: $(TOP_BUILD)/place/3_3_place_gp.odb
+$(TOP_BUILD)/global_place.inputs: $(TOP_BUILD)/floorplan/2_floorplan.odb FORCE
+	$(call top_hash,$@,$< $(TOP_BUILD)/pin_placement.tcl $(TOP_SDC) $(TOP_CONFIG))
+$(TOP_BUILD)/place/3_3_place_gp.odb: $(TOP_BUILD)/global_place.inputs
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
+
+top-place: $(TOP_BUILD)/place/3_place.odb
+$(TOP_BUILD)/place.inputs: $(TOP_BUILD)/place/3_3_place_gp.odb FORCE
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG))
+$(TOP_BUILD)/place/3_place.odb: $(TOP_BUILD)/place.inputs
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+# clock tree, routing and the final database, as sign-off reads them
+top-cts: $(TOP_BUILD)/cts/4_cts.odb
+$(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place/3_place.odb FORCE
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_HOOKS))
+$(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts.inputs
+	$(TOP_ORFS) do-cts
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+top-route: $(TOP_BUILD)/route/5_route.odb
+$(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts/4_cts.odb FORCE
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG))
+$(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
+	$(TOP_ORFS) do-route
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+top-final: $(TOP_BUILD)/final/6_final.odb
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG))
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final.inputs
+	$(TOP_ORFS) do-finish do-gds
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.gds $(@D)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+# the project's own check of the placed floorplan
+top-check-floorplan: $(TOP_BUILD)/place/3_place.odb
+	openroad -python -exit $(TOP_ROOT)/scripts/check_top_floorplan.py $< $(TOP_CONFIG)
+
+top-clean:
+	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/synth $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/cts \
+	  $(TOP_BUILD)/route $(TOP_BUILD)/final $(TOP_BUILD)/*.inputs
+
+# layout picture of the placed top
+top-picture: $(TOP_BUILD)/place/3_3_place_gp.odb
+	openroad -python -exit $(TOP_ROOT)/flow/top/picture.py dump $< $(TOP_BUILD)/place/shapes.txt
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/top/picture.py draw $(TOP_BUILD)/place/shapes.txt $(TOP_BUILD)/place/picture.png
+
+# The check must fail on a placement broken on purpose.
+top-check-floorplan-broken: $(TOP_BUILD)/place/3_place.odb
+	openroad -python -exit $(TOP_ROOT)/tests/cases/top_floorplan_broken.py $< $(TOP_BUILD)/place/broken.odb
+	! openroad -python -exit $(TOP_ROOT)/scripts/check_top_floorplan.py $(TOP_BUILD)/place/broken.odb $(TOP_CONFIG)
+
+# slow-corner timing and congestion of the legal placement
+top-place-report: $(TOP_BUILD)/place/3_place.odb
+	$(TOP_ORFS) TOP_REPORT_ODB=$< TOP_REPORT_DIR=$(TOP_BUILD)/place/report \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_place.tcl run
