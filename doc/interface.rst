@@ -336,9 +336,11 @@ the slow and fast corners.
 Faults
 ------
 
-All fault outputs are ``core_clk`` outputs and sticky. A channel's faults are cleared
-only when the channel is reset in the third step of a stop (see the plan's Channel
-restart), or by a core reset.
+All fault outputs are ``core_clk`` outputs and sticky. A channel's fault pins stay set
+through a stop, so that a disable never hides a fault from the safety island, and they
+are cleared when the channel is enabled again or by a core reset. The fault bits of the
+channel's STATUS register follow the partition's own flags, which are cleared when the
+channel is reset in the third step of a stop.
 
 .. list-table::
    :header-rows: 1

@@ -42,7 +42,7 @@ channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROO
 channel_cts_inputs = $(CHANNEL_ROOT)/flow/common/post_cts.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
 channel_route_inputs =
 channel_final_inputs =
-channel_abstract_inputs =
+channel_abstract_inputs = $(CHANNEL_ROOT)/flow/channel/abstract.tcl $(channel_abstract_odb)
 
 define channel_key
 $(CHANNEL_KEYS)/$(1).sha: FORCE $(if $(2),$(CHANNEL_KEYS)/$(2).sha)
@@ -109,15 +109,27 @@ $(CHANNEL_BUILD)/final/6_final.odb: $(CHANNEL_KEYS)/final.sha | $(CHANNEL_BUILD)
 	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.sdc $(@D)/
 	cp $(CHANNEL_RESULTS)/6_final.odb $@
 
-# One timing view per session, so that each corner keeps its own clock-to-output.
-$(CHANNEL_BUILD)/abstract/scmp_channel.lef: $(CHANNEL_KEYS)/abstract.sha | $(CHANNEL_BUILD)/final/6_final.odb
-	mkdir -p $(@D)
-	$(CHANNEL_ORFS) do-generate_abstract CORNERS=slow
-	cp $(CHANNEL_RESULTS)/scmp_channel_slow.lib $(@D)/
-	$(CHANNEL_ORFS) do-generate_abstract CORNERS=fast
-	cp $(CHANNEL_RESULTS)/scmp_channel_fast.lib $(@D)/
-	cp $(CHANNEL_RESULTS)/scmp_channel.lef $@
-
 # floorplan and scan targets of the placed partition
 channel-check-floorplan: $(CHANNEL_BUILD)/placed.odb
 	$(PYTHON_EXE) $(CHANNEL_ROOT)/scripts/check_floorplan.py --level channel
+
+# Partition views: LEF and one Liberty a corner, each corner in a session of its
+# own. CHANNEL_ABSTRACT_SOURCE picks the stage; the top is placed on views of the
+# placed partition until the routed one exists.
+CHANNEL_ABSTRACT_SOURCE ?= final
+channel_abstract_odb = $(if $(filter placed,$(CHANNEL_ABSTRACT_SOURCE)),$(CHANNEL_BUILD)/placed.odb,$(CHANNEL_BUILD)/final/6_final.odb)
+channel_abstract_spef = $(CHANNEL_BUILD)/final/6_final.spef
+CHANNEL_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+channel_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(CHANNEL_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) $(CHANNEL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+$(CHANNEL_BUILD)/abstract/scmp_channel.lef: $(CHANNEL_KEYS)/abstract.sha | $(channel_abstract_odb)
+	mkdir -p $(@D)
+	for pair in slow:SS fast:FF typical:TT; do \
+	  corner=$${pair%%:*}; kit=$${pair##*:}; \
+	  case $$kit in SS) libs="$(call channel_corner_libs,SS)";; FF) libs="$(call channel_corner_libs,FF)";; *) libs="$(call channel_corner_libs,TT)";; esac; \
+	  ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$(channel_abstract_odb) ABSTRACT_SPEF=$(channel_abstract_spef) \
+	  ABSTRACT_PROPAGATED=$(if $(filter placed,$(CHANNEL_ABSTRACT_SOURCE)),0,1) \
+	  ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(@D) CHANNEL_ROOT=$(CHANNEL_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -exit -no_splash -threads $(CHANNEL_THREADS) $(CHANNEL_ROOT)/flow/channel/abstract.tcl \
+	    > $(@D)/abstract_$$corner.log 2>&1 || { tail -20 $(@D)/abstract_$$corner.log; exit 1; }; \
+	done

@@ -1,0 +1,40 @@
+# Saury-SCMP build: flow stages of both levels, bench, models and sign-off
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+.PHONY: all test ci bench model model-test vectors signoff signoff-channel signoff-top views
+
+all: views
+
+include flow/channel/channel.mk
+include flow/top/top.mk
+
+# reference model and its vectors
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+vectors:
+	$(PYTHON) model/make_vectors.py
+
+# Murphi models of the buffer handover, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+	bash model/murphi/run.sh
+
+# local bench build and runs
+bench:
+	bash tb/run_local.sh
+
+# the continuous-integration set, as .ci/run calls it
+ci test:
+	bash scripts/ci.sh
+
+# full sign-off of both levels, partition first
+signoff: signoff-channel signoff-top
+
+signoff-channel: channel-abstract
+	$(SIGNOFF) run signoff/scmp_channel.toml
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/scmp_top.toml

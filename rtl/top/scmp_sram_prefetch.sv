@@ -1,0 +1,47 @@
+// Prefetch buffer SRAM, 256 words of 256 bits from two 128-bit macros side by side
+module scmp_sram_prefetch (
+  input  logic         clock,
+  input  logic         chip_enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  logic         read_last;
+  logic [255:0] macro_data;
+  logic [255:0] held_data;
+
+  fakeram_256x128 u_macro_low (
+    .clk(clock),
+    .ce_in(chip_enable),
+    .we_in(write_enable),
+    .addr_in(address),
+    .wd_in(write_data[127:0]),
+    .rd_out(macro_data[127:0])
+  );
+
+  fakeram_256x128 u_macro_high (
+    .clk(clock),
+    .ce_in(chip_enable),
+    .we_in(write_enable),
+    .addr_in(address),
+    .wd_in(write_data[255:128]),
+    .rd_out(macro_data[255:128])
+  );
+
+  // The macros drive X on their outputs when not enabled, so the word of the
+  // last read is held here until the next read.
+  always_ff @(posedge clock) begin
+    read_last <= chip_enable & ~write_enable;
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_last) begin
+      held_data <= macro_data;
+    end
+  end
+
+  assign read_data = read_last ? macro_data : held_data;
+
+endmodule

@@ -1,0 +1,172 @@
+// Runs of the tile and region checks: frame_rows and regions
+module scmp_tb_runs_check;
+  import scmp_tb_pkg::*;
+
+  localparam int TOP = 0;
+  localparam int CRC = 0;
+  localparam int REGION = 1;
+  localparam int MEMORY = 3;
+  localparam int STREAM = 4;
+
+  logic [31:0] kept_reference = 0;
+
+  task automatic start_channel(input int channel, input int tiles_per_row, input int lines, input bit layers);
+    scmp_tb.u_tasks.set_format(channel, tiles_per_row, lines);
+    if (layers) begin
+      scmp_tb.u_tasks.set_layers(channel);
+    end
+    scmp_tb.u_tasks.program_channel(channel);
+    if (layers) begin
+      scmp_tb.u_tasks.load_icons(channel);
+    end
+  endtask
+
+  task automatic run_channels(input logic [3:0] mask);
+    scmp_tb.u_driver.rate = 1769;
+    scmp_tb.u_tasks.set_enables(mask);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        scmp_tb.u_tasks.feed[channel] = 1;
+        lane[channel].every_frame = 1;
+      end
+    end
+  endtask
+
+  // stop new frames and wait until the newest one is shown again and again
+  task automatic settle(input int channel);
+    scmp_tb.u_tasks.feed[channel] = 0;
+    while (scmp_tb.u_driver.pending[channel].size() > 0 || scmp_tb.u_driver.active[channel]) begin
+      scmp_tb.u_tasks.core_cycles(200);
+    end
+    scmp_tb.u_tasks.wait_shown(channel, 2, 200);
+    scmp_tb.u_tasks.expect_true(completed[channel].size() > 0
+                                && lane[channel].last_sequence == completed[channel][completed[channel].size() - 1].number,
+                                $sformatf("lane %0d shows its newest frame %0d", channel, lane[channel].last_sequence));
+  endtask
+
+  function automatic logic [39:0] shown_base(input int channel);
+    return scmp_tb.u_noc.region_base[scmp_tb.u_noc.last_read_region[channel]];
+  endfunction
+
+  task automatic frame_rows();
+    logic [39:0] base;
+    logic [39:0] word_address;
+    logic [63:0] value;
+    logic [31:0] seed;
+    real latency_axi;
+    real lead_lane;
+    scmp_tb.watchdog_ns = 600000;
+    start_channel(0, 1, 112, 0);
+    start_channel(3, 2, 112, 0);
+    run_channels(4'b1001);
+    scmp_tb.u_tasks.wait_all_shown(4'b1001, 2, 300);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC] == 4'd0, "tile CRCs of 112-line frames agree");
+
+    // a bottom tile of 64 lines instead of 48
+    scmp_tb.u_tasks.feed[0] = 0;
+    scmp_tb.u_faults.allowed[STREAM][0] = 1;
+    scmp_tb.u_tasks.queue_frames(0, 1, 1);
+    scmp_tb.u_tasks.queue_frames(0, 2);
+    settle(0);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'b0001, "padded tile raises fault_stream[0]");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h10, "FAULT shows the stream fault");
+
+    // a background word changed with its check byte, once this frame has read tile 0
+    scmp_tb.u_tasks.wait_line(0, 90);
+    base = shown_base(0);
+    seed = frame_seed(0, lane[0].last_sequence);
+    word_address = base + 40'(10 * 512 + 5 * 8);
+    value = scmp_tb.u_noc.memory_word(word_address) ^ 64'h00000400_00100001;
+    scmp_tb.u_noc.corrupt_word(word_address, value);
+    background_override[override_key(seed, 10, 10)] = value[31:0];
+    background_override[override_key(seed, 11, 10)] = value[63:32];
+    scmp_tb.u_noc.watch_beat = 35'((base + 40'(63 * 512 + 15 * 32)) >> 5);
+    lane[0].watch_x = 127;
+    lane[0].watch_y = 63;
+    scmp_tb.u_faults.allowed[CRC][0] = 1;
+    scmp_tb.u_tasks.wait_shown(0, 1, 100);
+    scmp_tb.u_tasks.wait_line(0, 70);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC] == 4'b0001, "changed background word raises fault_crc[0]");
+    latency_axi = (scmp_tb.u_faults.rise_time[CRC][0] - scmp_tb.u_noc.watch_time) / scmp_tb.core_period;
+    lead_lane = (real'(lane[0].watch_ps) / 1000.0 - scmp_tb.u_faults.rise_time[CRC][0]) / scmp_tb.core_period;
+    $display("NOTE fault_crc rises %0.1f core cycles after the AXI beat with the tile's last pixel, %0.1f core cycles before that pixel is on the lane",
+             latency_axi, lead_lane);
+    scmp_tb.u_tasks.expect_true(latency_axi > 0.0, "fault_crc rises after the tile's last pixel is read");
+    scmp_tb.u_tasks.expect_true(lead_lane >= -5.0, "fault_crc rises within 5 core cycles of the pixel passing the CRC");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'd0, "the changed word passes ECC");
+  endtask
+
+  task automatic expect_signature(input int channel, input int layer, input string name);
+    scmp_tb.u_tasks.expect_register(channel + 1, 16 * layer + 8'h0B, 32'hFFFFFFFF, region_signature(channel, layer),
+                                    $sformatf("REGION_SIGNATURE of layer %0d %s", layer, name));
+  endtask
+
+  // restart the channel with a change that the kept reference does not match
+  task automatic region_case(input string name);
+    scmp_tb.u_tasks.expect_true(region_signature(0, 0) != kept_reference,
+                                $sformatf("%s changes the signature of layer 0", name));
+    scmp_tb.u_tasks.set_enables(4'b0001);
+    scmp_tb.u_tasks.feed[0] = 1;
+    scmp_tb.u_tasks.wait_shown(0, 2, 200);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[REGION] == 4'b0001, $sformatf("%s raises fault_region[0]", name));
+    expect_signature(0, 0, name);
+    scmp_tb.u_tasks.feed[0] = 0;
+    scmp_tb.u_driver.hold[0] = 1;
+    scmp_tb.u_driver.invalidate(0);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.wait_stopped(4'b0001);
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_region == 4'd0, "the stop clears fault_region");
+    scmp_tb.u_faults.clear_seen();
+    scmp_tb.u_driver.hold[0] = 0;
+  endtask
+
+  task automatic regions();
+    logic [1:0] row [64];
+    int column;
+    scmp_tb.watchdog_ns = 700000;
+    start_channel(0, 1, 80, 1);
+    run_channels(4'b0001);
+    scmp_tb.u_tasks.wait_shown(0, 3, 200);
+    scmp_tb.u_tasks.expect_true(lane[0].distinct_frames >= 2, "the background changes under the telltales");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[REGION] == 4'd0, "no region fault over a changing background");
+    expect_signature(0, 0, "as programmed");
+    expect_signature(0, 1, "as programmed");
+    kept_reference = region_signature(0, 0);
+    scmp_tb.u_faults.allowed[REGION][0] = 1;
+    scmp_tb.u_tasks.feed[0] = 0;
+    scmp_tb.u_driver.hold[0] = 1;
+    scmp_tb.u_driver.invalidate(0);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.wait_stopped(4'b0001);
+    scmp_tb.u_driver.hold[0] = 0;
+
+    // one opaque icon pixel of layer 0 takes the other opaque colour
+    column = 0;
+    while (column < 23 && icon[0][0][2][column] != 2'd1) begin
+      column++;
+    end
+    scmp_tb.u_tasks.expect_true(icon[0][0][2][column] == 2'd1, $sformatf("icon row 2 has an opaque pixel at %0d", column));
+    icon[0][0][2][column] = 2'd3;
+    scmp_tb.u_tasks.load_icon_rows(0, 0, 1, 0, 2);
+    region_case("a changed icon pixel");
+    icon[0][0][2][column] = 2'd1;
+    scmp_tb.u_tasks.load_icon_rows(0, 0, 1, 0, 2);
+
+    // the icon moved by 20 pixels, region and reference kept
+    channel_config[0].layer[0].x = channel_config[0].layer[0].x + 20;
+    scmp_tb.u_tasks.write_register(1, 8'h01, {4'd0, 12'(channel_config[0].layer[0].y), 4'd0,
+                                              12'(channel_config[0].layer[0].x)});
+    region_case("the icon moved by 20 pixels");
+    channel_config[0].layer[0].x = channel_config[0].layer[0].x - 20;
+    scmp_tb.u_tasks.write_register(1, 8'h01, {4'd0, 12'(channel_config[0].layer[0].y), 4'd0,
+                                              12'(channel_config[0].layer[0].x)});
+
+    // two icon rows swapped
+    row = icon[0][0][1];
+    icon[0][0][1] = icon[0][0][2];
+    icon[0][0][2] = row;
+    scmp_tb.u_tasks.load_icon_rows(0, 0, 2, 0, 1);
+    region_case("two icon rows swapped");
+  endtask
+
+endmodule

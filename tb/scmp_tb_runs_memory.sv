@@ -1,0 +1,99 @@
+// Runs of the read path: ecc and underflow
+module scmp_tb_runs_memory;
+  import scmp_tb_pkg::*;
+
+  localparam int TOP = 0;
+  localparam int UNDERFLOW = 2;
+  localparam int MEMORY = 3;
+
+  // flip one bit of a line word or of its check byte on the next read
+  function automatic void flip(input logic [39:0] base, input int line, input int word, input int bit_index,
+                               input bit check_byte);
+    logic [34:0] beat;
+    int position;
+    if (check_byte) begin
+      beat = 35'((base + 40'(CHECK_OFFSET + line * 64 + (word / 32) * 32)) >> 5);
+      position = (word % 32) * 8 + bit_index;
+    end else begin
+      beat = 35'((base + 40'(line * 512 + (word / 4) * 32)) >> 5);
+      position = (word % 4) * 64 + bit_index;
+    end
+    if (!scmp_tb.u_noc.flip_mask.exists(beat)) begin
+      scmp_tb.u_noc.flip_mask[beat] = '0;
+    end
+    scmp_tb.u_noc.flip_mask[beat][position] = ~scmp_tb.u_noc.flip_mask[beat][position];
+  endfunction
+
+  task automatic ecc();
+    logic [39:0] base;
+    scmp_tb.watchdog_ns = 500000;
+    scmp_tb.u_runs_check.start_channel(0, 1, 80, 0);
+    scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
+    scmp_tb.u_runs_check.run_channels(4'b0011);
+    scmp_tb.u_runs_check.settle(0);
+    scmp_tb.u_runs_check.settle(1);
+
+    // single errors in data and check bytes, after this frame has read those lines
+    scmp_tb.u_tasks.wait_line(0, 70);
+    base = scmp_tb.u_runs_check.shown_base(0);
+    flip(base, 30, 3, 17, 0);
+    flip(base, 40, 2, 5, 1);
+    flip(base, 50, 9, 60, 0);
+    flip(base, 55, 40, 0, 1);
+    scmp_tb.u_tasks.wait_shown(0, 2, 100);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.flips_delivered == 4, "four single-bit errors read");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd4, "ECC_COUNT of channel 0 counts four corrected words");
+    scmp_tb.u_tasks.expect_true(lane[0].error_count == 0, "corrected pixels are right");
+
+    // a double error on channel 0 and a read error response on channel 1
+    scmp_tb.u_faults.allowed[MEMORY] = 4'b0011;
+    scmp_tb.u_tasks.wait_line(0, 70);
+    dont_care_line[0] = 20;
+    flip(scmp_tb.u_runs_check.shown_base(0), 20, 6, 3, 0);
+    flip(scmp_tb.u_runs_check.shown_base(0), 20, 6, 44, 0);
+    scmp_tb.u_tasks.wait_line(1, 70);
+    dont_care_line[1] = 33;
+    scmp_tb.u_noc.read_error_low = scmp_tb.u_runs_check.shown_base(1) + 40'(33 * 512);
+    scmp_tb.u_noc.read_error_high = scmp_tb.u_runs_check.shown_base(1) + 40'(34 * 512);
+    scmp_tb.u_noc.read_error_count = 1;
+    scmp_tb.u_tasks.wait_shown(0, 1, 100);
+    scmp_tb.u_tasks.wait_shown(1, 2, 100);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'b0011,
+                                $sformatf("double error and read SLVERR raise fault_memory (%b)",
+                                          scmp_tb.u_faults.seen[MEMORY]));
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.read_errors_delivered == 1, "one read SLVERR delivered");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd4, "ECC_COUNT does not count the double error");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h1D, 32'hFFFF, 32'd0, "ECC_COUNT of channel 1");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h03, "FAULT shows both memory faults");
+  endtask
+
+  task automatic underflow();
+    logic [31:0] data;
+    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
+    scmp_tb.u_runs_check.run_channels(4'b0010);
+    scmp_tb.u_tasks.wait_shown(1, 2, 200);
+
+    // reads stall from line 10 until the lane has run dry
+    lane[1].underflow_allowed = 1;
+    lane[1].every_frame = 0;
+    scmp_tb.u_faults.allowed[UNDERFLOW][1] = 1;
+    scmp_tb.u_tasks.wait_line(1, 10);
+    scmp_tb.u_noc.read_stall = 1;
+    while (lane[1].underflow_blanks == 0 && lane[1].v < 79) begin
+      scmp_tb.u_tasks.core_cycles(20);
+    end
+    scmp_tb.u_noc.read_stall = 0;
+    scmp_tb.u_tasks.expect_true(lane[1].underflow_blanks == 1,
+                                $sformatf("lane 1 blanked mid-frame at line %0d", lane[1].v));
+    scmp_tb.u_tasks.core_cycles(100);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[UNDERFLOW] == 4'b0010, "fault_underflow[1] raised");
+    lane[1].underflow_allowed = 0;
+    scmp_tb.u_tasks.wait_shown(1, 2, 150);
+    scmp_tb.u_tasks.expect_true(lane[1].error_count == 0, "the next shown frames start aligned");
+    scmp_tb.u_tasks.read_register(2, 8'h24, data);
+    scmp_tb.u_tasks.expect_true(data[15:0] >= 1 && data[18],
+                                $sformatf("STATUS of channel 1 counts the underflow (%h)", data));
+  endtask
+
+endmodule

@@ -1,0 +1,292 @@
+// Runs of resets and stops: core_reset, pixel_reset, ring_reset and disable
+module scmp_tb_runs_reset;
+  import scmp_tb_pkg::*;
+
+  localparam int TOP = 0;
+
+  task automatic start_channels(input logic [3:0] mask, input int layer_mask = 0);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        scmp_tb.u_tasks.set_format(channel, 1, 80);
+        if (layer_mask[channel]) begin
+          scmp_tb.u_tasks.set_layers(channel);
+        end
+        scmp_tb.u_tasks.program_channel(channel);
+        if (layer_mask[channel]) begin
+          scmp_tb.u_tasks.load_icons(channel);
+        end
+      end
+    end
+    scmp_tb.u_driver.rate = 1769;
+    scmp_tb.u_tasks.set_enables(mask);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        scmp_tb.u_tasks.feed[channel] = 1;
+        lane[channel].every_frame = 1;
+      end
+    end
+    scmp_tb.u_tasks.wait_all_shown(mask, 2, 200);
+  endtask
+
+  // wait for a write burst with at least some beats sent and reads outstanding
+  task automatic wait_traffic(input int beats, input int timeout_cycles = 2000);
+    int cycles;
+    cycles = 0;
+    while (!(scmp_tb.u_axi_checker.open_write_beats >= beats && scmp_tb.u_noc.reads_outstanding > 0)
+           && cycles < timeout_cycles) begin
+      @(posedge scmp_tb.core_clk);
+      cycles++;
+    end
+    scmp_tb.u_tasks.expect_true(cycles < timeout_cycles,
+                                $sformatf("a write burst has %0d beats sent with %0d reads outstanding",
+                                          scmp_tb.u_axi_checker.open_write_beats, scmp_tb.u_noc.reads_outstanding));
+  endtask
+
+  task automatic core_reset();
+    scmp_tb.watchdog_ns = 400000;
+    start_channels(4'hF, 4'b0001);
+    wait_traffic(4);
+
+    // core reset alone, the NoC with it; configuration stays in the ring stations
+    for (int channel = 0; channel < 4; channel++) begin
+      lane_stop(channel);
+    end
+    scmp_tb.u_faults.clear_allowed = 4'hF;
+    @(negedge scmp_tb.core_clk);
+    #0.2;
+    scmp_tb.core_rst_n = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      completed[channel].delete();
+    end
+    scmp_tb.u_tasks.core_cycles(64);
+    scmp_tb.u_driver.clear_first_accept();
+    @(negedge scmp_tb.core_clk);
+    scmp_tb.core_rst_n = 1;
+    for (int channel = 0; channel < 4; channel++) begin
+      lane_start(channel);
+    end
+
+    // first allowed cycle on the ring and stream ports
+    fork
+      begin
+        logic [31:0] data;
+        scmp_tb.u_tasks.read_register(TOP, 8'h01, data);
+        scmp_tb.u_tasks.expect_true(data[3:0] == 4'hF, $sformatf("ENABLE kept through the core reset (%h)", data));
+      end
+      begin
+        scmp_tb.u_tasks.core_cycles(8);
+        scmp_tb.u_tasks.expect_true(scmp_tb.u_driver.first_accept_edge == 4,
+                                    $sformatf("first beat after core reset taken on edge %0d, expected 4",
+                                              scmp_tb.u_driver.first_accept_edge));
+      end
+    join
+    scmp_tb.u_faults.clear_allowed = 4'h0;
+    scmp_tb.u_tasks.wait_all_shown(4'hF, 2, 200);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.expect_true(lane[channel].error_count == 0 && lane[channel].frames_shown >= 4,
+                                  $sformatf("lane %0d shows clean frames after the core reset", channel));
+    end
+    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'd0, "FAULT after the core reset");
+  endtask
+
+  task automatic pixel_reset();
+    int shown [4];
+    scmp_tb.watchdog_ns = 400000;
+    start_channels(4'hF);
+
+    // mid-line of channel 2 with its reads outstanding
+    scmp_tb.u_tasks.wait_line(2, 30);
+    scmp_tb.u_tasks.core_cycles(60);
+    scmp_tb.u_noc.read_data_hold = 1;
+    begin
+      int cycles;
+      cycles = 0;
+      while (cycles < 400 && !(scmp_tb.u_noc.ar_region_q.size() > 0
+                               && scmp_tb.u_noc.ar_region_q[scmp_tb.u_noc.ar_region_q.size() - 1] / 2 == 2)) begin
+        @(posedge scmp_tb.core_clk);
+        cycles++;
+      end
+      scmp_tb.u_tasks.expect_true(cycles < 400, "a read of channel 2 is outstanding");
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      shown[channel] = lane[channel].frames_shown;
+    end
+    scmp_tb.u_driver.hold[2] = 1;
+    scmp_tb.u_driver.invalidate(2);
+    scmp_tb.u_tasks.feed[2] = 0;
+    completed[2].delete();
+    scmp_tb.u_faults.clear_allowed[2] = 1;
+    #1.3;
+    scmp_tb.pix_rst_n2 = 0;
+    scmp_tb.u_tasks.core_cycles(300);
+    scmp_tb.u_noc.read_data_hold = 0;
+    scmp_tb.u_tasks.core_cycles(2000);
+    @(negedge scmp_tb.pix_clk2);
+    scmp_tb.pix_rst_n2 = 1;
+
+    // channel 2 runs again before it gets new frames
+    scmp_tb.u_tasks.wait_running(4'b0100);
+    scmp_tb.u_faults.clear_allowed[2] = 0;
+    scmp_tb.u_tasks.core_cycles(100);
+    scmp_tb.u_driver.hold[2] = 0;
+    scmp_tb.u_tasks.feed[2] = 1;
+    scmp_tb.u_tasks.wait_shown(2, 2, 200);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (channel != 2) begin
+        scmp_tb.u_tasks.expect_true(lane[channel].frames_shown > shown[channel] + 2 && lane[channel].error_count == 0,
+                                    $sformatf("lane %0d undisturbed by the pixel reset of channel 2", channel));
+      end
+    end
+    scmp_tb.u_tasks.expect_true(lane[2].error_count == 0, "lane 2 shows clean aligned frames after its reset");
+  endtask
+
+  // ICON_ADDR is an unconfigured register, so its value shows whether a packet was taken
+  task automatic ring_edge_case(input int edge_number, input logic [31:0] value);
+    logic [31:0] data;
+    bit returns;
+    returns = (edge_number == 4);
+    @(negedge scmp_tb.ring_clk);
+    scmp_tb.ring_rst_n = 0;
+    scmp_tb.u_ring.abandon();
+    scmp_tb.u_tasks.ring_cycles(3);
+    scmp_tb.u_tasks.expect_true(!scmp_tb.ring_ready, "ring_ready is low in ring reset");
+    if (edge_number == 0) begin
+      void'(scmp_tb.u_ring.queue_packet(TOP, 1, 8'h04, value, 8'h01, 0, 1));
+      scmp_tb.u_tasks.ring_cycles(10);
+    end
+    @(posedge scmp_tb.ring_clk);
+    if (edge_number == 1) begin
+      void'(scmp_tb.u_ring.queue_packet(TOP, 1, 8'h04, value, 8'h01, 0, 1));
+    end
+    @(negedge scmp_tb.ring_clk);
+    scmp_tb.ring_rst_n = 1;
+    for (int edge_index = 1; edge_index < edge_number; edge_index++) begin
+      @(posedge scmp_tb.ring_clk);
+      if (edge_index == edge_number - 1) begin
+        void'(scmp_tb.u_ring.queue_packet(TOP, 1, 8'h04, value, 8'h01, returns, 1));
+      end
+    end
+    scmp_tb.u_tasks.ring_cycles(30);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_ring.ready_seen[1] == 0 && scmp_tb.u_ring.ready_seen[2] == 0
+                                && scmp_tb.u_ring.ready_seen[3] == 0 && scmp_tb.u_ring.ready_seen[4] == 1,
+                                $sformatf("ring_ready %0d%0d%0d%0d on edges 1 to 4 after ring reset",
+                                          scmp_tb.u_ring.ready_seen[1], scmp_tb.u_ring.ready_seen[2],
+                                          scmp_tb.u_ring.ready_seen[3], scmp_tb.u_ring.ready_seen[4]));
+    scmp_tb.u_tasks.read_register(TOP, 8'h04, data);
+    scmp_tb.u_tasks.expect_true((data & 32'h3FF) == (returns ? value : 32'd0),
+                                $sformatf("write sent %s leaves ICON_ADDR %h",
+                                          edge_number == 0 ? "in ring reset" : $sformatf("at ring edge %0d", edge_number),
+                                          data));
+  endtask
+
+  task automatic ring_reset();
+    logic [31:0] data;
+    scmp_tb.watchdog_ns = 400000;
+    start_channels(4'b0011, 4'b0001);
+
+    // ring reset alone with a write burst half sent and reads outstanding
+    scmp_tb.u_noc.write_hold_after_beats = 8;
+    scmp_tb.u_noc.read_data_hold = 1;
+    wait_traffic(8);
+    for (int channel = 0; channel < 2; channel++) begin
+      lane_stop(channel);
+      scmp_tb.u_tasks.feed[channel] = 0;
+      scmp_tb.u_driver.hold[channel] = 1;
+      scmp_tb.u_driver.invalidate(channel);
+    end
+    scmp_tb.u_faults.clear_allowed = 4'hF;
+    @(negedge scmp_tb.ring_clk);
+    scmp_tb.ring_rst_n = 0;
+    scmp_tb.u_ring.abandon();
+    scmp_tb.u_tasks.ring_cycles(20);
+    scmp_tb.u_noc.write_hold_after_beats = -1;
+    scmp_tb.u_noc.read_data_hold = 0;
+    @(negedge scmp_tb.ring_clk);
+    scmp_tb.ring_rst_n = 1;
+    scmp_tb.u_tasks.enable_mask = 4'd0;
+    scmp_tb.u_tasks.ring_cycles(4);
+    scmp_tb.u_tasks.wait_stopped(4'hF);
+    scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'd0, "ENABLE after ring reset");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h10, 32'hFFFFFFFF, 32'd0, "BASE0_LO of channel 0 after ring reset");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h14, 32'hFFFFFFFF, 32'h0870001E, "FRAME of channel 0 after ring reset");
+    scmp_tb.u_tasks.expect_register(1, 8'h20, 32'h7FF, 32'd1920, "H_ACTIVE of channel 0 after ring reset");
+    scmp_tb.u_tasks.expect_register(1, 8'h00, 32'h3, 32'd0, "LAYER_CTRL of channel 0 after ring reset");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_axi_checker.idle(), "AXI idle after the drain");
+
+    // a write in reset and at each of the first four ring edges
+    ring_edge_case(0, 32'h155);
+    ring_edge_case(1, 32'h1A6);
+    ring_edge_case(2, 32'h2B7);
+    ring_edge_case(3, 32'h3C8);
+    ring_edge_case(4, 32'h1D9);
+
+    // configured again, channel 0 shows a clean frame
+    scmp_tb.u_faults.clear_allowed = 4'h0;
+    scmp_tb.u_driver.hold[0] = 0;
+    scmp_tb.u_tasks.program_channel(0);
+    scmp_tb.u_tasks.load_icons(0);
+    scmp_tb.u_tasks.set_enables(4'b0001);
+    scmp_tb.u_tasks.feed[0] = 1;
+    scmp_tb.u_tasks.wait_shown(0, 2, 200);
+  endtask
+
+  // disable mid-frame early in a line, a burst half sent and reads outstanding
+  task automatic disable_channel();
+    logic [31:0] data;
+    logic [31:0] old_blank;
+    scmp_tb.watchdog_ns = 400000;
+    start_channels(4'b0001, 4'b0001);
+    scmp_tb.u_tasks.wait_line(0, 20);
+    scmp_tb.u_noc.write_hold_after_beats = 8;
+    scmp_tb.u_noc.read_data_hold = 1;
+    scmp_tb.u_noc.write_response_hold = 1;
+    wait_traffic(8, 400);
+    while (!(lane[0].h == 0 && lane[0].v < 60)) begin
+      @(posedge scmp_tb.core_clk);
+    end
+    scmp_tb.u_tasks.feed[0] = 0;
+    scmp_tb.u_driver.hold[0] = 1;
+    scmp_tb.u_driver.invalidate(0);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.core_cycles(300);
+    scmp_tb.u_noc.write_hold_after_beats = -1;
+    scmp_tb.u_noc.read_data_hold = 0;
+
+    // write responses held, so the channel is still draining
+    old_blank = pack_blank(channel_config[0].h_front, channel_config[0].h_sync, channel_config[0].h_back);
+    scmp_tb.u_tasks.read_register(TOP, 8'h02, data);
+    scmp_tb.u_tasks.expect_true(!data[0], $sformatf("channel 0 not yet stopped while draining (STATUS %h)", data));
+    scmp_tb.u_tasks.write_register(1, 8'h21, pack_blank(5, 4, 3), 1);
+    scmp_tb.u_tasks.write_register(TOP, 8'h04, {22'd0, 2'd0, 8'd10});
+    scmp_tb.u_tasks.write_register(TOP, 8'h05, 32'hFFFFFFFF);
+    scmp_tb.u_tasks.write_register(TOP, 8'h06, 32'hFFFFFFFF, 1);
+    scmp_tb.u_ring.flush();
+    scmp_tb.u_tasks.read_register(TOP, 8'h02, data);
+    scmp_tb.u_tasks.expect_true(!data[0], $sformatf("refused writes were sent while draining (STATUS %h)", data));
+    scmp_tb.u_tasks.expect_register(1, 8'h21, 32'hFFFFFF, old_blank, "H_BLANK kept after a refused write");
+    scmp_tb.u_noc.write_response_hold = 0;
+    scmp_tb.u_tasks.wait_stopped(4'b0001);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_axi_checker.idle(), "AXI idle after the drain");
+
+    // taken once stopped: a new porch, a moved icon and a changed icon row
+    scmp_tb.u_tasks.set_format(0, 1, 80, 5, 4, 3);
+    channel_config[0].layer[0].x = 44;
+    channel_config[0].layer[0].region_x0 = 44;
+    channel_config[0].layer[0].region_x1 = 67;
+    for (int column = 0; column < icon_edge; column++) begin
+      icon[0][0][3][column] = 2'(column % 4);
+    end
+    scmp_tb.u_tasks.program_channel(0);
+
+    // row 5 of layer 0 is not loaded again, so it shows whether the refused load changed it
+    scmp_tb.u_tasks.load_icon_rows(0, 0, 4);
+    scmp_tb.u_tasks.load_icon_rows(0, 1, channel_config[0].layer[1].height);
+    scmp_tb.u_tasks.expect_register(1, 8'h21, 32'hFFFFFF, pack_blank(5, 4, 3), "H_BLANK taken once stopped");
+    scmp_tb.u_driver.hold[0] = 0;
+    scmp_tb.u_tasks.set_enables(4'b0001);
+    scmp_tb.u_tasks.feed[0] = 1;
+    scmp_tb.u_tasks.wait_shown(0, 2, 200);
+    scmp_tb.u_tasks.expect_true(lane[0].error_count == 0, "clean frames after the re-enable");
+  endtask
+
+endmodule

@@ -1,0 +1,218 @@
+// Runs of the stream and handover: workload, capacity, standby and handover
+module scmp_tb_runs_stream;
+  import scmp_tb_pkg::*;
+
+  localparam int TOP = 0;
+
+  // all four channels, one tile wide and 80 lines, with both telltales
+  task automatic setup_channels(input logic [3:0] mask, input bit layers);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        scmp_tb.u_tasks.set_format(channel, 1, 80);
+        if (layers) begin
+          scmp_tb.u_tasks.set_layers(channel);
+        end
+        scmp_tb.u_tasks.program_channel(channel);
+        if (layers) begin
+          scmp_tb.u_tasks.load_icons(channel);
+        end
+      end
+    end
+    scmp_tb.u_ring.flush();
+  endtask
+
+  // registers of a running channel that has seen no error
+  task automatic check_clean_registers(input int channel);
+    scmp_tb.u_tasks.expect_register(TOP, 8'h15 + 8 * channel, 32'hFFFF, 32'd0, $sformatf("ECC_COUNT of channel %0d", channel));
+    scmp_tb.u_tasks.expect_register(channel + 1, 8'h24, 32'h000FFFFF, 32'd0, $sformatf("STATUS of channel %0d", channel));
+  endtask
+
+  task automatic workload();
+    logic [31:0] data;
+    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.u_tasks.expect_register(TOP, 8'h00, 32'hFFFFFFFF, 32'h53434D50, "ID");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'h1FF, 32'h00F, "STATUS after reset");
+    scmp_tb.u_tasks.expect_register(1, 8'h24, 32'h000FFFFF, 32'h80000, "channel 0 STATUS after reset");
+    scmp_tb.u_ring.gap_percent = 10;
+    setup_channels(4'hF, 1);
+    scmp_tb.u_ring.gap_percent = 0;
+    scmp_tb.u_noc.aw_ready_percent = 80;
+    scmp_tb.u_noc.w_ready_percent = 90;
+    scmp_tb.u_noc.ar_ready_percent = 80;
+    scmp_tb.u_noc.r_valid_percent = 90;
+    scmp_tb.u_driver.rate = 1769;
+    scmp_tb.u_tasks.set_enables(4'hF);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.feed[channel] = 1;
+      lane[channel].every_frame = 1;
+    end
+    scmp_tb.u_tasks.wait_running(4'hF);
+    scmp_tb.u_tasks.wait_all_shown(4'hF, 4, 300);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.expect_true(lane[channel].distinct_frames >= 2,
+                                  $sformatf("lane %0d showed %0d distinct frames", channel, lane[channel].distinct_frames));
+      scmp_tb.u_tasks.expect_true(lane[channel].largest_step <= 2,
+                                  $sformatf("lane %0d never skipped two frames in a row", channel));
+      check_clean_registers(channel);
+    end
+    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'd0, "FAULT");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'hFF, 32'hF0, "STATUS while running");
+  endtask
+
+  task automatic capacity();
+    longint start_beats;
+    longint start_cycle;
+    longint pixels_per_kcycle;
+    scmp_tb.watchdog_ns = 300000;
+    setup_channels(4'hF, 0);
+    scmp_tb.u_driver.rate = 0;
+    scmp_tb.u_noc.read_latency = 12;
+    scmp_tb.u_noc.write_latency = 6;
+    scmp_tb.u_tasks.set_enables(4'hF);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.feed[channel] = 1;
+      lane[channel].every_frame = 1;
+    end
+
+    // steady window after the first frames are under way
+    scmp_tb.u_tasks.core_cycles(4000);
+    start_beats = scmp_tb.u_driver.accepted_beats;
+    start_cycle = scmp_tb.u_driver.cycle;
+    scmp_tb.u_tasks.core_cycles(20000);
+    pixels_per_kcycle = (scmp_tb.u_driver.accepted_beats - start_beats) * 8 * 1000
+                        / (scmp_tb.u_driver.cycle - start_cycle);
+    $display("FIGURE stream_pixels_per_kcycle %0d", pixels_per_kcycle);
+    scmp_tb.u_tasks.expect_true(pixels_per_kcycle >= 1900,
+                                $sformatf("stream takes %0d pixels per 1,000 cycles, at least 1900", pixels_per_kcycle));
+    scmp_tb.u_tasks.wait_all_shown(4'hF, 2, 200);
+  endtask
+
+  task automatic standby();
+    logic [31:0] data;
+    longint axi_busy;
+    scmp_tb.watchdog_ns = 100000;
+    scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'd0, "ENABLE after reset");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'h1FF, 32'h00F, "STATUS after reset");
+
+    // idle first, then tiles for every channel at the 4K60 pacing
+    scmp_tb.u_driver.check_ready_high = 1;
+    scmp_tb.u_tasks.core_cycles(3000);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_driver.error_count == 0, "cmp_ready stays 1 with no stream traffic");
+
+    // while tiles arrive the intake may run, and takes them at the rate it takes enabled ones
+    scmp_tb.u_driver.check_ready_high = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.set_format(channel, 1, 80);
+      scmp_tb.u_tasks.queue_frames(channel, 3);
+    end
+    scmp_tb.u_driver.rate = 1769;
+    axi_busy = 0;
+    fork
+      begin
+        repeat (30000) begin
+          @(posedge scmp_tb.core_clk);
+          if (scmp_tb.axi_awvalid || scmp_tb.axi_wvalid || scmp_tb.axi_arvalid) begin
+            axi_busy++;
+          end
+        end
+      end
+      begin
+        for (int poll = 0; poll < 10; poll++) begin
+          scmp_tb.u_tasks.read_register(TOP, 8'h02, data);
+          if (data[8:0] != 9'h00F) begin
+            scmp_tb.u_tasks.fail($sformatf("STATUS %h in standby", data));
+          end
+          scmp_tb.u_tasks.read_register(1 + poll % 4, 8'h24, data);
+          scmp_tb.u_tasks.ring_cycles(100);
+        end
+      end
+    join
+    scmp_tb.u_tasks.expect_true(axi_busy == 0, $sformatf("no AXI valid in standby (%0d cycles seen)", axi_busy));
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_driver.accepted_beats * 8000 >= longint'(30000 * 1769) * 98 / 100,
+                                $sformatf("%0d stream beats accepted and dropped at the offered rate",
+                                          scmp_tb.u_driver.accepted_beats));
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.write_beats_done == 0 && scmp_tb.u_noc.read_beats_done == 0,
+                                "no AXI transfer in standby");
+  endtask
+
+  // frame period of a lane in core cycles
+  function automatic longint frame_cycles(input int channel);
+    real period;
+    period = real'((channel_config[channel].h_active + channel_config[channel].h_front + channel_config[channel].h_sync
+                    + channel_config[channel].h_back)
+                   * (channel_config[channel].v_active + channel_config[channel].v_front
+                      + channel_config[channel].v_sync + channel_config[channel].v_back))
+             * scmp_tb.pixel_period[channel];
+    return longint'(period / scmp_tb.core_period);
+  endfunction
+
+  task automatic handover();
+    longint period;
+    int vblanks;
+    int shown_sequence;
+    int dropped_before;
+    logic [31:0] data;
+    int region;
+    scmp_tb.watchdog_ns = 500000;
+    setup_channels(4'b0001, 0);
+    period = frame_cycles(0);
+    scmp_tb.u_driver.rate = 10240 * 1000 / int'(period * 85 / 100);
+    scmp_tb.u_tasks.set_enables(4'b0001);
+    lane[0].every_frame = 1;
+
+    // each start of frame about 5% of a frame period before the display's blanking
+    scmp_tb.u_tasks.queue_frames(0, 1);
+    scmp_tb.u_tasks.wait_shown(0, 1, 100);
+    for (int frame = 0; frame < 6; frame++) begin
+      vblanks = lane[0].vblanks;
+      while (lane[0].vblanks == vblanks) begin
+        @(posedge scmp_tb.core_clk);
+      end
+      scmp_tb.u_driver.queue_frame(0, scmp_tb.u_tasks.next_sequence[0], -1,
+                                   scmp_tb.u_driver.cycle + period - period / 20);
+      scmp_tb.u_tasks.next_sequence[0]++;
+    end
+    scmp_tb.u_tasks.wait_shown(0, 3, 200);
+    scmp_tb.u_tasks.read_register(TOP, 8'h16, data);
+    $display("NOTE handover: %0d distinct frames shown of %0d sent, BUFFERS %h", lane[0].distinct_frames,
+             scmp_tb.u_driver.frames_done[0], data);
+    scmp_tb.u_tasks.expect_true(lane[0].largest_step <= 2, "the display got at least every second frame");
+    scmp_tb.u_tasks.expect_true(lane[0].distinct_frames >= 4, $sformatf("%0d distinct frames shown", lane[0].distinct_frames));
+    scmp_tb.u_tasks.expect_true(data[15:8] >= 2, $sformatf("%0d frames dropped", data[15:8]));
+
+    // back-to-back frames while write responses take 300 cycles
+    dropped_before = data[15:8];
+    scmp_tb.u_noc.write_latency = 300;
+    scmp_tb.u_driver.rate = 0;
+    scmp_tb.u_tasks.queue_frames(0, 6);
+    while (scmp_tb.u_driver.pending[0].size() > 0 || scmp_tb.u_driver.active[0]) begin
+      scmp_tb.u_tasks.core_cycles(100);
+    end
+    scmp_tb.u_tasks.wait_shown(0, 2, 100);
+    scmp_tb.u_tasks.read_register(TOP, 8'h16, data);
+    scmp_tb.u_tasks.expect_true(8'(data[15:8] - dropped_before) >= 3,
+                                $sformatf("back-to-back frames dropped: %0d", 8'(data[15:8] - dropped_before)));
+    scmp_tb.u_noc.write_latency = 10;
+    scmp_tb.u_tasks.wait_shown(0, 2, 100);
+
+    // a write error: the buffer never becomes ready and the display keeps the last good frame
+    shown_sequence = lane[0].last_sequence;
+    region = scmp_tb.u_noc.last_read_region[0] ^ 1;
+    scmp_tb.u_noc.write_error_low = scmp_tb.u_noc.region_base[region];
+    scmp_tb.u_noc.write_error_high = scmp_tb.u_noc.region_base[region] + 40'(TILE_BYTES);
+    scmp_tb.u_noc.write_error_count = 1;
+    scmp_tb.u_faults.allowed[3][0] = 1;
+    scmp_tb.u_driver.rate = 1769;
+    scmp_tb.u_tasks.queue_frames(0, 1);
+    while (scmp_tb.u_driver.pending[0].size() > 0 || scmp_tb.u_driver.active[0]) begin
+      scmp_tb.u_tasks.core_cycles(100);
+    end
+    scmp_tb.u_tasks.wait_shown(0, 3, 100);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.write_errors_delivered == 1, "one write SLVERR delivered");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[3] == 4'b0001, "fault_memory[0] raised by the write error");
+    scmp_tb.u_tasks.expect_true(lane[0].last_sequence == shown_sequence,
+                                $sformatf("display keeps frame %0d, shows %0d", shown_sequence, lane[0].last_sequence));
+    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h01, "FAULT after the write error");
+  endtask
+
+endmodule

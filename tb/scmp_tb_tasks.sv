@@ -1,0 +1,408 @@
+// Bench tasks shared by the runs: reset, registers, formats, icons, enables and waits
+module scmp_tb_tasks;
+  import scmp_tb_pkg::*;
+
+  localparam int TOP = 0;
+  localparam int ENABLE = 8'h01;
+  localparam int STATUS = 8'h02;
+  localparam int FAULT = 8'h03;
+  localparam int ICON_ADDR = 8'h04;
+  localparam int ICON_DATA_LO = 8'h05;
+  localparam int ICON_DATA_HI = 8'h06;
+  localparam int H_ACTIVE = 8'h20;
+  localparam int H_BLANK = 8'h21;
+  localparam int V_ACTIVE = 8'h22;
+  localparam int V_BLANK = 8'h23;
+  localparam int CHANNEL_STATUS = 8'h24;
+
+  int       bench_errors = 0;
+  int       checks_passed = 0;
+  logic [3:0] enable_mask = 4'd0;
+  int       next_sequence [4] = '{1, 1, 1, 1};
+  bit       feed [4] = '{0, 0, 0, 0};
+  int       feed_depth = 2;
+
+  function automatic void fail(input string message);
+    bench_errors++;
+    if (bench_errors <= 30) begin
+      $display("ERROR %0t bench: %s", $realtime, message);
+    end
+  endfunction
+
+  // a named check of the run, counted in the summary
+  function automatic void expect_true(input bit condition, input string message);
+    if (condition) begin
+      checks_passed++;
+      $display("CHECK %0t pass: %s", $realtime, message);
+    end else begin
+      fail($sformatf("check failed: %s", message));
+    end
+  endfunction
+
+  function automatic int top_base(input int channel);
+    return 8'h10 + 8 * channel;
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge scmp_tb.core_clk);
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(posedge scmp_tb.ring_clk);
+  endtask
+
+  // every reset together at time 0 for 16 ring cycles, released one domain after another
+  task automatic reset_all();
+    ring_cycles(16);
+    @(negedge scmp_tb.ring_clk);
+    scmp_tb.ring_rst_n = 1;
+    @(negedge scmp_tb.core_clk);
+    scmp_tb.core_rst_n = 1;
+    @(negedge scmp_tb.pix_clk0);
+    scmp_tb.pix_rst_n0 = 1;
+    @(negedge scmp_tb.pix_clk1);
+    scmp_tb.pix_rst_n1 = 1;
+    @(negedge scmp_tb.pix_clk2);
+    scmp_tb.pix_rst_n2 = 1;
+    @(negedge scmp_tb.pix_clk3);
+    scmp_tb.pix_rst_n3 = 1;
+    ring_cycles(6);
+    if (!scmp_tb.ring_ready) begin
+      fail("ring_ready is low 6 ring cycles after reset");
+    end
+  endtask
+
+  // register access
+  task automatic write_register(input int station, input int address, input logic [31:0] data,
+                                input bit refused = 0);
+    scmp_tb.u_ring.write(station, address, data, refused ? 8'h03 : 8'h01);
+  endtask
+
+  task automatic read_register(input int station, input int address, output logic [31:0] data);
+    scmp_tb.u_ring.read(station, address, data);
+  endtask
+
+  task automatic expect_register(input int station, input int address, input logic [31:0] mask,
+                                 input logic [31:0] value, input string name);
+    logic [31:0] data;
+    read_register(station, address, data);
+    expect_true((data & mask) == value, $sformatf("%s reads %h (mask %h), expected %h", name, data & mask, mask, value));
+  endtask
+
+  // frame format and timing into the mirror
+  function automatic void set_format(input int channel, input int tiles_per_row, input int lines,
+                                     input int h_front = 3, input int h_sync = 3, input int h_back = 2,
+                                     input int v_front = 1, input int v_sync = 2, input int v_back = 1);
+    channel_config[channel].tiles_per_row = tiles_per_row;
+    channel_config[channel].lines = lines;
+    channel_config[channel].h_active = 64 * tiles_per_row;
+    channel_config[channel].h_front = h_front;
+    channel_config[channel].h_sync = h_sync;
+    channel_config[channel].h_back = h_back;
+    channel_config[channel].v_active = lines;
+    channel_config[channel].v_front = v_front;
+    channel_config[channel].v_sync = v_sync;
+    channel_config[channel].v_back = v_back;
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (channel == 3) begin
+        channel_config[channel].base[buffer] = 40'hA5_4300_0000 + 40'(buffer) * 40'h0010_0000;
+      end else begin
+        channel_config[channel].base[buffer] = 40'h00_4000_0000 + 40'(channel) * 40'h0100_0000
+                                               + 40'(buffer) * 40'h0010_0000;
+      end
+      scmp_tb.u_noc.set_region(2 * channel + buffer, channel_config[channel].base[buffer], tile_count(channel));
+    end
+  endfunction
+
+  // the standard telltales: layer 0 of 24 x 8 with a transparent entry, layer 1 of 12 x 6 above it
+  function automatic void set_layers(input int channel, input int x = 40, input int y = 10);
+    layer_config_t settings;
+    for (int layer = 0; layer < 2; layer++) begin
+      settings = '0;
+      settings.enable = 1;
+      settings.region_enable = 1;
+      settings.x = (layer == 0) ? x : x + 16;
+      settings.y = (layer == 0) ? y : y + 4;
+      settings.width = (layer == 0) ? 24 : 12;
+      settings.height = (layer == 0) ? 8 : 6;
+      for (int entry = 0; entry < 4; entry++) begin
+        settings.colour[entry] = 30'(32'h2468ACE1 * (channel * 8 + layer * 4 + entry + 1));
+      end
+      settings.alpha = (layer == 0) ? {8'd255, 8'd128, 8'd255, 8'd0} : {8'd200, 8'd64, 8'd255, 8'd0};
+      settings.region_x0 = settings.x;
+      settings.region_x1 = settings.x + settings.width - 1;
+      settings.region_y0 = settings.y;
+      settings.region_y1 = settings.y + settings.height + 1;
+      channel_config[channel].layer[layer] = settings;
+      for (int row = 0; row < icon_edge; row++) begin
+        for (int column = 0; column < icon_edge; column++) begin
+          icon[channel][layer][row][column] = 2'((row * 3 + column + ((row * column) >> 2) + layer + channel) % 4);
+        end
+      end
+    end
+  endfunction
+
+  task automatic write_layer(input int channel, input int layer, input bit refused = 0);
+    layer_config_t settings;
+    int base;
+    settings = channel_config[channel].layer[layer];
+    base = 16 * layer;
+    write_register(channel + 1, base + 0, {30'd0, settings.region_enable, settings.enable}, refused);
+    write_register(channel + 1, base + 1, {4'd0, 12'(settings.y), 4'd0, 12'(settings.x)}, refused);
+    write_register(channel + 1, base + 2, {9'd0, 7'(settings.height), 9'd0, 7'(settings.width)}, refused);
+    for (int entry = 0; entry < 4; entry++) begin
+      write_register(channel + 1, base + 3 + entry, {2'd0, settings.colour[entry]}, refused);
+    end
+    write_register(channel + 1, base + 7, settings.alpha, refused);
+    write_register(channel + 1, base + 8, {4'd0, 12'(settings.region_x1), 4'd0, 12'(settings.region_x0)}, refused);
+    write_register(channel + 1, base + 9, {4'd0, 12'(settings.region_y1), 4'd0, 12'(settings.region_y0)}, refused);
+    write_register(channel + 1, base + 10, region_signature(channel, layer), refused);
+  endtask
+
+  // every configuration register of a stopped channel from the mirror
+  task automatic program_channel_now(input int channel);
+    channel_config_t settings;
+    settings = channel_config[channel];
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      write_register(TOP, top_base(channel) + 2 * buffer, {settings.base[buffer][31:12], 12'd0});
+      write_register(TOP, top_base(channel) + 2 * buffer + 1, {24'd0, settings.base[buffer][39:32]});
+    end
+    write_register(TOP, top_base(channel) + 4, {4'd0, 12'(settings.lines), 11'd0, 5'(settings.tiles_per_row)});
+    write_register(channel + 1, H_ACTIVE, 32'(settings.h_active));
+    write_register(channel + 1, H_BLANK, pack_blank(settings.h_front, settings.h_sync, settings.h_back));
+    write_register(channel + 1, V_ACTIVE, 32'(settings.v_active));
+    write_register(channel + 1, V_BLANK, pack_blank(settings.v_front, settings.v_sync, settings.v_back));
+    write_layer(channel, 0);
+    write_layer(channel, 1);
+  endtask
+
+  // icon rows of one layer, both halves of each row, loading consecutive words
+  task automatic load_icon_rows_now(input int channel, input int layer, input int rows, input bit refused,
+                                    input int first_row);
+    logic [31:0] status;
+    int first_word;
+    first_word = 128 * layer + 2 * first_row;
+    write_register(TOP, ICON_ADDR, {22'd0, 2'(channel), 8'(first_word)});
+    for (int word = first_word; word < first_word + 2 * rows; word++) begin
+      logic [63:0] data;
+      data = icon_word(channel, word);
+      write_register(TOP, ICON_DATA_LO, data[31:0]);
+      write_register(TOP, ICON_DATA_HI, data[63:32], refused);
+    end
+    scmp_tb.u_ring.flush();
+    for (int poll = 0; poll < 20; poll++) begin
+      read_register(TOP, STATUS, status);
+      if (!status[8]) begin
+        break;
+      end
+    end
+    if (status[8]) begin
+      fail("icon load still pending");
+    end
+  endtask
+
+  // configuration runs in one process, so that Verilator holds its code once and not at every call
+  typedef struct packed {
+    int kind;
+    int channel;
+    int layer;
+    int rows;
+    bit refused;
+    int first_row;
+  } command_t;
+
+  command_t commands [$];
+  int       commands_issued = 0;
+  int       commands_done = 0;
+
+  task automatic run_command(input command_t command);
+    int ticket;
+    ticket = commands_issued;
+    commands_issued++;
+    commands.push_back(command);
+    while (commands_done <= ticket) begin
+      @(posedge scmp_tb.ring_clk);
+    end
+  endtask
+
+  initial begin
+    forever begin
+      command_t command;
+      while (commands.size() == 0) begin
+        @(posedge scmp_tb.ring_clk);
+      end
+      command = commands.pop_front();
+      if (command.kind == 0) begin
+        program_channel_now(command.channel);
+      end else begin
+        load_icon_rows_now(command.channel, command.layer, command.rows, command.refused, command.first_row);
+      end
+      commands_done++;
+    end
+  end
+
+  task automatic program_channel(input int channel);
+    run_command('{0, channel, 0, 0, 0, 0});
+  endtask
+
+  task automatic load_icon_rows(input int channel, input int layer, input int rows, input bit refused = 0,
+                                input int first_row = 0);
+    run_command('{1, channel, layer, rows, refused, first_row});
+  endtask
+
+  task automatic load_icons(input int channel);
+    load_icon_rows(channel, 0, channel_config[channel].layer[0].height);
+    load_icon_rows(channel, 1, channel_config[channel].layer[1].height);
+  endtask
+
+  // enables; a channel's frames count from its enable
+  task automatic set_enables(input logic [3:0] mask);
+    logic [3:0] previous;
+    previous = enable_mask;
+    enable_mask = mask;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel] && !previous[channel]) begin
+        completed[channel].delete();
+        lane_start(channel);
+      end
+      if (!mask[channel] && previous[channel]) begin
+        lane_stop(channel);
+        scmp_tb.u_faults.clear_allowed[channel] = 1;
+      end
+    end
+    write_register(TOP, ENABLE, {28'd0, mask});
+    scmp_tb.u_ring.flush();
+    $display("NOTE %0t ENABLE %b written", $realtime, mask);
+  endtask
+
+  task automatic wait_stopped(input logic [3:0] mask, input int timeout_ring_cycles = 3000);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(TOP, STATUS, status);
+      polls++;
+    end while ((status[3:0] & mask) != mask && polls * 14 < timeout_ring_cycles);
+    if ((status[3:0] & mask) != mask) begin
+      fail($sformatf("channels %b not stopped, STATUS %h", mask, status));
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        lane_off(channel);
+        scmp_tb.u_faults.clear_allowed[channel] = 0;
+      end
+    end
+  endtask
+
+  task automatic wait_running(input logic [3:0] mask);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_register(TOP, STATUS, status);
+      polls++;
+    end while ((status[7:4] & mask) != mask && polls < 100);
+    if ((status[7:4] & mask) != mask) begin
+      fail($sformatf("channels %b not running, STATUS %h", mask, status));
+    end
+  endtask
+
+  // frames for the stream
+  function automatic void queue_frames(input int channel, input int count, input int padded_tile = -1);
+    for (int index = 0; index < count; index++) begin
+      scmp_tb.u_driver.queue_frame(channel, next_sequence[channel], padded_tile);
+      next_sequence[channel]++;
+    end
+  endfunction
+
+  always @(posedge scmp_tb.core_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      if (feed[channel] && scmp_tb.u_driver.pending[channel].size() < feed_depth) begin
+        queue_frames(channel, 1);
+      end
+    end
+  end
+
+  task automatic wait_shown(input int channel, input int count, input int timeout_us);
+    int target;
+    realtime limit;
+    target = lane[channel].frames_shown + count;
+    limit = $realtime + timeout_us * 1000.0;
+    while (lane[channel].frames_shown < target && $realtime < limit) begin
+      core_cycles(64);
+    end
+    if (lane[channel].frames_shown < target) begin
+      fail($sformatf("lane %0d showed %0d of %0d frames within %0d us", channel,
+                     count - (target - lane[channel].frames_shown), count, timeout_us));
+    end
+  endtask
+
+  task automatic wait_all_shown(input logic [3:0] mask, input int count, input int timeout_us);
+    int target [4];
+    realtime limit;
+    bit done;
+    limit = $realtime + timeout_us * 1000.0;
+    for (int channel = 0; channel < 4; channel++) begin
+      target[channel] = lane[channel].frames_shown + count;
+    end
+    do begin
+      core_cycles(64);
+      done = 1;
+      for (int channel = 0; channel < 4; channel++) begin
+        if (mask[channel] && lane[channel].frames_shown < target[channel]) begin
+          done = 0;
+        end
+      end
+    end while (!done && $realtime < limit);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel] && lane[channel].frames_shown < target[channel]) begin
+        fail($sformatf("lane %0d showed %0d of %0d frames within %0d us", channel,
+                       count - (target[channel] - lane[channel].frames_shown), count, timeout_us));
+      end
+    end
+  endtask
+
+  // wait until a lane reaches the start of a given active line
+  task automatic wait_line(input int channel, input int line, input int timeout_us = 100);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (!(lane[channel].v == line && lane[channel].h < 4) && $realtime < limit) begin
+      @(posedge scmp_tb.core_clk);
+    end
+    if ($realtime >= limit) begin
+      fail($sformatf("lane %0d never reached line %0d", channel, line));
+    end
+  endtask
+
+  task automatic finish();
+    int total;
+    core_cycles(200);
+    total = bench_errors + scmp_tb.u_noc.error_count + scmp_tb.u_axi_checker.error_count
+            + scmp_tb.u_driver.error_count + scmp_tb.u_ring.error_count + scmp_tb.u_faults.error_count
+            + scmp_tb.u_vectors.error_count;
+    if (!scmp_tb.u_vectors.done) begin
+      fail("vector check did not run");
+      total++;
+    end
+    $display("SUMMARY test %s at %0t", scmp_tb.test_name, $realtime);
+    for (int channel = 0; channel < 4; channel++) begin
+      total += lane[channel].error_count;
+      $display("SUMMARY lane %0d: %0d frames shown, %0d distinct, %0d blank, %0d underflow blanks, %0d errors",
+               channel, lane[channel].frames_shown, lane[channel].distinct_frames, lane[channel].frames_blank,
+               lane[channel].underflow_blanks, lane[channel].error_count);
+    end
+    $display("SUMMARY stream: %0d beats; AXI: %0d write beats, %0d read beats; ring: %0d packets",
+             scmp_tb.u_driver.accepted_beats, scmp_tb.u_noc.write_beats_done, scmp_tb.u_noc.read_beats_done,
+             scmp_tb.u_ring.packets_returned);
+    $display("SUMMARY errors: bench %0d, NoC %0d, AXI %0d, stream %0d, ring %0d, faults %0d, vectors %0d; %0d checks passed",
+             bench_errors, scmp_tb.u_noc.error_count, scmp_tb.u_axi_checker.error_count, scmp_tb.u_driver.error_count,
+             scmp_tb.u_ring.error_count, scmp_tb.u_faults.error_count, scmp_tb.u_vectors.error_count, checks_passed);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", total);
+    end
+    $finish;
+  endtask
+
+endmodule
