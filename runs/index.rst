@@ -1,0 +1,46 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at the slow corner in the
+``func`` mode, with placement parasitics and ideal clocks before the tree. Records of the
+runs are in this folder, and their pictures in ``runs/pictures``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - source
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - channel-place-1
+     - working tree before 8a4a653, ``BLEND_LANES`` 2
+     - detailed placement
+     - -41.1
+     - -82.5
+     - not read
+     - not run
+     - not run
+     - 5,471 (die 100.17 x 99.09 um)
+   * - channel-place-2
+     - 5c9c477, ``BLEND_LANES`` 1
+     - detailed placement
+     - +13.1
+     - 0
+     - +4.3
+     - not run
+     - not run
+     - 4,150 at synthesis (die 100.17 x 83.70 um)
+   * - top-place-1
+     - working tree before 4930b3a, partitions as 100 x 57 um stand-ins
+     - detailed placement, trial global route
+     - -62.3
+     - -975.6
+     - +6.5
+     - 528 after 5 rip-up rounds
+     - not run
+     - 35,123 cells at synthesis (die 440.69 x 220.59 um)
