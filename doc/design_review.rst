@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, and who worked concrete cases through it. Each row gives the failing case,
 its severity, the fix that went into the plan, and the testbench run or sign-off item
-that covers it. Runs are the testbench's plusargs (``tb/README.rst``). A second reading
+that covers it. Runs are the testbench's plusargs, described in the testbench document (Testbench). A second reading
 of the plan added the rows SR-01 to SR-06.
 
 .. list-table::

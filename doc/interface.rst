@@ -4,7 +4,7 @@ Saury-SCMP interface
 This document gives what is seen at the ports and registers of ``scmp_top`` and of
 its channel partition ``scmp_channel``. The testbench is written from it, so every
 number that a check needs is given here once. Sizes and the reasons behind them are
-derived in the plan (``doc/plan.rst``).
+derived in the Saury-SCMP plan.
 
 All multi-bit ports are packed vectors with bit 0 as the least significant bit. A
 pixel is 32 bits in memory and on the stream: ``[29:20]`` red, ``[19:10]`` green,
@@ -262,6 +262,23 @@ and the line's 64 check bytes at ``+ 32768 + r x 64``. Pixel i of the line is at
 ``4i``, little-endian. Check byte k of a line protects the line's 64-bit word k (bytes
 ``8k`` to ``8k+7``, read as a little-endian 64-bit word). Each line is written as one
 16-beat burst and its check bytes as one 2-beat burst, in that order.
+
+Frame buffer handover
+~~~~~~~~~~~~~~~~~~~~~
+
+Each channel's two frame buffers are free, writing, complete (its last tile taken,
+write responses or the last CRC store still outstanding), ready or shown. A frame
+start (``cmp_sof``) goes into the buffer that is not shown, or buffer 0 when none is
+shown. When that buffer is complete or ready, the whole new frame is accepted and
+dropped, and BUFFERS counts it, so a frame in memory is never overwritten before it can
+be shown. A frame start into a buffer that is still writing (its frame was cut short)
+starts that buffer again. A complete buffer becomes ready once every write response of
+its frame has returned and its last CRC store has completed. If any response was an
+error, ``fault_memoryN`` is raised at once and the buffer becomes free at that point
+instead of ready. At each start of vertical blanking the ready buffer becomes shown
+and the previously shown one free, and with no ready buffer the shown one is shown
+again. The take waits until no read of the channel is outstanding, so it can come a
+few cycles after the start of blanking.
 
 Check bytes (Hsiao (72,64))
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,7 +11,7 @@ ASAP7 at 1.125 GHz as one top level and four copies of one hardened channel
 partition.
 
 What is seen at the ports and registers is specified in the interface document
-(``doc/interface.rst``). This document gives the structure, the clocks, the floorplan
+(Saury-SCMP interface). This document gives the structure, the clocks, the floorplan
 and the budgets, and derives the main sizes.
 
 Levels
@@ -255,7 +255,7 @@ stays blank until that frame is shown. The blanking take itself waits until no r
 read of the channel is outstanding, and no read is issued between the start of
 blanking and the take, so late read data never becomes the first word of the next scan.
 These rules, and the others of the buffer handover, come from the protocol models
-(``doc/protocol_model.rst``). The shared gate closes
+(Protocol models, Rules settled by the models). The shared gate closes
 only when every channel is stopped and the AXI port is idle. While it is closed,
 ``cmp_ready`` comes from an ungated flop held at 1, so tiles are still accepted and
 dropped.
@@ -387,7 +387,7 @@ Verification
 The reference model (``model/``, Python) gives what the ports show for a configuration
 and a sequence of tiles. The self-checking top-level testbench (``tb/``) is written from
 this specification and the interface document, by a different author than the RTL,
-and tests each partition where it stands. Its runs are listed in ``tb/README.rst``. The
+and tests each partition where it stands. Its runs are listed in the testbench document (Testbench). The
 frame-buffer handover is model-checked in Murphi (``model/murphi``, ``make model``), and
-the protocol model document (``doc/protocol_model.rst``) records what the models
+the protocol model document (Protocol models) records what the models
 contain, leave out and found.

@@ -32,6 +32,7 @@ module scmp_ring_node (
   output logic [31:0] write_data
 );
 
+  logic       accepting;
   logic       in_packet;
   logic [2:0] byte_index;
   logic       matched;
@@ -49,7 +50,7 @@ module scmp_ring_node (
   logic [31:0] read_sample;
   logic [7:0] forward_data;
 
-  assign start = in_valid & in_sop;
+  assign start = in_valid & in_sop & accepting;
   assign follow = in_valid & !in_sop & in_packet;
   assign last_byte = byte_index == 3'd6;
   assign read_match = matched & !is_write;
@@ -70,6 +71,16 @@ module scmp_ring_node (
     end
     if (matched && last_byte) begin
       forward_data = in_data | {5'b0, unknown, refused, 1'b1};
+    end
+  end
+
+  // A byte on the first edge out of reset is dropped, because the ring port
+  // takes its first transfer one edge later, when ring_ready is 1.
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      accepting <= 1'b0;
+    end else begin
+      accepting <= 1'b1;
     end
   end
 

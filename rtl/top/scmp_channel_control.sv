@@ -29,6 +29,7 @@ module scmp_channel_control (
 
   // clocks and status
   output logic       clock_request,
+  output logic       pixel_wake,
   output logic       stopped,
   output logic       running,
 
@@ -90,14 +91,18 @@ module scmp_channel_control (
     state_next = state;
     case (state)
       STATE_STOPPED: begin
-        if (start_request) begin
+        if (start_request && pixel_parked_core) begin
           state_next = STATE_START;
         end
       end
       STATE_START: begin
+        // The pixel gate reopens on the wake request while the channel reset is
+        // still held, so the pixel side is reset again with the configuration
+        // written while it was stopped. The start waited for the park, so the
+        // gate's opening is seen here and not a stale open gate.
         if (stop_request) begin
           state_next = STATE_STOPPED;
-        end else if (hold_done && pixel_parked_core) begin
+        end else if (hold_done && !pixel_parked_core) begin
           state_next = STATE_RUN;
         end
       end
@@ -149,6 +154,7 @@ module scmp_channel_control (
       channel_active <= 1'b0;
       channel_drain <= 1'b0;
       channel_reset <= 1'b1;
+      pixel_wake <= 1'b0;
       stopped <= 1'b1;
       running <= 1'b0;
     end else begin
@@ -156,6 +162,7 @@ module scmp_channel_control (
       channel_active <= (state_next == STATE_RUN) || (state_next == STATE_HALT);
       channel_drain <= (state_next == STATE_DRAIN);
       channel_reset <= (state_next == STATE_STOPPED) || (state_next == STATE_START) || (state_next == STATE_RESET);
+      pixel_wake <= (state_next != STATE_STOPPED) && (state_next != STATE_RESET);
       stopped <= (state_next == STATE_STOPPED);
       running <= (state_next == STATE_RUN);
     end

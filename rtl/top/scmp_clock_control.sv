@@ -1,7 +1,8 @@
 // Clock gates of the channels, the shared units and the pixel clocks.
 // Every gate enable comes from a flop on an ungated leaf and is forced open while
 // its domain's reset is asserted. A pixel gate closes only once the partition's
-// pixel side has seen two clock edges in reset. While the shared gate is closed
+// pixel side has seen two clock edges in reset, and reopens on its channel's wake
+// request while the channel reset is still held. While the shared gate is closed
 // the compositor stream is accepted and dropped from an ungated flop at the
 // intake's rate, and the stream is handed over only between tiles.
 module scmp_clock_control (
@@ -27,6 +28,7 @@ module scmp_clock_control (
   input  logic [3:0] pix_clk,
   input  logic [3:0] pix_reset_n,
   input  logic [3:0] partition_pix_reset_n,
+  input  logic [3:0] pixel_wake,
   output logic [3:0] pixel_clock,
   output logic [3:0] pixel_parked
 );
@@ -143,10 +145,21 @@ module scmp_clock_control (
     logic edge_in_reset;
     logic parked;
     logic parked_next;
+    logic wake;
+
+    scmp_sync_bit #(
+      .RESET_VALUE(1'b0)
+    ) u_wake_sync (
+      .clock(pix_clk[channel]),
+      .reset_n(pix_reset_n[channel]),
+      .data_in(pixel_wake[channel]),
+      .data_out(wake)
+    );
 
     // An edge reaches the partition in reset when its reset and the gate
     // enable were both set before it.
     assign parked_next = ~partition_pix_reset_n[channel]
+                       & ~wake
                        & (parked | (edge_in_reset & pixel_enable));
 
     always_ff @(posedge pix_clk[channel]) begin

@@ -106,6 +106,7 @@ module scmp_top (
   logic [3:0]          partition_pix_reset_n;
   logic [3:0]          pixel_reset_active;
   logic [3:0]          pixel_parked;
+  logic [3:0]          pixel_wake;
   logic [3:0]          channel_clock;
   logic                shared_clock;
   logic [3:0]          pixel_clock;
@@ -220,6 +221,7 @@ module scmp_top (
     .pix_clk(pix_clk),
     .pix_reset_n(pix_reset_n),
     .partition_pix_reset_n(partition_pix_reset_n),
+    .pixel_wake(pixel_wake),
     .pixel_clock(pixel_clock),
     .pixel_parked(pixel_parked)
   );
@@ -364,6 +366,7 @@ module scmp_top (
       .channel_reset(channel_reset[channel]),
       .blank_take(blank_take[channel]),
       .clock_request(channel_clock_request[channel]),
+      .pixel_wake(pixel_wake[channel]),
       .stopped(stopped[channel]),
       .running(running[channel]),
       .fault_in(fault_source),
