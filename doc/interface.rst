@@ -665,7 +665,7 @@ Requests that meet
      - outcome
    * - signature table of a channel
      - a CRC store (read-modify-write) and a reference read in one cycle
-     - the store goes first and the read waits; the two never touch the same buffer's half
+     - the reference read goes first and the store reads its word one cycle later, so a read waits at most two cycles; the two never touch the same buffer's half
    * - icon store of a channel
      - a ring load and a read for the display
      - cannot meet: loads are refused unless the channel is stopped, and a stopped channel does not read

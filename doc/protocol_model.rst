@@ -2,10 +2,11 @@ Protocol models
 ===============
 
 The frame-buffer handover of a display channel and the read-modify-write of its
-signature table are model-checked in Murphi before their RTL is written. The handover
-model works at the level of messages between the write-back, the buffer manager, the
+signature table are model-checked in Murphi. The handover model was written before its
+RTL and works at the level of messages between the write-back, the buffer manager, the
 memory and the display. The pipeline model follows the signature table wrapper cycle
-by cycle. Both are checked with rumur 2025.02.02 (Debian package ``rumur``) on four
+by cycle. It was first written from the plan with a three-cycle store and has since
+been brought to the wrapper's RTL, which stores a CRC in two cycles. Both are checked with rumur 2025.02.02 (Debian package ``rumur``) on four
 threads, and ``model/murphi/run.sh`` builds and runs them. The rules that the models
 settled come first, written so that they can go into the specification as they stand.
 
@@ -51,21 +52,35 @@ counter and one last-CRC flag per channel are therefore enough. All writes share
 AXI ID, so the write-back still keeps the channel number of every outstanding burst in
 a FIFO to route each response to its channel.
 
-Signature table wrapper:
+Signature table wrapper, as its RTL does it:
 
 #. CRC slot ``tile mod 8`` of word ``buffer x 128 + tile / 8`` holds a tile's CRC.
-#. A CRC store takes three cycles. The word is read in the first cycle, its data
-   arrive in the second and are merged with the CRC into a register, and the merged
-   word is written in the third.
-#. The SRAM port goes, in this order, to the write of the store in progress, to the
-   read of a new store, and to a reference read.
-#. The wrapper works on one store at a time. A new store waits in the write-back's
-   store register until the previous store's write cycle has passed. There is no
-   bypass.
-#. A reference read may use any cycle that no store needs, the merge cycle included,
-   so it waits at most two cycles.
-#. The store-done signal is a register loaded on the edge that writes the word, so it
-   is first seen in the cycle after the write. The last-CRC flag is set from it.
+#. The wrapper takes a CRC store from the write-back's store register in any cycle in
+   which it holds no store of its own. It reads the store's word in the next cycle. In
+   the cycle after that the SRAM's read data, with the CRC in its slot, go straight to
+   the SRAM's write data and the word is written. A store holds the port for these two
+   cycles, and there is no merge register.
+#. The wrapper works on one store at a time and has no bypass. A new store waits in the
+   store register through the read and write cycles of the store ahead. It is taken in
+   the cycle after that write at the earliest, and so it reads the word as written.
+#. A reference read is granted in every cycle in which no store reads or writes. That
+   includes the cycle in which a store is taken, so when a store and a reference read
+   arrive together, the read uses the port first and the store reads one cycle later.
+   A reference read waits at most two cycles.
+#. The SRAM's output is valid only in the cycle after a read. The wrapper passes it on
+   in that cycle and otherwise gives the word of the last read from a hold register.
+   A store's write cycle and a reference read's response register both come right
+   after their own read, so they always see the SRAM's output and never the hold
+   register.
+#. Store done is a register loaded on the edge that writes the word, and it carries the
+   store's last flag. When the word is written at the end of cycle n, store done is
+   seen in cycle n+1 and the buffer manager's last-CRC flag in cycle n+2. A complete
+   buffer with no burst outstanding is ready from cycle n+3, and a blanking take in
+   cycle n+2 already takes it. A granted frame start clears the last-CRC flag and wins
+   over a store done in the same cycle.
+#. A blanking take waits for the re-fetch reads but not for reference reads. A
+   reference read granted in the cycle of a take returns its CRC two cycles later, when
+   its buffer may already be free. The word was read while the buffer was shown.
 
 Handover model
 --------------
@@ -175,36 +190,98 @@ Pipeline model
 
 ``model/murphi/rmw_pipeline.m`` holds one channel's table of 2 buffers x 2 words x 2
 CRC slots. In a table of that size two stores can meet on one word, stores to two
-words can follow each other, and a store can meet a reference read. One rule firing is one core clock edge. In each cycle the inputs are
-chosen freely: a stream event (nothing, a tile's last beat, or a frame start), a start
-of blanking, and a reference read request for a word of the shown buffer. The
-write-back and buffer manager are cut down to what drives the table (target rule,
-restart and drop, complete at the last tile, ready at the last store's done, the take
-waiting for reference reads). A take and a frame start in one cycle are applied in
-that order, as the interface document (Saury-SCMP interface, Requests that meet)
-states.
+words can follow each other, and a store can meet a reference read. One rule firing is
+one core clock edge. The model follows, register by register, the RTL of the signature
+table wrapper, of its SRAM wrapper, and of the buffer manager's settle, take and frame
+start. In each cycle the inputs are chosen freely: a stream event (nothing, a tile's
+CRC, or a frame start), a start of blanking, a reference read request for a word of the
+shown buffer, and whether re-fetch reads and write bursts are outstanding (they hold
+the take and the settle). The write-back is cut down to what drives the table. It
+loads the store register with each tile's CRC and marks its buffer complete at the last
+tile. As in the RTL, a frame start before the first blanking take is dropped, so the
+model starts as a channel just out of reset.
 
-Registers of the wrapper in the model: the store register (written by the write-back
-at a tile's last beat, held until the wrapper takes it), the merge stage, the write
-stage with the merged word, the SRAM read-data register with the request that owns it,
-the done register and the reference request with its wait count. A slot holds the
-same current-frame bit as in the handover model.
+.. list-table:: Registers in the model
+   :header-rows: 1
+   :widths: 30 70
 
-Checks: no CRC is lost or overwritten by a stale merge (checked at the last store's
-done and as an invariant of ready and shown buffers), reference data hold every CRC of
-the shown frame and come from a shown buffer, a reference read never meets a store in
-flight to its buffer (that read would see a half-written word), store done is raised
-only after its write cycle, a reference read waits at most two cycles, no store is in
-flight to a ready or shown buffer, and liveness that every store can complete and a new
-frame can become ready. Seven cover points must be reached, among them a store meeting
-a reference read, two stores to one word in a row, and a reference read that waits its
-full two cycles.
+   * - register
+     - in the RTL
+   * - store register
+     - the write-back's ``store_valid`` with the store's buffer, tile and CRC
+   * - accepted store and its phase
+     - ``pending`` (read cycle) and ``write_phase`` (write cycle) with the ``pending_*``
+       fields
+   * - SRAM output
+     - the macro's output register. It holds the word read in the last cycle, the old
+       word after a write, and is unknown after a cycle without access. The model keeps
+       which access loaded it.
+   * - hold register
+     - ``read_last`` and ``held_data`` of the SRAM wrapper
+   * - store done
+     - ``store_done``, and ``store_done_last`` for a frame's last tile
+   * - last-CRC flag
+     - ``last_crc`` of the buffer manager
+   * - take
+     - ``take_pending`` and ``first_take_seen``
+   * - reference read
+     - the link sender's request with a count of the cycles it waited, and
+       ``read_phase``
 
-The model leaves out write responses, errors, the drain and the channel reset (all in
-the handover model), the re-fetch's data reads, and CRC values. Stores may come in
-every cycle, where real tiles of one channel are at least 3,072 cycles apart (768
-beats at one beat every four cycles), so the stall of a second store is checked but
-never taken in real traffic.
+A slot holds the same current-frame bit as in the handover model, and so does every
+copy of a word in the SRAM output and the hold register. An unknown slot merged into a
+word counts as a lost CRC.
+
+.. list-table:: Checks of the pipeline model
+   :header-rows: 1
+   :widths: 25 75
+
+   * - property
+     - checked by
+   * - no CRC lost or overwritten by a stale merge
+     - When a complete buffer settles, and as an invariant of ready and shown buffers,
+       every slot of the buffer holds its frame's CRC.
+   * - no half-written word
+     - At its SRAM read, a reference read finds its buffer shown, no store in flight to
+       it (in the store register or taken) and every CRC of the shown frame in its
+       word. When the response register loads, its data are the SRAM output of that
+       same read.
+   * - store done after the write
+     - Invariant that a store seen as done has its slot written. The last store's done
+       also finds its buffer complete.
+   * - bounded wait
+     - A reference request that has waited two cycles and is not granted in the third
+       is an error.
+   * - ownership
+     - No store is in flight to a ready or shown buffer, store done comes only for a
+       writing or complete buffer, and at most one buffer is shown.
+   * - deadlock
+     - rumur's deadlock check, and liveness that every store can complete and that a
+       new frame can become ready.
+
+Ten cover points must be reached: a store and a reference read taken in one cycle, a
+reference read that waits for a store and one that waits its full two cycles, a
+reference read right after a write, a store that waits for the store ahead, two stores
+to one word in a row, a restart with a store in flight, a take that replaces the shown
+buffer, a buffer that settles and is taken in one cycle, and a take while a reference
+read is in flight.
+
+The model leaves out the following:
+
+* Write responses and their errors, the drain and the channel reset, which are all in
+  the handover model, and the re-fetch's data reads.
+* CRC values. A slot holds only its current-frame bit.
+* Time between tiles. Stores may come in every cycle, where real tiles are at least
+  3,072 cycles apart (768 beats at one beat every four cycles), so the wait of a second
+  store is checked but never taken in traffic. The write-back's store register has no
+  stall, and a tile's CRC that arrived while it still held a store would overwrite that
+  store. A store waits at most two cycles, so this cannot happen in traffic, and the
+  model lets no tile's CRC arrive while the register is full and not taken.
+* The link sender's cursor. The link sender asks for the buffer of the frame that it
+  sends, which it learns from the prefetch buffer, not for the shown buffer. Its last
+  request for a frame comes before the frame's last line reaches the display, and so
+  before the take that frees the buffer. The model takes this as given and asks only
+  for the shown buffer, one read at a time as the link sender does.
 
 Results
 -------
@@ -212,18 +289,22 @@ Results
 Run from the checkout::
 
    $ model/murphi/run.sh
-   handover: PASS, 575596 states, 3084848 rules fired in 8s (wall 10 s, 4 threads), 8 rule variants fail as expected
-   rmw_pipeline: PASS, 1203 states, 18540 rules fired in 0s (wall 3 s, 4 threads), 2 rule variants fail as expected
+   handover: PASS, 575596 states, 3084848 rules fired in 10s (wall 12 s, 4 threads), 8 rule variants fail as expected
+   rmw_pipeline: PASS, 2836 states, 46668 rules fired in 1s (wall 3 s, 4 threads), 3 rule variants fail as expected
 
-The wall time includes generating and compiling the checker, and the checker's own
-time varied between 6 and 8 s over the runs. The script generates C with
+The whole script took 46 s, most of it building the eleven variants. The wall time of a
+model includes generating and compiling its checker, and the handover checker's own
+time varied between 7 and 12 s over our runs. The script generates C with
 ``rumur --threads 4``, compiles it with ``cc -O2 -mcx16 ... -lpthread`` and runs it
 under a limit of 300 s. It then builds every rule variant (a constant of the model set
-to true) and requires that variant to fail with the property it was written for. It
-exits non-zero when rumur, cc or timeout is missing, a model does not compile, a
-property fails, a cover point is not reached, a run times out or a variant does not
-fail. Each of these outcomes was produced once on a broken copy of the files. All
-output goes to ``build/murphi``.
+to true) on one thread and requires that variant to fail with the property it was
+written for. It exits non-zero when rumur, cc or timeout is missing, a model does not
+compile, a property fails, a cover point is not reached, a run times out or a variant
+does not fail. Each of these outcomes was produced once on a broken copy of the files.
+After the pipeline model was brought to the RTL, a failing property (a wait bound of
+one cycle) and a variant that no longer failed (``MERGE_FROM_HOLD`` without its effect)
+were produced again on broken copies, and the script failed on both. All output goes
+to ``build/murphi``.
 
 .. list-table::
    :header-rows: 1
@@ -238,28 +319,33 @@ output goes to ``build/murphi``.
      - 3 tiles, 3 writes, 3 stores
      - 575,596
      - 3,084,848
-     - 6 to 8 s
+     - 7 to 12 s
      - no error
    * - rmw_pipeline
      - 2 x 2 x 2 table
-     - 1,203
-     - 18,540
+     - 2,836
+     - 46,668
      - under 1 s
      - no error
 
 Neither model had to be cut down. Other sizes were run once by hand and are not part
 of the script: the handover model at 2 tiles, 2 writes and 2 stores (67,152 states,
 under 1 s) and at 4, 4 and 4 (3,784,976 states, 55 s, 225 MB), and the pipeline model
-with a 2 x 3 x 3 table (3,755 states, under 1 s), all with no error.
+with a 2 x 3 x 3 table (8,400 states, 181,808 rules fired, 2 s), all with no error.
+The pipeline model with a wait bound of one cycle fails, so the bound of two cycles is
+exact.
 
 Counterexamples and testbench cases
 -----------------------------------
 
 Each case below is a rule that the model was run with, the failure that rumur
 reported, and the rule that replaced it. The constant named in each case brings the
-old rule back, and the run script checks that it still fails. rumur searches on four
-threads, so the length of a trace can change from run to run, but the failing property
-does not. Each case is also a testbench case that the RTL must pass.
+old rule back, and the run script checks that it still fails. The variants run on one
+thread, where the search order is fixed. On four threads the failing property can
+change from run to run (``COUNT_FROM_ISSUE`` once failed first with "nothing is in
+flight to a FREE, READY or SHOWN buffer"). Each case is also a testbench case that the
+RTL must pass. The cycles in PM-09 to PM-11 are counted from the model's start state as
+cycle 1, and a frame's first tile goes into buffer A (0).
 
 PM-01, target alternates when none is shown (``ALTERNATE_WHEN_NONE_SHOWN``).
    With no buffer shown the target alternated, starting with A. After the first
@@ -337,23 +423,43 @@ PM-08, the writer overwrites a ready buffer (``OVERWRITE_READY``).
    the DR-01 run, with each start of frame about 1 ms before a blanking, counting
    distinct frames at the lane.
 
-PM-09, overlapped stores without a bypass (``OVERLAP_STORES``).
-   A new store could read its word in the merge cycle of the store ahead. Two stores to
-   the same word came one cycle apart, the second read the word before the first wrote
-   it, and its write put the old value back into the first store's slot. The first CRC
-   was lost, which the check at the last store's done found. Overlapped stores also keep
-   the port busy in every cycle. A copy with the lost-CRC checks taken out (not kept)
-   showed a reference read waiting past its bound of two cycles. The wrapper now holds
-   one store at a time. Testbench case: a wrapper-level test that presents
-   stores to two slots of one word on consecutive cycles, and reads the word back.
+PM-09, overlapped stores (``OVERLAP_STORES``).
+   With the three-cycle store of the first model, this rule let a new store read its
+   word in the merge cycle of the store ahead. Two stores to one word one cycle apart
+   then lost the first CRC. The RTL's two-cycle store has no merge cycle, so the variant
+   now takes a new store in the write cycle of the store ahead (``store_ready`` from
+   ``pending`` alone). That store reads after the write, so no CRC is lost, which a copy
+   without the wait bound (not kept) confirmed. The port is busy in every cycle
+   instead. With A shown and B written, a store was taken in cycle 16 and a reference
+   request for A was raised at the same edge. It waited through the store's read (17)
+   and write (18), in which the next store was taken, and was refused again in that
+   store's read cycle 19, past its bound of two cycles. The variant now expects this failure. The wrapper
+   takes no store while it writes. Testbench case: a wrapper-level test that presents
+   stores in every cycle it can and holds a reference request, which must be granted
+   within two cycles, and stores to two slots of one word taken back to back, with the
+   word read back.
 
 PM-10, store done at acceptance (``DONE_AT_ACCEPT``).
-   The wrapper raised store done in the cycle it took the store, so done was seen two
-   cycles before the word was written. With the one-cycle latencies of the buffer
-   manager and the take, no stale reference read followed in the model, but only
-   those latencies kept it safe. Done now comes from a register loaded by the write.
-   Testbench case: an assertion in the testbench that store done is seen only in the
-   cycle after a write of the store's word.
+   The variant loads ``store_done`` from ``store_accept`` instead of ``write_phase``.
+   The first store of a frame was taken in cycle 4 and was seen as done in cycle 5,
+   its read cycle, while its word was written only at the end of cycle 6. For a
+   frame's last tile the last-CRC flag would be set in the write cycle, and the buffer
+   would settle and could be taken at the same edge that writes its last word. Done
+   comes from a register loaded by the write. Testbench case: an assertion that
+   ``store_done_last`` rises only in the cycle after a write of the store's word.
+
+PM-11, merge from the hold register (``MERGE_FROM_HOLD``).
+   This variant was written with the two-cycle store to show what the multiplexer of
+   the SRAM wrapper guards against. The write cycle merges the hold register instead of
+   the SRAM output. The hold register loads the SRAM output at the end of the cycle
+   that passes it on, so in a store's write cycle it still holds the word of the read
+   before. Tile 0 of A read word 0 in cycle 5 and wrote it in cycle 6. Tile 1, in the
+   same word, was taken in cycle 7 and read word 0 in cycle 8. Its write in cycle 9
+   merged the word from cycle 5, and the CRC of tile 0 was lost, which the check at the
+   settle of A found. In the RTL ``read_last`` is set in every write cycle, because the
+   store read in the cycle before, so the write takes the SRAM output. Testbench case:
+   the back-to-back stores to one word of PM-09, where the second write must keep the
+   first CRC.
 
 Decisions of the modeller
 -------------------------
@@ -390,16 +496,22 @@ Decisions of the modeller
    * - frame start and take together
      - The handover model tries both orders. The pipeline model applies the take first.
    * - SRAM timing
-     - The SRAM's read data go straight into the merge register, as is usual at a
-       0.888 ns cycle, rather than through the merge to the SRAM's inputs in the same
-       cycle. A store therefore takes three cycles and leaves its middle cycle to
-       reference reads.
+     - As in the RTL, the SRAM's read data pass the hold multiplexer and the slot merge
+       and go to the SRAM's write data in the cycle after the read, so a store takes two
+       cycles with no merge register. The first model had a merge register and a
+       three-cycle store. Whether this path meets the 0.888 ns cycle is a question for
+       timing, not for the model.
    * - arbitration
-     - A store goes before a reference read, as the interface document states, and a
-       store in progress writes before a new one reads. One store at a time with no
-       bypass (PM-09), since stores of a channel are thousands of cycles apart.
+     - As in the RTL, a store holds the port only in its read and write cycles, and a
+       reference read uses any other cycle, the one in which a store is taken included.
+       One store at a time with no bypass (PM-09, PM-11), since tiles are thousands of
+       cycles apart.
    * - store done
-     - Registered at the write edge (PM-10).
+     - Registered at the write edge (PM-10). The last-CRC flag follows one edge later.
+   * - take and reference reads
+     - As in the RTL, the take does not wait for reference reads. A reference read
+       checks its buffer at its SRAM read, where the buffer must be shown, and the
+       response register only has to take the data of that read.
    * - size
      - The handover model at 3 tiles and 3 entries, where an abandoned frame can leave
        two tiles in flight and the response limit stalls the write-back. It runs in
@@ -424,5 +536,23 @@ Open points and weaknesses
 * The response FIFO on the shared AXI port and the interleaving of four channels are
   not modelled. They are left to the testbench's four-channel workload run (Design
   review, DR-05).
-* Both models describe rules, not RTL. The RTL must be checked against these rules by
-  the testbench cases above.
+* The interface specification (Saury-SCMP interface, Requests that meet) says that
+  when a CRC store and a reference read meet, the store goes first and the read waits.
+  The RTL grants the read first when both arrive at an idle wrapper, and the store
+  reads one cycle later. The two touch different halves of the table, so only the
+  order differs, and the specification should state the RTL's order.
+* The path from the SRAM's output through the hold multiplexer and the slot merge to
+  the SRAM's write data lies within one cycle. The model cannot judge its timing.
+* That the link sender's last reference request for a frame comes before the take
+  that frees its buffer rests on the timing of the link, the partition and the display.
+  Neither model checks it. A late request would read a free buffer, and if the next
+  frame had already stored that tile's CRC, the partition would raise a false CRC
+  fault.
+* The write-back's store register has no stall, and the model assumes that no tile's
+  CRC arrives while it holds a store that is not taken. This is argued from the time
+  between tiles, not checked.
+* The handover model describes rules, not RTL, and the RTL must be checked against
+  them by the testbench cases above. The pipeline model follows the RTL of the
+  signature table wrapper, its SRAM wrapper, and the buffer manager's settle, take and
+  frame start as they stand (read for this model). The stream intake and the link
+  sender are reduced to the inputs described above.

@@ -6,10 +6,11 @@ const
   TILES : WORDS * SLOTS;
   READ_WAIT_LIMIT : 2;
 
-  -- Each of these brings back one rule that the model disproved (false is the
-  -- settled rule). The run script builds every one of them and expects a failure.
+  -- Each of these brings back a rejected rule in place of the RTL's (false). The
+  -- run script builds every one of them and expects a failure.
   OVERLAP_STORES : false;
   DONE_AT_ACCEPT : false;
+  MERGE_FROM_HOLD : false;
 
 type
   Buffer : 0..1;
@@ -19,7 +20,8 @@ type
   BufferState : enum { FREE, WRITING, COMPLETE, READY, SHOWN };
   FrameState : enum { NO_FRAME, WRITE_FRAME, DROP_FRAME };
   StreamInput : enum { NO_EVENT, TILE_END, FRAME_START };
-  ReadOwner : enum { NOBODY, STORE, REFERENCE };
+  StorePhase : enum { IDLE, READ_CYCLE, WRITE_CYCLE };
+  Access : enum { NO_ACCESS, STORE_READ, REFERENCE_READ, WRITE };
 
   -- current: the CRC belongs to the frame that its buffer holds now
   Store : record
@@ -38,26 +40,37 @@ type
     wait : 0..READ_WAIT_LIMIT;
   end;
 
-var
-  -- SRAM array and its read data register
-  sram : array [Buffer] of array [Word] of Line;
-  readData : Line;
-  readOwner : ReadOwner;
-  readBuffer : Buffer;
+  ReadPhase : record
+    valid : boolean;
+    buffer : Buffer;
+    word : Word;
+  end;
 
-  -- wrapper: store input, merge stage (read data valid), write stage
+var
+  -- SRAM array, macro output register (access of the last cycle) and hold register
+  sram : array [Buffer] of array [Word] of Line;
+  macroData : Line;
+  macroAccess : Access;
+  macroBuffer : Buffer;
+  macroWord : Word;
+  heldData : Line;
+  heldBuffer : Buffer;
+
+  -- store register of the write-back, the accepted store with its phase, store done
   storeIn : Store;
-  mergeStage : Store;
-  writeStage : Store;
-  writeData : Line;
+  accepted : Store;
+  phase : StorePhase;
   done : Store;
 
-  -- reference read request from the re-fetch
+  -- reference read request from the link sender, and the read phase after its grant
   request : Request;
+  readPhase : ReadPhase;
 
   -- buffer manager and write-back, cut down to what drives the table
   state : array [Buffer] of BufferState;
-  blankPending : boolean;
+  lastCrc : boolean;
+  takePending : boolean;
+  firstTakeSeen : boolean;
   frame : FrameState;
   frameBuffer : Buffer;
   nextTile : 0..TILES;
@@ -86,8 +99,16 @@ end;
 function storeTo(b : Buffer) : boolean;
 begin
   return (storeIn.valid & storeIn.buffer = b)
-       | (mergeStage.valid & mergeStage.buffer = b)
-       | (writeStage.valid & writeStage.buffer = b);
+       | (accepted.valid & accepted.buffer = b);
+end;
+
+-- store_ready of the wrapper
+function storeReady() : boolean;
+begin
+  if OVERLAP_STORES then
+    return phase != READ_CYCLE;
+  endif;
+  return phase = IDLE;
 end;
 
 procedure clearStore(var s : Store);
@@ -96,6 +117,27 @@ begin
   undefine s.buffer;
   undefine s.tile;
   undefine s.current;
+end;
+
+-- an unknown slot counts as a lost CRC
+procedure copyLine(var target : Line; source : Line);
+begin
+  for s : Slot do
+    if isundefined(source[s]) then
+      target[s] := false;
+    else
+      target[s] := source[s];
+    endif;
+  endfor;
+end;
+
+procedure forgetLine(var line : Line);
+begin
+  for s : Slot do
+    if !isundefined(line[s]) then
+      line[s] := false;
+    endif;
+  endfor;
 end;
 
 -- everything held for b now belongs to an older frame
@@ -109,22 +151,19 @@ begin
   if storeIn.valid & storeIn.buffer = b then
     storeIn.current := false;
   endif;
-  if mergeStage.valid & mergeStage.buffer = b then
-    mergeStage.current := false;
-  endif;
-  if readOwner = STORE & readBuffer = b then
-    for s : Slot do
-      readData[s] := false;
-    endfor;
-  endif;
-  if writeStage.valid & writeStage.buffer = b then
-    writeStage.current := false;
-    for s : Slot do
-      writeData[s] := false;
-    endfor;
+  if accepted.valid & accepted.buffer = b then
+    accepted.current := false;
   endif;
   if done.valid & done.buffer = b then
     done.current := false;
+  endif;
+  if macroAccess != NO_ACCESS & macroBuffer = b then
+    forgetLine(macroData);
+  endif;
+  if !isundefined(heldBuffer) then
+    if heldBuffer = b then
+      forgetLine(heldData);
+    endif;
   endif;
 end;
 
@@ -139,78 +178,94 @@ begin
     endfor;
     state[b] := FREE;
   endfor;
-  blankPending := false;
-  undefine readData;
-  readOwner := NOBODY;
-  undefine readBuffer;
+  undefine macroData;
+  macroAccess := NO_ACCESS;
+  undefine macroBuffer;
+  undefine macroWord;
+  undefine heldData;
+  undefine heldBuffer;
 
   clearStore(storeIn);
-  clearStore(mergeStage);
-  clearStore(writeStage);
-  undefine writeData;
+  clearStore(accepted);
+  phase := IDLE;
   clearStore(done);
 
   request.valid := false;
   undefine request.buffer;
   undefine request.word;
   undefine request.wait;
+  readPhase.valid := false;
+  undefine readPhase.buffer;
+  undefine readPhase.word;
 
+  lastCrc := false;
+  takePending := false;
+  firstTakeSeen := false;
   frame := NO_FRAME;
   undefine frameBuffer;
   undefine nextTile;
 end;
 
 
-ruleset stream : StreamInput; blank : boolean; ask : boolean; askWord : Word do
+-- refetchBusy and writesBusy stand for the re-fetch reads and the write bursts
+-- outstanding, which hold the take and the settle. The write-back has no stall for
+-- its store register, so no tile's CRC may come while it holds a store not taken.
+ruleset stream : StreamInput; blank : boolean; ask : boolean; askWord : Word;
+        refetchBusy : boolean; writesBusy : boolean do
   rule "core clock edge"
-    (ask | askWord = 0) & !(blank & blankPending)
+    (ask | askWord = 0) & (takePending | !refetchBusy) & (lastCrc | !writesBusy)
+    & !(blank & takePending)
+    & (stream != TILE_END | frame = WRITE_FRAME)
+    & (stream != TILE_END | !storeIn.valid | storeReady())
   ==>
   var
-    portWrite : boolean;
-    startStore : boolean;
-    grantRead : boolean;
-    storeTaken : boolean;
-    newMerge : Store;
-    newWrite : Store;
-    newWriteData : Line;
+    storeAccept : boolean;
+    readAccept : boolean;
+    readLast : boolean;
+    mergeSource : Line;
+    newWord : Line;
+    newMacroData : Line;
+    newMacroAccess : Access;
+    newMacroBuffer : Buffer;
+    newMacroWord : Word;
+    newAccepted : Store;
+    newPhase : StorePhase;
     newDone : Store;
-    newReadData : Line;
-    newReadOwner : ReadOwner;
-    newReadBuffer : Buffer;
+    doneLast : boolean;
+    requestWasValid : boolean;
+    readPhaseWasValid : boolean;
+    settled : array [Buffer] of BufferState;
+    takeNow : boolean;
+    readyExists : boolean;
+    readyIndex : Buffer;
+    shownExists : boolean;
+    shownIndex : Buffer;
     target : Buffer;
-    shown : Buffer;
-    anyShown : boolean;
-    taken : Buffer;
-    anyReady : boolean;
-    settled : boolean;
-    settledBuffer : Buffer;
-    readBusy : boolean;
+    grant : boolean;
   begin
-    -- port arbitration: the write stage, then a new store, then a reference read
-    portWrite := writeStage.valid;
-    startStore := !portWrite & storeIn.valid & (OVERLAP_STORES | !mergeStage.valid);
-    grantRead := !portWrite & !startStore & request.valid;
+    -- wrapper handshakes
+    storeAccept := storeIn.valid & storeReady();
+    readAccept := request.valid & phase = IDLE;
+    readLast := macroAccess = STORE_READ | macroAccess = REFERENCE_READ;
 
-    cover "store and reference read meet" startStore & request.valid;
-    cover "reference read in a merge cycle" grantRead & mergeStage.valid;
-    cover "store waits for the store ahead"
-      storeIn.valid & (mergeStage.valid | writeStage.valid);
+    cover "store and reference read accepted together" storeAccept & readAccept;
+    cover "reference read waits for a store" request.valid & phase != IDLE;
+    cover "reference read right after a write" readAccept & macroAccess = WRITE;
+    cover "store waits for the store ahead" storeIn.valid & phase != IDLE;
     cover "two stores to one word in a row"
-      storeIn.valid & mergeStage.valid & storeIn.buffer = mergeStage.buffer
-      & wordOf(storeIn.tile) = wordOf(mergeStage.tile);
+      storeIn.valid & accepted.valid & storeIn.buffer = accepted.buffer
+      & wordOf(storeIn.tile) = wordOf(accepted.tile);
 
-    -- reference data returned this cycle
-    if readOwner = REFERENCE then
-      if state[readBuffer] != SHOWN then
-        error "reference data for a buffer that is not SHOWN";
-      endif;
-      if !allCurrent(readData) then
-        error "reference read returned a word without every CRC of the shown frame";
+    -- reference response register loads the read data
+    if readPhase.valid then
+      if !(macroAccess = REFERENCE_READ & macroBuffer = readPhase.buffer
+           & macroWord = readPhase.word) then
+        error "reference response taken from the data of another access";
       endif;
     endif;
 
-    -- store completion seen by the buffer manager
-    settled := false;
+    -- store done and the last-CRC flag seen by the buffer manager
+    doneLast := false;
     if done.valid then
       if state[done.buffer] != WRITING & state[done.buffer] != COMPLETE then
         error "store done for a buffer that expects none";
@@ -219,138 +274,164 @@ ruleset stream : StreamInput; blank : boolean; ask : boolean; askWord : Word do
         if state[done.buffer] != COMPLETE then
           error "last store done for a buffer that is not COMPLETE";
         endif;
-        if !bufferWhole(done.buffer) then
-          error "CRC lost or overwritten by a stale merge";
-        endif;
-        settled := true;
-        settledBuffer := done.buffer;
+        doneLast := true;
       endif;
     endif;
-    readBusy := request.valid | readOwner = REFERENCE;
 
-    -- merge stage result, written next cycle
-    clearStore(newWrite);
-    undefine newWriteData;
-    if mergeStage.valid then
-      if readOwner != STORE then
-        error "merge stage without its read data";
+    -- SRAM port: the accepted store reads, then writes, a reference read takes any other cycle
+    newMacroAccess := NO_ACCESS;
+    undefine newMacroData;
+    undefine newMacroBuffer;
+    undefine newMacroWord;
+    if phase = WRITE_CYCLE then
+      if MERGE_FROM_HOLD | !readLast then
+        copyLine(mergeSource, heldData);
+      else
+        copyLine(mergeSource, macroData);
       endif;
-      newWrite := mergeStage;
-      newWriteData := readData;
-      newWriteData[slotOf(mergeStage.tile)] := mergeStage.current;
-    endif;
-
-    -- SRAM read this cycle, data in the next
-    newReadOwner := NOBODY;
-    undefine newReadData;
-    undefine newReadBuffer;
-    clearStore(newMerge);
-    if startStore then
-      newReadData := sram[storeIn.buffer][wordOf(storeIn.tile)];
-      newReadOwner := STORE;
-      newReadBuffer := storeIn.buffer;
-      newMerge := storeIn;
-    elsif grantRead then
+      newWord := mergeSource;
+      newWord[slotOf(accepted.tile)] := accepted.current;
+      newMacroData := sram[accepted.buffer][wordOf(accepted.tile)];
+      newMacroAccess := WRITE;
+      newMacroBuffer := accepted.buffer;
+      newMacroWord := wordOf(accepted.tile);
+      sram[accepted.buffer][wordOf(accepted.tile)] := newWord;
+    elsif phase = READ_CYCLE then
+      newMacroData := sram[accepted.buffer][wordOf(accepted.tile)];
+      newMacroAccess := STORE_READ;
+      newMacroBuffer := accepted.buffer;
+      newMacroWord := wordOf(accepted.tile);
+    elsif readAccept then
+      if state[request.buffer] != SHOWN then
+        error "reference read of a buffer that is not SHOWN";
+      endif;
       if storeTo(request.buffer) then
         error "reference read of a buffer with a store in flight";
       endif;
-      newReadData := sram[request.buffer][request.word];
-      newReadOwner := REFERENCE;
-      newReadBuffer := request.buffer;
+      if !allCurrent(sram[request.buffer][request.word]) then
+        error "reference read returned a word without every CRC of the shown frame";
+      endif;
+      newMacroData := sram[request.buffer][request.word];
+      newMacroAccess := REFERENCE_READ;
+      newMacroBuffer := request.buffer;
+      newMacroWord := request.word;
     endif;
 
-    -- completion signal
+    -- hold register keeps the word of the last read
+    if readLast then
+      heldData := macroData;
+      heldBuffer := macroBuffer;
+    endif;
+    macroAccess := newMacroAccess;
+    if newMacroAccess = NO_ACCESS then
+      undefine macroData;
+      undefine macroBuffer;
+      undefine macroWord;
+    else
+      macroData := newMacroData;
+      macroBuffer := newMacroBuffer;
+      macroWord := newMacroWord;
+    endif;
+
+    -- store registers, done loaded from the write cycle
     clearStore(newDone);
     if DONE_AT_ACCEPT then
-      if startStore then
+      if storeAccept then
         newDone := storeIn;
       endif;
-    elsif portWrite then
-      newDone := writeStage;
+    elsif phase = WRITE_CYCLE then
+      newDone := accepted;
     endif;
-
-    -- SRAM write at this edge
-    if portWrite then
-      sram[writeStage.buffer][wordOf(writeStage.tile)] := writeData;
-    endif;
-
-    -- pipeline registers
-    storeTaken := startStore;
-    if storeTaken then
+    newAccepted := accepted;
+    newPhase := IDLE;
+    if storeAccept then
+      newAccepted := storeIn;
+      newPhase := READ_CYCLE;
       clearStore(storeIn);
-    endif;
-    mergeStage := newMerge;
-    writeStage := newWrite;
-    writeData := newWriteData;
-    done := newDone;
-    readOwner := newReadOwner;
-    if newReadOwner = NOBODY then
-      undefine readData;
-      undefine readBuffer;
+    elsif phase = READ_CYCLE then
+      newPhase := WRITE_CYCLE;
     else
-      readData := newReadData;
-      readBuffer := newReadBuffer;
+      clearStore(newAccepted);
     endif;
+    accepted := newAccepted;
+    phase := newPhase;
+    done := newDone;
 
-    -- reference request: granted, or waiting one more cycle
-    if grantRead then
+    -- reference read: read phase after the grant, or one more cycle of waiting
+    requestWasValid := request.valid;
+    readPhaseWasValid := readPhase.valid;
+    if readAccept then
+      readPhase.valid := true;
+      readPhase.buffer := request.buffer;
+      readPhase.word := request.word;
       request.valid := false;
       undefine request.buffer;
       undefine request.word;
       undefine request.wait;
-    elsif request.valid then
-      if request.wait = READ_WAIT_LIMIT then
-        error "reference read waited longer than its bound";
+    else
+      readPhase.valid := false;
+      undefine readPhase.buffer;
+      undefine readPhase.word;
+      if request.valid then
+        if request.wait = READ_WAIT_LIMIT then
+          error "reference read waited longer than its bound";
+        endif;
+        request.wait := request.wait + 1;
       endif;
-      request.wait := request.wait + 1;
     endif;
 
-    -- buffer manager: blanking take first, then a frame start sees the new state
-    anyShown := false;
+    -- buffer manager: settle, then the take, then a frame start sees the new state
     for x : Buffer do
-      if state[x] = SHOWN then
-        shown := x;
-        anyShown := true;
+      settled[x] := state[x];
+      if state[x] = COMPLETE & lastCrc & !writesBusy then
+        if !bufferWhole(x) then
+          error "CRC lost or overwritten by a stale merge";
+        endif;
+        settled[x] := READY;
       endif;
     endfor;
 
-    -- the take waits for the reference read in flight
-    if blank then
-      blankPending := true;
-    endif;
-    if blankPending & !readBusy then
-      blankPending := false;
-      anyReady := false;
-      for x : Buffer do
-        if state[x] = READY then
-          taken := x;
-          anyReady := true;
-        endif;
-      endfor;
-      cover "take replaces the shown buffer" anyReady & anyShown;
-      if anyReady then
-        if anyShown then
-          state[shown] := FREE;
-        endif;
-        state[taken] := SHOWN;
-        shown := taken;
-        anyShown := true;
+    takeNow := takePending & !refetchBusy;
+    readyExists := false;
+    shownExists := false;
+    for x : Buffer do
+      if settled[x] = READY then
+        readyExists := true;
+        readyIndex := x;
       endif;
+      if settled[x] = SHOWN then
+        shownExists := true;
+        shownIndex := x;
+      endif;
+    endfor;
+    cover "take while a reference read is in flight"
+      takeNow & readyExists & (requestWasValid | readPhaseWasValid);
+    cover "take replaces the shown buffer" takeNow & readyExists & shownExists;
+    cover "buffer settles and is taken in one cycle"
+      takeNow & readyExists & state[readyIndex] = COMPLETE;
+    if takeNow & readyExists then
+      if shownExists then
+        settled[shownIndex] := FREE;
+      endif;
+      settled[readyIndex] := SHOWN;
+      shownExists := true;
+      shownIndex := readyIndex;
     endif;
+    for x : Buffer do
+      state[x] := settled[x];
+    endfor;
 
-    if settled then
-      state[settledBuffer] := READY;
-    endif;
-
+    grant := false;
     if stream = FRAME_START then
-      if anyShown then
-        target := 1 - shown;
+      if shownExists then
+        target := 1 - shownIndex;
       else
         target := 0;
       endif;
+      grant := (state[target] = FREE | state[target] = WRITING) & (firstTakeSeen | takeNow);
       cover "frame restarts a buffer with a store in flight"
-        state[target] = WRITING & storeTo(target);
-      if state[target] = FREE | state[target] = WRITING then
+        grant & state[target] = WRITING & storeTo(target);
+      if grant then
         state[target] := WRITING;
         forgetFrame(target);
         frame := WRITE_FRAME;
@@ -363,8 +444,22 @@ ruleset stream : StreamInput; blank : boolean; ask : boolean; askWord : Word do
       endif;
     endif;
 
-    -- write-back: a tile's CRC goes into the store register at its last beat
-    if stream = TILE_END & frame = WRITE_FRAME & !storeIn.valid then
+    if grant then
+      lastCrc := false;
+    elsif doneLast then
+      lastCrc := true;
+    endif;
+    if blank then
+      takePending := true;
+    elsif takeNow then
+      takePending := false;
+    endif;
+    if takeNow then
+      firstTakeSeen := true;
+    endif;
+
+    -- write-back: a tile's CRC goes into the store register
+    if stream = TILE_END then
       storeIn.valid := true;
       storeIn.buffer := frameBuffer;
       storeIn.tile := nextTile;
@@ -379,10 +474,10 @@ ruleset stream : StreamInput; blank : boolean; ask : boolean; askWord : Word do
       endif;
     endif;
 
-    -- re-fetch asks for a reference word of the shown buffer
-    if ask & !request.valid & anyShown & !blankPending then
+    -- link sender asks for a word of the shown buffer, one read at a time
+    if ask & !requestWasValid & !readPhaseWasValid & shownExists then
       request.valid := true;
-      request.buffer := shown;
+      request.buffer := shownIndex;
       request.word := askWord;
       request.wait := 0;
     endif;
@@ -411,7 +506,7 @@ cover "reference read waits its full bound"
   request.valid & request.wait = READ_WAIT_LIMIT;
 
 liveness "every store can complete"
-  !storeIn.valid & !mergeStage.valid & !writeStage.valid;
+  !storeIn.valid & phase = IDLE;
 
 liveness "a new frame can become READY"
   exists b : Buffer do state[b] = READY endexists;

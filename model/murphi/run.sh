@@ -16,10 +16,10 @@ for tool in rumur cc timeout; do
 done
 mkdir -p "$out" || exit 1
 
-# build name source: generate the C checker and compile it
+# build name source [threads]: generate the C checker and compile it
 build() {
-  local name=$1 source=$2
-  rumur --threads "$threads" --output "$out/$name.c" "$source" > "$out/$name.rumur.log" 2>&1 \
+  local name=$1 source=$2 count=${3:-$threads}
+  rumur --threads "$count" --output "$out/$name.c" "$source" > "$out/$name.rumur.log" 2>&1 \
     && cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1
 }
 
@@ -30,6 +30,8 @@ check() {
 }
 
 # Each rule variant must fail, and with the property that it was written for.
+# Variants run on one thread, since on four the search order varies and a variant
+# can now and then hit another property first (COUNT_FROM_ISSUE did).
 declare -A expected=(
   [handover:ALTERNATE_WHEN_NONE_SHOWN]='older frame shown after a newer one'
   [handover:COUNT_FROM_ISSUE]='a READY or SHOWN buffer holds one whole frame with its CRCs'
@@ -39,8 +41,9 @@ declare -A expected=(
   [handover:TAKE_IGNORES_READS]='read response out of raster order'
   [handover:RESTART_COMPLETE]='frame accepted into a COMPLETE or SHOWN buffer'
   [handover:OVERWRITE_READY]='READY frame overwritten before it was shown'
-  [rmw_pipeline:OVERLAP_STORES]='CRC lost or overwritten by a stale merge'
+  [rmw_pipeline:OVERLAP_STORES]='reference read waited longer than its bound'
   [rmw_pipeline:DONE_AT_ACCEPT]='store done is raised only after its write cycle'
+  [rmw_pipeline:MERGE_FROM_HOLD]='CRC lost or overwritten by a stale merge'
 )
 
 status=0
@@ -73,7 +76,7 @@ for model in handover rmw_pipeline; do
     constant=${key#*:}
     variant="${model}_$constant"
     sed "s/^  $constant : false;\$/  $constant : true;/" "$source" > "$out/$variant.m"
-    if ! grep -q "^  $constant : true;\$" "$out/$variant.m" || ! build "$variant" "$out/$variant.m"; then
+    if ! grep -q "^  $constant : true;\$" "$out/$variant.m" || ! build "$variant" "$out/$variant.m" 1; then
       missed="$missed $constant(not built)"
       continue
     fi
