@@ -353,6 +353,46 @@ Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF. The lane 
 from the lane leaf through a clock-gate cell and a delay matched to the lane flop's
 clock-to-output (about 60 ps at the slow corner and 30 ps at the fast one).
 
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets follow from the top's. The link is launched and captured by
+top registers placed beside the partition's south edge, so the top side takes a
+clock-to-output or a setup and some 40 um of wire, and a third of the core period
+(296 ps) covers it. The fault pins leave the partition for the top's west pins, up to
+about 420 um away, which takes about 220 ps at the slow corner, so the partition's
+fault outputs get 490 + 220 = 710 ps of output delay. The lane window is +/-75 ps at
+the top's pins. The top's wiring from the partition's north edge to its pins is short
+and uses one buffer type for every lane pin and ``fwd_clk``, so the partition keeps
++/-60 ps and leaves 15 ps to the top. The ring keeps the top's 4.5 ns on both sides,
+since each station passes it through one register. In the ``shift`` mode the scan and
+fault pins take 5 ns, the tester's 4.5 ns and 0.5 ns of the top's wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget (``func``)
+     - reason
+   * - ``link_*``, ``channel_*``, ``core_rst_n``
+     - 296 ps in and out
+     - a third of the core period for the top's register and wire
+   * - ``fault_*``
+     - 710 ps out
+     - 490 ps of the safety island and 220 ps of the top's wire
+   * - ``pix_rst_n``
+     - 1,122 ps in
+     - a third of the pixel period
+   * - ``ring_*``
+     - 4.5 ns in and out
+     - as at the top
+   * - ``lane*``
+     - +/-60 ps of ``fwd_clk`` at the pins
+     - 15 ps of the window left to the top
+   * - ``scan_in``, ``scan_out``
+     - a third of the chain's clock period
+     - carry no data outside ``shift``
+
 Floorplan
 ---------
 
@@ -367,8 +407,10 @@ partition and the shared write-back, AXI and re-fetch logic in the centre, above
 south pins. The SRAMs block M1 to M4 only, so south pins and links cross them on M5
 to M7.
 
-The first estimate, to be redone from the first synthesis: a partition of 23,000 cells is
-about 3,300 um2 of cells, 5,700 um2 at 58%, or 100 x 57 um. A group is about 107 um
+The first estimate was a partition of 23,000 cells, about 3,300 um2 of cells, 5,700 um2
+at 58%, or 100 x 57 um. The first synthesis at one blend lane gave 29,079 cells and
+4,150 um2, so at 58% the partition is 100.17 x 83.70 um, with its width held to the SRAM
+group below it. A group is about 107 um
 wide (2 x 16.72 + 33.25 + 16.72 = 83.4 um of SRAM and two pin channels), so the die is
 about 440 x 215 um. The top routes to M7 and the partitions to M6.
 

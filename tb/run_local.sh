@@ -4,7 +4,7 @@ set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cd "$root"
-build="build/bench"
+build="${BENCH_BUILD:-build/bench}"
 mkdir -p "$build"
 
 rtl=(rtl/common/scmp_pkg.sv)
@@ -37,14 +37,18 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --
 }
 
 status=0
+total=0
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)
   "$build/obj/scmp_tb" "+test=$test" +period_ns=0.888 > "$build/$test.log" 2>&1 || true
   end=$(date +%s.%N)
+  seconds=$(echo "$end - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   last=$(grep -v "^- " "$build/$test.log" | tail -1 || true)
-  printf '%-12s %6.2f s  %s\n' "$test" "$(echo "$end - $start" | bc)" "$last"
+  printf '%-12s %6.2f s  %s\n' "$test" "$seconds" "$last"
   if [ "$last" != "BENCH PASS" ]; then
     status=1
   fi
 done
+printf '%-12s %6.2f s\n' "total" "$total"
 exit $status

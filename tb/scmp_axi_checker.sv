@@ -57,6 +57,7 @@ module scmp_axi_checker (
 
   function automatic void report(input string message);
     error_count++;
+    scmp_tb_pkg::record_error("AXI", message);
     if (error_count <= 20) begin
       $display("ERROR %0t AXI: %s", $realtime, message);
     end

@@ -39,6 +39,7 @@ module scmp_compositor_driver (
   int     frames_done [4];
   int     frames_started [4];
   longint sof_cycle [4];
+  longint sof_ps [4];
   bit     in_tile = 0;
 
   // progress of each channel's frame
@@ -70,6 +71,7 @@ module scmp_compositor_driver (
 
   function automatic void report(input string message);
     error_count++;
+    record_error("stream", message);
     if (error_count <= 20) begin
       $display("ERROR %0t stream: %s", $realtime, message);
     end
@@ -185,8 +187,15 @@ module scmp_compositor_driver (
         end
         offered = 0;
         if (cmp_sof) begin
+          frame_record_t record;
           frames_started[channel_now]++;
           sof_cycle[channel_now] = cycle;
+          record.number = current[channel_now].number;
+          record.seed = current[channel_now].seed;
+          record.done_cycle = -1;
+          record.sof_ps = longint'($realtime * 1000.0);
+          started[channel_now].push_back(record);
+          sof_ps[channel_now] = record.sof_ps;
         end
         beat++;
         if (beat == tile_beats) begin
@@ -201,6 +210,7 @@ module scmp_compositor_driver (
               record.number = current[channel_now].number;
               record.seed = current[channel_now].seed;
               record.done_cycle = cycle;
+              record.sof_ps = sof_ps[channel_now];
               completed[channel_now].push_back(record);
             end
           end

@@ -31,6 +31,7 @@ module scmp_display_checker #(
 
   function automatic void report(input string message);
     lane[CHANNEL].error_count++;
+    record_error($sformatf("lane %0d", CHANNEL), message);
     if (lane[CHANNEL].error_count <= 20) begin
       $display("ERROR %0t lane %0d: %s", $realtime, CHANNEL, message);
     end
@@ -39,6 +40,7 @@ module scmp_display_checker #(
   // pick the completed frame whose first two pixels are on the lane
   function automatic void identify();
     int number;
+    longint completed_sof_ps;
     matched = 0;
     for (int index = completed[CHANNEL].size() - 1; index >= 0 && !matched; index--) begin
       logic [31:0] seed;
@@ -47,11 +49,16 @@ module scmp_display_checker #(
         matched = 1;
         shown_seed = seed;
         number = completed[CHANNEL][index].number;
+        completed_sof_ps = completed[CHANNEL][index].sof_ps;
       end
     end
     if (!matched) begin
       report($sformatf("shown frame matches no completed frame, first pixels %h", pixel));
       return;
+    end
+    if (restart[CHANNEL].blanking_ps >= 0 && completed_sof_ps < restart[CHANNEL].blanking_ps
+                                                  - longint'(real'(BLANKING_LEAD) * scmp_tb.pixel_period[CHANNEL] * 1000.0)) begin
+      report($sformatf("frame %0d is shown, but its first beat came before the blanking that followed the restart", number));
     end
     if (number < lane[CHANNEL].last_sequence) begin
       report($sformatf("frame %0d shown after frame %0d", number, lane[CHANNEL].last_sequence));
@@ -63,6 +70,20 @@ module scmp_display_checker #(
       end
     end
     lane[CHANNEL].last_sequence = number;
+  endfunction
+
+  // first two starts of vertical blanking after a restart, the first found back from VS
+  function automatic void note_blanking(input longint when_ps);
+    if (when_ps < restart[CHANNEL].restart_ps) begin
+      return;
+    end
+    if (restart[CHANNEL].blanking_ps < 0) begin
+      restart[CHANNEL].blanking_ps = when_ps;
+      $display("NOTE %0t lane %0d: first start of vertical blanking after the restart at %0t", $realtime, CHANNEL,
+               real'(when_ps) / 1000.0);
+    end else if (restart[CHANNEL].next_blanking_ps < 0 && when_ps > restart[CHANNEL].blanking_ps + 1000) begin
+      restart[CHANNEL].next_blanking_ps = when_ps;
+    end
   endfunction
 
   function automatic void compare(input int x, input int y);
@@ -163,6 +184,8 @@ module scmp_display_checker #(
             h = 0;
             mode = LANE_RUNNING;
             locked_now = 1;
+            note_blanking(longint'($realtime * 1000.0)
+                          - longint'(real'(channel_config[CHANNEL].v_front * h_total) * scmp_tb.pixel_period[CHANNEL] * 1000.0));
           end
           check_blank("before the first shown frame");
         end
@@ -188,6 +211,7 @@ module scmp_display_checker #(
           if (h == 0 && v == channel_config[CHANNEL].v_active) begin
             lane[CHANNEL].vblanks++;
             lane[CHANNEL].vblank_ps = longint'($realtime * 1000.0);
+            note_blanking(lane[CHANNEL].vblank_ps);
           end
           lane[CHANNEL].h = h;
           lane[CHANNEL].v = v;

@@ -1,4 +1,4 @@
-// Fault outputs: every rise must be expected, and a sticky fault falls only in a stop or a core reset
+// Fault outputs: every rise must be expected, and a sticky fault falls only on its channel's enable or a core reset
 module scmp_fault_monitor (
   input logic       core_clk,
   input logic       core_rst_n,
@@ -48,6 +48,7 @@ module scmp_fault_monitor (
 
   function automatic void report(input string message);
     error_count++;
+    scmp_tb_pkg::record_error("faults", message);
     if (error_count <= 20) begin
       $display("ERROR %0t faults: %s", $realtime, message);
     end
@@ -89,7 +90,7 @@ module scmp_fault_monitor (
             end
           end
           if (!now[kind][channel] && previous[kind][channel] && !clear_allowed[channel]) begin
-            report($sformatf("sticky %s[%0d] fell outside a stop", kind_name(kind), channel));
+            report($sformatf("sticky %s[%0d] fell without an enable of its channel or a core reset", kind_name(kind), channel));
           end
         end
         previous[kind] = now[kind];

@@ -78,7 +78,9 @@ module scmp_noc_model (
   logic [39:0] aw_addr_q [$];
   logic [7:0]  aw_len_q [$];
   int          aw_region_q [$];
+  longint      aw_ps_q [$];
   logic [255:0] w_data_q [$];
+  longint      w_ps_q [$];
   int          w_beat_index = 0;
   longint      b_time_q [$];
   logic [1:0]  b_resp_q [$];
@@ -119,6 +121,7 @@ module scmp_noc_model (
 
   function automatic void report(input string message);
     error_count++;
+    scmp_tb_pkg::record_error("NoC", message);
     if (error_count <= 20) begin
       $display("ERROR %0t NoC: %s", $realtime, message);
     end
@@ -235,11 +238,29 @@ module scmp_noc_model (
     return read_memory(word_address[39:5])[64*word_address[4:3] +: 64];
   endfunction
 
+  // the first write burst of a channel since its restart, judged once its blanking is known
+  function automatic void note_first_write(input int region, input logic [39:0] address, input longint when_ps,
+                                           input logic [255:0] data);
+    int channel;
+    if (region < 0) begin
+      return;
+    end
+    channel = region / 2;
+    if ((lane[channel].mode == LANE_STARTING || lane[channel].mode == LANE_RUNNING) && !restart[channel].write_seen) begin
+      restart[channel].write_seen = 1;
+      restart[channel].write_ps = when_ps;
+      restart[channel].write_address = address;
+      restart[channel].write_data = data;
+    end
+  endfunction
+
   function automatic void clear_state();
     aw_addr_q.delete();
     aw_len_q.delete();
     aw_region_q.delete();
+    aw_ps_q.delete();
     w_data_q.delete();
+    w_ps_q.delete();
     b_time_q.delete();
     b_resp_q.delete();
     b_region_q.delete();
@@ -272,13 +293,18 @@ module scmp_noc_model (
         aw_addr_q.push_back(awaddr);
         aw_len_q.push_back(awlen);
         aw_region_q.push_back(region);
+        aw_ps_q.push_back(longint'($realtime * 1000.0));
         if (region >= 0) begin
           region_writes_open[region]++;
+          if (lane[region / 2].mode == LANE_OFF) begin
+            report($sformatf("write at %h of channel %0d, which is stopped", awaddr, region / 2));
+          end
         end
       end
 
       if (wvalid && wready) begin
         w_data_q.push_back(wdata);
+        w_ps_q.push_back(longint'($realtime * 1000.0));
         write_beats_done++;
         write_beats_in_burst = wlast ? 0 : write_beats_in_burst + 1;
       end
@@ -292,6 +318,9 @@ module scmp_noc_model (
         end
         if (region >= 0) begin
           last_read_region[region / 2] = region;
+          if (lane[region / 2].mode == LANE_OFF) begin
+            report($sformatf("read at %h of channel %0d, which is stopped", araddr, region / 2));
+          end
         end
         response = 2'd0;
         if (read_error_count > 0 && araddr >= read_error_low && araddr < read_error_high) begin
@@ -344,8 +373,13 @@ module scmp_noc_model (
       while (aw_addr_q.size() > 0 && w_data_q.size() > 0) begin
         logic [39:0] address;
         logic [255:0] data;
+        longint data_ps;
         address = aw_addr_q[0] + 40'(w_beat_index * 32);
         data = w_data_q.pop_front();
+        data_ps = w_ps_q.pop_front();
+        if (w_beat_index == 0) begin
+          note_first_write(aw_region_q[0], aw_addr_q[0], aw_ps_q[0] < data_ps ? aw_ps_q[0] : data_ps, data);
+        end
         memory[address[39:5]] = data;
         if (aw_len_q[0] == 8'd1) begin
           check_check_bytes(aw_addr_q[0], w_beat_index, data);
@@ -363,6 +397,7 @@ module scmp_noc_model (
           void'(aw_addr_q.pop_front());
           void'(aw_len_q.pop_front());
           void'(aw_region_q.pop_front());
+          void'(aw_ps_q.pop_front());
           w_beat_index = 0;
         end else begin
           w_beat_index++;

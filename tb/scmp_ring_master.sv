@@ -50,6 +50,7 @@ module scmp_ring_master (
 
   function automatic void report(input string message);
     error_count++;
+    scmp_tb_pkg::record_error("ring", message);
     if (error_count <= 20) begin
       $display("ERROR %0t ring: %s", $realtime, message);
     end

@@ -120,6 +120,15 @@ package scmp_tb_pkg;
     return ~state;
   endfunction
 
+  // beat 0 of tile 0 of a frame
+  function automatic logic [255:0] first_beat(input logic [31:0] seed);
+    logic [255:0] data;
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      data[32*pixel +: 32] = pattern_pixel(seed, 32'(pixel));
+    end
+    return data;
+  endfunction
+
   // configuration mirror, kept by the bench as it writes the registers
   typedef struct packed {
     bit              enable;
@@ -162,9 +171,22 @@ package scmp_tb_pkg;
     int          number;
     logic [31:0] seed;
     longint      done_cycle;
+    longint      sof_ps;
   } frame_record_t;
 
   frame_record_t completed [4][$];
+
+  // frames whose first beat the stream has sent since the channel's last restart
+  frame_record_t started [4][$];
+
+  // first error of the run, for the last line
+  string first_error = "";
+
+  function automatic void record_error(input string source, input string message);
+    if (first_error == "") begin
+      first_error = $sformatf("%0t %s: %s", $realtime, source, message);
+    end
+  endfunction
 
   // display checker state, shared with the bench; modes of a lane
   localparam int LANE_OFF = 0;
@@ -199,10 +221,34 @@ package scmp_tb_pkg;
 
   lane_state_t lane [4];
 
+  // restart of a channel, its blankings and first write
+  typedef struct packed {
+    longint       restart_ps;
+    longint       blanking_ps;
+    longint       next_blanking_ps;
+    bit           write_seen;
+    longint       write_ps;
+    logic [39:0]  write_address;
+    logic [255:0] write_data;
+    bit           judged;
+  } restart_t;
+
+  restart_t restart [4];
+
+  // The lane pins show the start of blanking a little after the display timing has it, and the
+  // core side learns of it a little later again. The bench allows for both, in pixel cycles.
+  localparam int BLANKING_LEAD = 16;
+  localparam int BLANKING_LAG = 32;
+
   function automatic void lane_start(input int channel);
     lane[channel].enabled = 1;
     lane[channel].mode = LANE_STARTING;
     lane[channel].restarts++;
+    restart[channel] = '0;
+    restart[channel].restart_ps = longint'($realtime * 1000.0);
+    restart[channel].blanking_ps = -1;
+    restart[channel].next_blanking_ps = -1;
+    started[channel].delete();
   endfunction
 
   function automatic void lane_stop(input int channel);
@@ -231,6 +277,8 @@ package scmp_tb_pkg;
       lane[channel].last_sequence = -1;
       dont_care_line[channel] = -1;
       completed[channel].delete();
+      started[channel].delete();
+      restart[channel] = '0;
       for (int layer = 0; layer < 2; layer++) begin
         for (int row = 0; row < icon_edge; row++) begin
           for (int column = 0; column < icon_edge; column++) begin

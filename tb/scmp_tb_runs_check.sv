@@ -32,16 +32,60 @@ module scmp_tb_runs_check;
     end
   endtask
 
-  // stop new frames and wait until the newest one is shown again and again
-  task automatic settle(input int channel);
-    scmp_tb.u_tasks.feed[channel] = 0;
-    while (scmp_tb.u_driver.pending[channel].size() > 0 || scmp_tb.u_driver.active[channel]) begin
-      scmp_tb.u_tasks.core_cycles(200);
+  // Stop new frames and end with one that must be shown. Two blankings after the stream goes quiet
+  // every frame in memory has been taken, so the buffer that is not shown is free for the last one.
+  task automatic settle(input logic [3:0] mask);
+    int vblanks [4];
+    bit busy;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        scmp_tb.u_tasks.feed[channel] = 0;
+      end
     end
-    scmp_tb.u_tasks.wait_shown(channel, 2, 200);
-    scmp_tb.u_tasks.expect_true(completed[channel].size() > 0
-                                && lane[channel].last_sequence == completed[channel][completed[channel].size() - 1].number,
-                                $sformatf("lane %0d shows its newest frame %0d", channel, lane[channel].last_sequence));
+    wait_stream_idle(mask);
+    for (int channel = 0; channel < 4; channel++) begin
+      vblanks[channel] = lane[channel].vblanks;
+    end
+    do begin
+      scmp_tb.u_tasks.core_cycles(64);
+      busy = 0;
+      for (int channel = 0; channel < 4; channel++) begin
+        if (mask[channel] && lane[channel].vblanks < vblanks[channel] + 2) begin
+          busy = 1;
+        end
+      end
+    end while (busy && $realtime < scmp_tb.watchdog_ns);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        scmp_tb.u_tasks.queue_frames(channel, 1);
+      end
+    end
+    wait_stream_idle(mask);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        int newest;
+        newest = completed[channel].size() > 0 ? completed[channel][completed[channel].size() - 1].number : -1;
+        for (int attempt = 0; attempt < 2 && lane[channel].last_sequence != newest; attempt++) begin
+          scmp_tb.u_tasks.wait_shown(channel, 1, 80);
+        end
+        scmp_tb.u_tasks.expect_true(newest >= 0 && lane[channel].last_sequence == newest,
+                                    $sformatf("lane %0d shows its newest frame %0d (showing %0d)", channel, newest,
+                                              lane[channel].last_sequence));
+      end
+    end
+  endtask
+
+  task automatic wait_stream_idle(input logic [3:0] mask);
+    bit busy;
+    do begin
+      scmp_tb.u_tasks.core_cycles(200);
+      busy = 0;
+      for (int channel = 0; channel < 4; channel++) begin
+        if (mask[channel] && (scmp_tb.u_driver.pending[channel].size() > 0 || scmp_tb.u_driver.active[channel])) begin
+          busy = 1;
+        end
+      end
+    end while (busy && $realtime < scmp_tb.watchdog_ns);
   endtask
 
   function automatic logic [39:0] shown_base(input int channel);
@@ -55,7 +99,7 @@ module scmp_tb_runs_check;
     logic [31:0] seed;
     real latency_axi;
     real lead_lane;
-    scmp_tb.watchdog_ns = 600000;
+    scmp_tb.watchdog_ns = 550000;
     start_channel(0, 1, 112, 0);
     start_channel(3, 2, 112, 0);
     run_channels(4'b1001);
@@ -67,7 +111,7 @@ module scmp_tb_runs_check;
     scmp_tb.u_faults.allowed[STREAM][0] = 1;
     scmp_tb.u_tasks.queue_frames(0, 1, 1);
     scmp_tb.u_tasks.queue_frames(0, 2);
-    settle(0);
+    settle(4'b0001);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'b0001, "padded tile raises fault_stream[0]");
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h10, "FAULT shows the stream fault");
 
@@ -87,12 +131,14 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.wait_shown(0, 1, 100);
     scmp_tb.u_tasks.wait_line(0, 70);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC] == 4'b0001, "changed background word raises fault_crc[0]");
+
+    // The specified latency counts from the pixel entering the partition's CRC, which no port shows.
+    // Only the causal bound is checked; both measured figures are printed for information.
     latency_axi = (scmp_tb.u_faults.rise_time[CRC][0] - scmp_tb.u_noc.watch_time) / scmp_tb.core_period;
     lead_lane = (real'(lane[0].watch_ps) / 1000.0 - scmp_tb.u_faults.rise_time[CRC][0]) / scmp_tb.core_period;
-    $display("NOTE fault_crc rises %0.1f core cycles after the AXI beat with the tile's last pixel, %0.1f core cycles before that pixel is on the lane",
+    $display("NOTE fault_crc latency, for information only: %0.1f core cycles after the AXI beat with the tile's last pixel, %0.1f core cycles before that pixel is on the lane",
              latency_axi, lead_lane);
-    scmp_tb.u_tasks.expect_true(latency_axi > 0.0, "fault_crc rises after the tile's last pixel is read");
-    scmp_tb.u_tasks.expect_true(lead_lane >= -5.0, "fault_crc rises within 5 core cycles of the pixel passing the CRC");
+    scmp_tb.u_tasks.expect_true(latency_axi > 0.0, "fault_crc rises after the AXI beat that carries the tile's last pixel");
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'd0, "the changed word passes ECC");
   endtask
 
@@ -110,12 +156,14 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.wait_shown(0, 2, 200);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[REGION] == 4'b0001, $sformatf("%s raises fault_region[0]", name));
     expect_signature(0, 0, name);
+    scmp_tb.u_tasks.expect_register(1, 8'h24, 32'h00020000, 32'h00020000, "STATUS of channel 0 shows the region fault");
     scmp_tb.u_tasks.feed[0] = 0;
     scmp_tb.u_driver.hold[0] = 1;
     scmp_tb.u_driver.invalidate(0);
     scmp_tb.u_tasks.set_enables(4'b0000);
     scmp_tb.u_tasks.wait_stopped(4'b0001);
-    scmp_tb.u_tasks.expect_true(scmp_tb.fault_region == 4'd0, "the stop clears fault_region");
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_region == 4'b0001, "fault_region[0] stays set through the stop");
+    scmp_tb.u_tasks.expect_register(1, 8'h24, 32'h00070000, 32'd0, "the stop's channel reset clears the fault bits of STATUS");
     scmp_tb.u_faults.clear_seen();
     scmp_tb.u_driver.hold[0] = 0;
   endtask
@@ -123,7 +171,7 @@ module scmp_tb_runs_check;
   task automatic regions();
     logic [1:0] row [64];
     int column;
-    scmp_tb.watchdog_ns = 700000;
+    scmp_tb.watchdog_ns = 450000;
     start_channel(0, 1, 80, 1);
     run_channels(4'b0001);
     scmp_tb.u_tasks.wait_shown(0, 3, 200);

@@ -3,6 +3,7 @@ module scmp_tb_runs_memory;
   import scmp_tb_pkg::*;
 
   localparam int TOP = 0;
+  localparam int CRC = 0;
   localparam int UNDERFLOW = 2;
   localparam int MEMORY = 3;
 
@@ -26,12 +27,11 @@ module scmp_tb_runs_memory;
 
   task automatic ecc();
     logic [39:0] base;
-    scmp_tb.watchdog_ns = 500000;
+    scmp_tb.watchdog_ns = 320000;
     scmp_tb.u_runs_check.start_channel(0, 1, 80, 0);
     scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
     scmp_tb.u_runs_check.run_channels(4'b0011);
-    scmp_tb.u_runs_check.settle(0);
-    scmp_tb.u_runs_check.settle(1);
+    scmp_tb.u_runs_check.settle(4'b0011);
 
     // single errors in data and check bytes, after this frame has read those lines
     scmp_tb.u_tasks.wait_line(0, 70);
@@ -45,8 +45,11 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd4, "ECC_COUNT of channel 0 counts four corrected words");
     scmp_tb.u_tasks.expect_true(lane[0].error_count == 0, "corrected pixels are right");
 
-    // a double error on channel 0 and a read error response on channel 1
+    // A double error on channel 0 and a read error response on channel 1. The uncorrectable word
+    // reaches the partition wrong, so tile 0's CRC differs too. The data of an error response is
+    // not defined, so a CRC fault on channel 1 is allowed but not required.
     scmp_tb.u_faults.allowed[MEMORY] = 4'b0011;
+    scmp_tb.u_faults.allowed[CRC] = 4'b0011;
     scmp_tb.u_tasks.wait_line(0, 70);
     dont_care_line[0] = 20;
     flip(scmp_tb.u_runs_check.shown_base(0), 20, 6, 3, 0);
@@ -62,6 +65,7 @@ module scmp_tb_runs_memory;
                                 $sformatf("double error and read SLVERR raise fault_memory (%b)",
                                           scmp_tb.u_faults.seen[MEMORY]));
     scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.read_errors_delivered == 1, "one read SLVERR delivered");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC][0], "the uncorrectable word also raises fault_crc[0]");
     scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd4, "ECC_COUNT does not count the double error");
     scmp_tb.u_tasks.expect_register(TOP, 8'h1D, 32'hFFFF, 32'd0, "ECC_COUNT of channel 1");
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h03, "FAULT shows both memory faults");
@@ -69,7 +73,7 @@ module scmp_tb_runs_memory;
 
   task automatic underflow();
     logic [31:0] data;
-    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.watchdog_ns = 200000;
     scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
     scmp_tb.u_runs_check.run_channels(4'b0010);
     scmp_tb.u_tasks.wait_shown(1, 2, 200);
@@ -94,6 +98,16 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.read_register(2, 8'h24, data);
     scmp_tb.u_tasks.expect_true(data[15:0] >= 1 && data[18],
                                 $sformatf("STATUS of channel 1 counts the underflow (%h)", data));
+
+    // fault pin through a stop and the next enable
+    scmp_tb.u_tasks.feed[1] = 0;
+    scmp_tb.u_driver.hold[1] = 1;
+    scmp_tb.u_driver.invalidate(1);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.wait_stopped(4'b0010);
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010, "fault_underflow[1] stays set through the stop");
+    scmp_tb.u_tasks.expect_register(2, 8'h24, 32'h00070000, 32'd0, "the stop's channel reset clears the fault bits of STATUS");
+    scmp_tb.u_tasks.set_enables(4'b0010);
   endtask
 
 endmodule

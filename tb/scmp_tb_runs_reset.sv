@@ -43,7 +43,7 @@ module scmp_tb_runs_reset;
   endtask
 
   task automatic core_reset();
-    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.watchdog_ns = 300000;
     start_channels(4'hF, 4'b0001);
     wait_traffic(4);
 
@@ -51,7 +51,6 @@ module scmp_tb_runs_reset;
     for (int channel = 0; channel < 4; channel++) begin
       lane_stop(channel);
     end
-    scmp_tb.u_faults.clear_allowed = 4'hF;
     @(negedge scmp_tb.core_clk);
     #0.2;
     scmp_tb.core_rst_n = 0;
@@ -80,7 +79,6 @@ module scmp_tb_runs_reset;
                                               scmp_tb.u_driver.first_accept_edge));
       end
     join
-    scmp_tb.u_faults.clear_allowed = 4'h0;
     scmp_tb.u_tasks.wait_all_shown(4'hF, 2, 200);
     for (int channel = 0; channel < 4; channel++) begin
       scmp_tb.u_tasks.expect_true(lane[channel].error_count == 0 && lane[channel].frames_shown >= 4,
@@ -91,7 +89,7 @@ module scmp_tb_runs_reset;
 
   task automatic pixel_reset();
     int shown [4];
-    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.watchdog_ns = 300000;
     start_channels(4'hF);
 
     // mid-line of channel 2 with its reads outstanding
@@ -115,7 +113,6 @@ module scmp_tb_runs_reset;
     scmp_tb.u_driver.invalidate(2);
     scmp_tb.u_tasks.feed[2] = 0;
     completed[2].delete();
-    scmp_tb.u_faults.clear_allowed[2] = 1;
     #1.3;
     scmp_tb.pix_rst_n2 = 0;
     scmp_tb.u_tasks.core_cycles(300);
@@ -126,7 +123,6 @@ module scmp_tb_runs_reset;
 
     // channel 2 runs again before it gets new frames
     scmp_tb.u_tasks.wait_running(4'b0100);
-    scmp_tb.u_faults.clear_allowed[2] = 0;
     scmp_tb.u_tasks.core_cycles(100);
     scmp_tb.u_driver.hold[2] = 0;
     scmp_tb.u_tasks.feed[2] = 1;
@@ -181,7 +177,7 @@ module scmp_tb_runs_reset;
 
   task automatic ring_reset();
     logic [31:0] data;
-    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.watchdog_ns = 250000;
     start_channels(4'b0011, 4'b0001);
 
     // ring reset alone with a write burst half sent and reads outstanding
@@ -194,7 +190,6 @@ module scmp_tb_runs_reset;
       scmp_tb.u_driver.hold[channel] = 1;
       scmp_tb.u_driver.invalidate(channel);
     end
-    scmp_tb.u_faults.clear_allowed = 4'hF;
     @(negedge scmp_tb.ring_clk);
     scmp_tb.ring_rst_n = 0;
     scmp_tb.u_ring.abandon();
@@ -221,7 +216,6 @@ module scmp_tb_runs_reset;
     ring_edge_case(4, 32'h1D9);
 
     // configured again, channel 0 shows a clean frame
-    scmp_tb.u_faults.clear_allowed = 4'h0;
     scmp_tb.u_driver.hold[0] = 0;
     scmp_tb.u_tasks.program_channel(0);
     scmp_tb.u_tasks.load_icons(0);
@@ -234,7 +228,7 @@ module scmp_tb_runs_reset;
   task automatic disable_channel();
     logic [31:0] data;
     logic [31:0] old_blank;
-    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.watchdog_ns = 250000;
     start_channels(4'b0001, 4'b0001);
     scmp_tb.u_tasks.wait_line(0, 20);
     scmp_tb.u_noc.write_hold_after_beats = 8;

@@ -29,7 +29,7 @@ module scmp_tb_runs_stream;
 
   task automatic workload();
     logic [31:0] data;
-    scmp_tb.watchdog_ns = 400000;
+    scmp_tb.watchdog_ns = 260000;
     scmp_tb.u_tasks.expect_register(TOP, 8'h00, 32'hFFFFFFFF, 32'h53434D50, "ID");
     scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'h1FF, 32'h00F, "STATUS after reset");
     scmp_tb.u_tasks.expect_register(1, 8'h24, 32'h000FFFFF, 32'h80000, "channel 0 STATUS after reset");
@@ -63,7 +63,7 @@ module scmp_tb_runs_stream;
     longint start_beats;
     longint start_cycle;
     longint pixels_per_kcycle;
-    scmp_tb.watchdog_ns = 300000;
+    scmp_tb.watchdog_ns = 160000;
     setup_channels(4'hF, 0);
     scmp_tb.u_driver.rate = 0;
     scmp_tb.u_noc.read_latency = 12;
@@ -90,7 +90,7 @@ module scmp_tb_runs_stream;
   task automatic standby();
     logic [31:0] data;
     longint axi_busy;
-    scmp_tb.watchdog_ns = 100000;
+    scmp_tb.watchdog_ns = 60000;
     scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'd0, "ENABLE after reset");
     scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'h1FF, 32'h00F, "STATUS after reset");
 
@@ -153,16 +153,21 @@ module scmp_tb_runs_stream;
     int dropped_before;
     logic [31:0] data;
     int region;
-    scmp_tb.watchdog_ns = 500000;
+    scmp_tb.watchdog_ns = 560000;
     setup_channels(4'b0001, 0);
     period = frame_cycles(0);
     scmp_tb.u_driver.rate = 10240 * 1000 / int'(period * 85 / 100);
     scmp_tb.u_tasks.set_enables(4'b0001);
     lane[0].every_frame = 1;
 
-    // each start of frame about 5% of a frame period before the display's blanking
+    // the first frame after the blanking that follows the enable, so that it is not dropped
+    scmp_tb.u_tasks.wait_restart_blanking(0, 50);
     scmp_tb.u_tasks.queue_frames(0, 1);
     scmp_tb.u_tasks.wait_shown(0, 1, 100);
+    scmp_tb.u_tasks.read_register(TOP, 8'h16, data);
+    dropped_before = data[15:8];
+
+    // each start of frame about 5% of a frame period before the display's blanking
     for (int frame = 0; frame < 6; frame++) begin
       vblanks = lane[0].vblanks;
       while (lane[0].vblanks == vblanks) begin
@@ -178,7 +183,7 @@ module scmp_tb_runs_stream;
              scmp_tb.u_driver.frames_done[0], data);
     scmp_tb.u_tasks.expect_true(lane[0].largest_step <= 2, "the display got at least every second frame");
     scmp_tb.u_tasks.expect_true(lane[0].distinct_frames >= 4, $sformatf("%0d distinct frames shown", lane[0].distinct_frames));
-    scmp_tb.u_tasks.expect_true(data[15:8] >= 2, $sformatf("%0d frames dropped", data[15:8]));
+    scmp_tb.u_tasks.expect_true(8'(data[15:8] - dropped_before) >= 2, $sformatf("%0d frames dropped", 8'(data[15:8] - dropped_before)));
 
     // back-to-back frames while write responses take 300 cycles
     dropped_before = data[15:8];

@@ -24,6 +24,7 @@ module scmp_tb_tasks;
 
   function automatic void fail(input string message);
     bench_errors++;
+    record_error("bench", message);
     if (bench_errors <= 30) begin
       $display("ERROR %0t bench: %s", $realtime, message);
     end
@@ -255,25 +256,131 @@ module scmp_tb_tasks;
     load_icon_rows(channel, 1, channel_config[channel].layer[1].height);
   endtask
 
-  // enables; a channel's frames count from its enable
+  // enables, which restart a channel and clear its fault pins
   task automatic set_enables(input logic [3:0] mask);
     logic [3:0] previous;
+    logic [3:0] rising;
+    logic [3:0] faulty;
     previous = enable_mask;
     enable_mask = mask;
+    rising = mask & ~previous;
+    faulty = 4'd0;
     for (int channel = 0; channel < 4; channel++) begin
-      if (mask[channel] && !previous[channel]) begin
+      if (rising[channel]) begin
         completed[channel].delete();
         lane_start(channel);
+        faulty[channel] = channel_faults(channel) != 5'd0;
       end
       if (!mask[channel] && previous[channel]) begin
         lane_stop(channel);
-        scmp_tb.u_faults.clear_allowed[channel] = 1;
       end
     end
+    scmp_tb.u_faults.clear_allowed = scmp_tb.u_faults.clear_allowed | rising;
     write_register(TOP, ENABLE, {28'd0, mask});
     scmp_tb.u_ring.flush();
     $display("NOTE %0t ENABLE %b written", $realtime, mask);
+    if (rising != 4'd0) begin
+      core_cycles(64);
+      for (int channel = 0; channel < 4; channel++) begin
+        if (faulty[channel]) begin
+          expect_true(channel_faults(channel) == 5'd0,
+                      $sformatf("the enable clears the fault pins of channel %0d (now %b)", channel, channel_faults(channel)));
+        end
+      end
+      scmp_tb.u_faults.clear_allowed = scmp_tb.u_faults.clear_allowed & ~rising;
+    end
   endtask
+
+  // crc, region, underflow, memory and stream fault pins of one channel
+  function automatic logic [4:0] channel_faults(input int channel);
+    return {scmp_tb.fault_crc[channel], scmp_tb.fault_region[channel], scmp_tb.fault_underflow[channel],
+            scmp_tb.fault_memory[channel], scmp_tb.fault_stream[channel]};
+  endfunction
+
+  // wait until the lane has shown the start of blanking that follows the channel's restart
+  task automatic wait_restart_blanking(input int channel, input int timeout_us);
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    while (restart[channel].blanking_ps < 0 && $realtime < limit) begin
+      core_cycles(16);
+    end
+    if (restart[channel].blanking_ps < 0) begin
+      fail($sformatf("lane %0d showed no start of vertical blanking within %0d us of its restart", channel, timeout_us));
+    end
+  endtask
+
+  // After a restart, the channel's first write must be line 0 of tile 0 in buffer 0, of the first
+  // frame whose first beat came after the lane's next start of vertical blanking.
+  function automatic string judge_restart(input int channel, input longint blanking_ps);
+    longint lead_ps;
+    longint lag_ps;
+    int written;
+    lead_ps = longint'(real'(BLANKING_LEAD) * scmp_tb.pixel_period[channel] * 1000.0);
+    lag_ps = longint'(real'(BLANKING_LAG) * scmp_tb.pixel_period[channel] * 1000.0);
+    if (restart[channel].write_ps < blanking_ps - lead_ps) begin
+      return $sformatf("channel %0d writes at %0t, before the start of vertical blanking at %0t that follows its restart",
+                       channel, real'(restart[channel].write_ps) / 1000.0, real'(blanking_ps) / 1000.0);
+    end
+    if (restart[channel].write_address != channel_config[channel].base[0]) begin
+      return $sformatf("the first write of channel %0d after its restart is at %h, expected line 0 of tile 0 in buffer 0 at %h",
+                       channel, restart[channel].write_address, channel_config[channel].base[0]);
+    end
+    written = -1;
+    for (int index = 0; index < started[channel].size(); index++) begin
+      if (first_beat(started[channel][index].seed) == restart[channel].write_data) begin
+        written = index;
+      end
+    end
+    if (written < 0) begin
+      return $sformatf("the first write of channel %0d after its restart carries no frame sent since the restart", channel);
+    end
+    if (started[channel][written].sof_ps < blanking_ps - lead_ps) begin
+      return $sformatf("channel %0d writes frame %0d, whose first beat came at %0t, before the blanking at %0t",
+                       channel, started[channel][written].number, real'(started[channel][written].sof_ps) / 1000.0,
+                       real'(blanking_ps) / 1000.0);
+    end
+    for (int index = 0; index < written; index++) begin
+      if (started[channel][index].sof_ps >= blanking_ps + lag_ps) begin
+        return $sformatf("channel %0d drops frame %0d, the first to start after the blanking at %0t, and writes frame %0d",
+                         channel, started[channel][index].number, real'(blanking_ps) / 1000.0,
+                         started[channel][written].number);
+      end
+    end
+    return "";
+  endfunction
+
+  // A core reset can end just before a blanking, so the design may take that one or the next.
+  function automatic void judge_restart_now(input int channel);
+    string verdict;
+    longint lag_ps;
+    restart[channel].judged = 1;
+    if (restart[channel].blanking_ps < 0) begin
+      fail($sformatf("channel %0d writes at %0t after its restart, and lane %0d has shown no start of vertical blanking",
+                     channel, real'(restart[channel].write_ps) / 1000.0, channel));
+      return;
+    end
+    verdict = judge_restart(channel, restart[channel].blanking_ps);
+    lag_ps = longint'(real'(BLANKING_LAG) * scmp_tb.pixel_period[channel] * 1000.0);
+    if (verdict != "" && restart[channel].next_blanking_ps >= 0
+        && restart[channel].blanking_ps < restart[channel].restart_ps + lag_ps) begin
+      if (judge_restart(channel, restart[channel].next_blanking_ps) == "") begin
+        verdict = "";
+      end
+    end
+    expect_true(verdict == "", verdict == "" ? $sformatf("channel %0d starts writing after its restart with a new frame in buffer 0, after the next blanking",
+                                                         channel) : verdict);
+  endfunction
+
+  always @(posedge scmp_tb.core_clk) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      if (!restart[channel].judged && restart[channel].write_seen && restart[channel].blanking_ps >= 0
+          && (restart[channel].next_blanking_ps >= 0
+              || restart[channel].blanking_ps >= restart[channel].restart_ps
+                 + longint'(real'(BLANKING_LAG) * scmp_tb.pixel_period[channel] * 1000.0))) begin
+        judge_restart_now(channel);
+      end
+    end
+  end
 
   task automatic wait_stopped(input logic [3:0] mask, input int timeout_ring_cycles = 3000);
     logic [31:0] status;
@@ -289,7 +396,6 @@ module scmp_tb_tasks;
     for (int channel = 0; channel < 4; channel++) begin
       if (mask[channel]) begin
         lane_off(channel);
-        scmp_tb.u_faults.clear_allowed[channel] = 0;
       end
     end
   endtask
@@ -377,30 +483,37 @@ module scmp_tb_tasks;
   task automatic finish();
     int total;
     core_cycles(200);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (restart[channel].write_seen && !restart[channel].judged) begin
+        judge_restart_now(channel);
+      end
+    end
+    if (!scmp_tb.u_vectors.done) begin
+      fail("vector check did not run");
+    end
     total = bench_errors + scmp_tb.u_noc.error_count + scmp_tb.u_axi_checker.error_count
             + scmp_tb.u_driver.error_count + scmp_tb.u_ring.error_count + scmp_tb.u_faults.error_count
             + scmp_tb.u_vectors.error_count;
-    if (!scmp_tb.u_vectors.done) begin
-      fail("vector check did not run");
-      total++;
-    end
-    $display("SUMMARY test %s at %0t", scmp_tb.test_name, $realtime);
     for (int channel = 0; channel < 4; channel++) begin
       total += lane[channel].error_count;
-      $display("SUMMARY lane %0d: %0d frames shown, %0d distinct, %0d blank, %0d underflow blanks, %0d errors",
+      $display("NOTE lane %0d: %0d frames shown, %0d distinct, %0d blank, %0d underflow blanks, %0d errors",
                channel, lane[channel].frames_shown, lane[channel].distinct_frames, lane[channel].frames_blank,
                lane[channel].underflow_blanks, lane[channel].error_count);
     end
-    $display("SUMMARY stream: %0d beats; AXI: %0d write beats, %0d read beats; ring: %0d packets",
-             scmp_tb.u_driver.accepted_beats, scmp_tb.u_noc.write_beats_done, scmp_tb.u_noc.read_beats_done,
-             scmp_tb.u_ring.packets_returned);
-    $display("SUMMARY errors: bench %0d, NoC %0d, AXI %0d, stream %0d, ring %0d, faults %0d, vectors %0d; %0d checks passed",
+    $display("NOTE errors: bench %0d, NoC %0d, AXI %0d, stream %0d, ring %0d, faults %0d, vectors %0d",
              bench_errors, scmp_tb.u_noc.error_count, scmp_tb.u_axi_checker.error_count, scmp_tb.u_driver.error_count,
-             scmp_tb.u_ring.error_count, scmp_tb.u_faults.error_count, scmp_tb.u_vectors.error_count, checks_passed);
+             scmp_tb.u_ring.error_count, scmp_tb.u_faults.error_count, scmp_tb.u_vectors.error_count);
+    $display("SUMMARY test %s: %0.1f us, frames shown %0d/%0d/%0d/%0d, %0d stream beats, %0d AXI write and %0d read beats, %0d ring packets, %0d checks passed, %0d errors",
+             scmp_tb.test_name, $realtime / 1000.0, lane[0].frames_shown, lane[1].frames_shown, lane[2].frames_shown,
+             lane[3].frames_shown, scmp_tb.u_driver.accepted_beats, scmp_tb.u_noc.write_beats_done,
+             scmp_tb.u_noc.read_beats_done, scmp_tb.u_ring.packets_returned, checks_passed, total);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL (%0d errors)", total);
+      if (first_error == "") begin
+        first_error = "no message recorded";
+      end
+      $display("BENCH FAIL: %0d error%s, first at %s", total, total == 1 ? "" : "s", first_error);
     end
     $finish;
   endtask

@@ -14,6 +14,7 @@ module scmp_vector_check;
 
   function automatic void report(input string message);
     error_count++;
+    scmp_tb_pkg::record_error("vectors", message);
     if (error_count <= 20) begin
       $display("ERROR %0t vectors: %s", $realtime, message);
     end
