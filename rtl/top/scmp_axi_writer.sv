@@ -180,9 +180,13 @@ module scmp_axi_writer (
     end
   end
 
+  // Each beat's four check bytes go to their own slot by an explicit decode. With a
+  // variable part-select here, the RTL as the mutant runs read it lost bytes 4 and 32.
   always_ff @(posedge clock) begin
-    if (take_data) begin
-      line_check[4 * beat_index +: 4] <= beat_check;
+    for (int beat = 0; beat < 16; beat++) begin
+      if (take_data && beat_index == 4'(beat)) begin
+        line_check[4 * beat +: 4] <= beat_check;
+      end
     end
   end
 

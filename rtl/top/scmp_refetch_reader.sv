@@ -142,7 +142,14 @@ module scmp_refetch_reader (
     end
   end
 
-  assign word_check = segment_check[4 * beat_word_group +: 4];
+  always_comb begin
+    word_check = '0;
+    for (int group = 0; group < 16; group++) begin
+      if (beat_word_group == 4'(group)) begin
+        word_check = segment_check[4 * group +: 4];
+      end
+    end
+  end
 
   // decoders
   for (genvar word = 0; word < 4; word++) begin : g_decoder

@@ -87,6 +87,29 @@ module scmp_ring_station_top (
 
   logic         channel_space;
   logic [1:0]   address_channel;
+
+  // per-channel counters by an explicit select, not a variable part-select
+  function automatic logic [15:0] ecc_count_of(input logic [1:0] channel);
+    logic [15:0] value;
+    value = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (channel == 2'(index)) begin
+        value = ecc_count_ring[16 * index +: 16];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] buffer_status_of(input logic [1:0] channel);
+    logic [15:0] value;
+    value = '0;
+    for (int index = 0; index < 4; index++) begin
+      if (channel == 2'(index)) begin
+        value = buffer_status_ring[16 * index +: 16];
+      end
+    end
+    return value;
+  endfunction
   logic [2:0]   address_offset;
 
   // packet engine
@@ -223,11 +246,11 @@ module scmp_ring_station_top (
           read_data = {4'h0, lines_register[address_channel], 11'h000, tiles_register[address_channel]};
         end
         OFFSET_ECC_COUNT: begin
-          read_data = {16'h0, ecc_count_ring[16 * address_channel +: 16]};
+          read_data = {16'h0, ecc_count_of(address_channel)};
           write_allowed = 1'b1;
         end
         OFFSET_BUFFERS: begin
-          read_data = {16'h0, buffer_status_ring[16 * address_channel +: 16]};
+          read_data = {16'h0, buffer_status_of(address_channel)};
           write_allowed = 1'b1;
         end
         default: begin

@@ -121,8 +121,10 @@ module scmp_signature_table (
     if (read_accept) begin
       read_slot <= reference_request_tile[2:0];
     end
-    if (read_phase) begin
-      reference_response_crc <= read_data[32 * read_slot +: 32];
+    for (int slot = 0; slot < 8; slot++) begin
+      if (read_phase && read_slot == 3'(slot)) begin
+        reference_response_crc <= read_data[32 * slot +: 32];
+      end
     end
   end
 
