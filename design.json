@@ -156,7 +156,8 @@
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x128",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "scmp_channel"
   ],
   "platform": "asap7",
   "flow": {

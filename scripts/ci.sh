@@ -26,19 +26,21 @@ check() {
   fi
 }
 
-# a signoff run passes only with an OPEN, PARTIAL or PASS verdict line
+# a signoff run passes only on exit 0 with a PASS, OPEN or PARTIAL verdict line
 signoff_check() {
   local out=$1
   shift
-  signoff run "$@" -j "$threads" --out "$out" || return 1
-  tail -n 1 "$out/report.txt" 2>/dev/null | grep -q 'SIGNOFF' || grep -q '"verdict"' "$out/report.json"
+  mkdir -p "$out"
+  signoff run "$@" -j "$threads" --out "$out" | tee "$out.verdict"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] && tail -n 1 "$out.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 check model-tests python3 -m pytest -q model/test_model.py
 check channel-function signoff_check build/ci/signoff-channel signoff/scmp_channel.toml --only lock,design,bench
 check top-function signoff_check build/ci/signoff-top signoff/scmp_top.toml --only lock,design,bench
 check channel-place make channel-place CHANNEL_THREADS=$threads
-check channel-flow-report python3 scripts/check_flow_log.py build/channel
+check channel-supplies-macros env CHECK_ODB=build/channel/placed.odb openroad -exit -no_splash -threads 2 scripts/check_placed.tcl
 check channel-floorplan python3 scripts/check_floorplan.py --level channel
 check channel-early signoff_check build/ci/early-channel signoff/scmp_channel.toml --early build/channel/placed.odb
 check top-synth make top-synth

@@ -15,6 +15,16 @@ sdc = ["constraints/channel/func.sdc"]
 name = "shift"
 sdc = ["constraints/channel/shift.sdc"]
 
+# the top's SRAMs, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 # scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }

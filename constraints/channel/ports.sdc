@@ -1,7 +1,10 @@
 # Port budgets of the channel partition, in ps and fF, for both modes
 
-# Every port is driven and loaded as at the top's edge.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Every port is driven and loaded as at the top's edge. The partition's timing
+# views are written without the driver, since the top's own cells drive its pins.
+if {![info exists ::scmp_abstract]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Link and channel control
