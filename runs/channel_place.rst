@@ -46,3 +46,29 @@ after the tree now connects them, and the check reads 0 failures on 58,416 pins.
    :width: 60%
 
 Not run here: clock tree, routing, extraction and every sign-off check that needs them.
+
+channel-route-1
+---------------
+
+A make of the partition's views ran the stages after placement as well, from the RTL
+of 8a4a653 with the flow of 5c9c477, and took the partition through the clock tree,
+global and detailed routing, fill and GDS with the stock post-tree settings. This is a
+first look for the clock-tree work, not a closure run.
+
+.. code-block:: text
+
+   global route   0 overflow, 26.2% of the resources (M2 49%, M3 38%, M4 26%)
+   detailed route 0 violations after the last iteration, 0 antenna violations
+   extracted (project's own STA session, rcx rules of the platform)
+     SS  setup +24.9 ps  hold -81.9 ps (lane_pixel against fwd_clk)
+     FF  setup +86.0 ps  hold -29.6 ps
+     core_clk setup skew 161.3 ps (a register at 213.7 ps against a clock gate at 79.3 ps)
+
+Setup holds after routing. The lane outputs miss the hold side of the lane window at
+the pins, because the forwarded clock and the lane data are not yet matched by the
+tree (the plan's lane leaf and matched delay are clock-tree work). The core tree leaves
+its clock gates far earlier than its registers, and two scan-enable paths into the tile
+CRC miss hold by 3 ps. The sign-off command was not run on this database.
+
+.. image:: pictures/channel_route_1.png
+   :width: 50%

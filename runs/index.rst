@@ -35,6 +35,15 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - not run
      - not run
      - 4,150 at synthesis (die 100.17 x 83.70 um)
+   * - channel-route-1
+     - 8a4a653 RTL, 5c9c477 flow
+     - GDS (stock tree and repair settings)
+     - +24.9 (extracted)
+     - 0
+     - -81.9 (lane window), -29.6 at FF
+     - 0
+     - 0 router violations
+     - die 100.17 x 83.70 um
    * - top-place-1
      - working tree before 4930b3a, partitions as 100 x 57 um stand-ins
      - detailed placement, trial global route
