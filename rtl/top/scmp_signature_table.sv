@@ -93,8 +93,13 @@ module scmp_signature_table (
     end else begin
       address = {reference_request_buffer, reference_request_tile[9:3]};
     end
+    // Yosys writes a variable part-select here as a negative-base select, which Verilator misreads
     write_data = read_data;
-    write_data[32 * pending_tile[2:0] +: 32] = pending_crc;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (pending_tile[2:0] == 3'(slot)) begin
+        write_data[32 * slot +: 32] = pending_crc;
+      end
+    end
   end
 
   scmp_sram_signature u_sram (
