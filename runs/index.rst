@@ -53,3 +53,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 528 after 5 rip-up rounds
      - not run
      - 35,123 cells at synthesis (die 440.69 x 220.59 um)
+   * - top-place-2
+     - 42ac8dc, partition abstract and Liberty of its routed run
+     - detailed placement, trial global route
+     - -125.8
+     - -17,431.6
+     - +9.0
+     - 0 after 11 rip-up rounds
+     - not run
+     - 34,692 cells at synthesis (die 440.91 x 220.59 um)

@@ -165,6 +165,25 @@ def main(odb_path, config):
     if utilization > float(flow["PLACE_DENSITY"]):
         misses.append(f"utilization {100 * utilization:.1f}% above the placement density {flow['PLACE_DENSITY']}")
 
+    # Root clock gates are the clock-gate cells clocked straight from a clock port, and
+    # like every clock gate they stay LVT.
+    root_gates = 0
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if not master.startswith("ICG"):
+            continue
+        net = inst.findITerm("CLK").getNet()
+        ports = [bterm.getName() for bterm in net.getBTerms()] if net else []
+        root = bool(ports) and re.fullmatch(r"core_clk|pix_clk\d", ports[0]) is not None
+        root_gates += root
+        if not master.endswith("_L"):
+            misses.append(f"{'root ' if root else ''}clock gate {inst.getName()} is {master}, not LVT")
+        if root and not inst.isDoNotTouch():
+            misses.append(f"root clock gate {inst.getName()} is not dont_touch")
+    lines.append(f"root clock gates: {root_gates}")
+    if root_gates != 9:
+        misses.append(f"{root_gates} root clock gates, the plan has 9")
+
     # pin sides and layers
     top_layer = int(flow["MAX_ROUTING_LAYER"].lstrip("M"))
     centre = um(die.xMin() + die.xMax()) / 2

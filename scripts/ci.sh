@@ -30,7 +30,6 @@ check() {
 signoff_check() {
   local out=$1
   shift
-  mkdir -p "$out"
   signoff run "$@" -j "$threads" --out "$out" | tee "$out.verdict"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] && tail -n 1 "$out.verdict" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'

@@ -22,8 +22,8 @@ export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/top
 
 # partition views
 # Synthesis takes scmp_channel as a black box with its ports only. The partition's flow
-# writes its abstract and one Liberty view per corner, and until they exist the top is
-# placed with a stand-in abstract of the planned size.
+# writes its abstract and one Liberty view per corner. Until they exist the top is
+# placed on a stand-in abstract of the partition's floorplan size, without timing arcs.
 CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/channel/abstract
 CHANNEL_LEF ?= $(firstword $(wildcard $(CHANNEL_VIEWS)/scmp_channel.lef) $(TOP_BUILD)/partition/scmp_channel.lef)
 CHANNEL_SLOW_LIB ?= $(wildcard $(CHANNEL_VIEWS)/scmp_channel_slow.lib)
@@ -59,8 +59,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 # floorplan.py derives the outline, the macro positions and the pin sides from the
 # synthesized netlist and writes them under build/top.
 -include $(TOP_BUILD)/floorplan.mk
+export PRE_FLOORPLAN_TCL = $(TOP_BUILD)/root_gates.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/macro_placement.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_BUILD)/clock_gates.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/top/keepouts.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top/io_placement.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -71,6 +72,7 @@ export IO_PLACER_V = M5 M7
 
 # placement
 export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/port_buffers.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # clock tree and repair

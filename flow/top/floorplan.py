@@ -17,9 +17,9 @@ M5_OFFSET = 0.012
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
 
-# planned partition, until its abstract exists
-STANDIN_WIDTH = 100.16
-STANDIN_HEIGHT = 57.24
+# partition size of its floorplan (BLEND_LANES = 1), until its abstract exists
+STANDIN_WIDTH = 100.17
+STANDIN_HEIGHT = 83.70
 
 # margins
 CHANNEL = 8.0           # between partitions and at the west and east edges, at most 12
@@ -93,7 +93,7 @@ def read_ports(path, packages):
 def write_standin(rtl, packages, out_dir):
     """A port list of the partition for synthesis, and an abstract with the pins where
     the partition's own pin plan puts them: link and faults south, lane north around
-    pix_clk, ring in west and ring out east."""
+    pix_clk, ring in west and ring out east, scan west below the ring."""
     def term_x(name):
         term = partition_master.findMTerm(name)
         if term is None:
@@ -127,8 +127,7 @@ def write_standin(rtl, packages, out_dir):
         ("south", ["core_clk"], middle, middle),
         ("south", data[128:] + named("link_bg_credit", "link_side_valid", "link_side_kind", r"link_side_data\[\d+\]",
                                      "link_side_credit", "link_icon_request", "link_icon_layer",
-                                     r"link_icon_row\[\d+\]", "link_blank", "scan_en", r"scan_in\[\d+\]",
-                                     r"scan_out\[\d+\]"), middle + 0.5, width - 1.0),
+                                     r"link_icon_row\[\d+\]", "link_blank"), middle + 0.5, width - 1.0),
     ]
     pixels = named(r"lane_pixel\[\d+\]")
     west = pixels[:30] + named("lane_de", "lane_hs", "fwd_clk")
@@ -139,8 +138,11 @@ def write_standin(rtl, packages, out_dir):
     low = height / 2 - 0.96 * (len(ring_in) - 1) / 2
     high = low + 0.96 * (len(ring_in) - 1)
     control = named("ring_clk", "ring_rst_n", r"ring_station\[\d+\]", "ring_config_open")
+    scan = named("scan_en", r"scan_in\[\d+\]", r"scan_out\[\d+\]")
     rows += [("west", ring_in, low, high), ("east", named("ring_out_valid", "ring_out_sop", r"ring_out_data\[\d+\]"), low, high),
              ("west", control, high + 0.96, high + 0.96 * len(control))]
+    if scan:
+        rows.append(("west", scan, low - 0.96 * len(scan), low - 0.96))
     placed = [label for _, labels, _, _ in rows for label in labels]
     missing = sorted(set(bits) - set(placed))
     if missing:
@@ -356,15 +358,50 @@ def plan(odb_path, out_dir):
             root_gates.setdefault(ports[0], []).append(inst)
     if len(root_gates.get("core_clk", [])) != 5:
         sys.exit(f"floorplan.py: expected five core gates on core_clk, found {len(root_gates.get('core_clk', []))}")
+    for channel in range(4):
+        if len(root_gates.get(f"pix_clk{channel}", [])) != 1:
+            sys.exit(f"floorplan.py: expected one pixel gate on pix_clk{channel}, found {len(root_gates.get(f'pix_clk{channel}', []))}")
     (out / "macro_placement.tcl").write_text("\n".join(lines) + "\n")
+
+    # The repairs swap threshold voltages, so the root gates are set dont_touch and
+    # stay LVT, the tree's own type. The resizer stops on a net that it wants to
+    # buffer when one of its pins is on a dont_touch cell. So the enable and the test
+    # enable of each gate first get a buffer of their own, placed beside the gate with
+    # it, and those two short nets are held as well.
     lines = ["# written by flow/top/floorplan.py from the synthesized netlist", "",
-             "# Each gate takes the orientation of the row it stands on and stays there.",
+             "proc hold_root_gate {name} {",
+             "  foreach {pin kind} {ENA enable SE test_enable} {",
+             "    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/$pin] \\",
+             "      -buffer_name root_gate_${kind}_buffer -net_name root_gate_$kind",
+             "  }",
+             "  set gate [[ord::get_db_block] findInst $name]",
+             "  [[$gate findITerm ENA] getNet] setDoNotTouch 1",
+             "  [[$gate findITerm SE] getNet] setDoNotTouch 1",
+             "  $gate setDoNotTouch 1",
+             "}", "",
+             "# root clock gates stay LVT"]
+    for port in sorted(root_gates):
+        for inst in sorted(root_gates[port], key=lambda inst: inst.getName()):
+            lines.append(f"hold_root_gate {{{inst.getName()}}}")
+    (out / "root_gates.tcl").write_text("\n".join(lines) + "\n")
+
+    lines = ["# written by flow/top/floorplan.py from the synthesized netlist", "",
+             "# Each gate takes the orientation of the row it stands on and stays there, with",
+             "# the buffers of its enable and test enable east of it.",
              "proc place_on_row {name x y} {",
              "  set block [ord::get_db_block]",
              "  set dbu [$block getDbUnitsPerMicron]",
              "  foreach row [$block getRows] {",
              "    if {[[$row getBBox] yMin] == round($y * $dbu)} {",
-             "      place_inst -name $name -location [list $x $y] -orientation [$row getOrient] -status FIRM",
+             "      set gate [$block findInst $name]",
+             "      set cells [list $gate]",
+             "      foreach pin {ENA SE} {",
+             "        lappend cells [[[[$gate findITerm $pin] getNet] getFirstOutput] getInst]",
+             "      }",
+             "      foreach cell $cells {",
+             "        place_inst -name [$cell getName] -location [list $x $y] -orientation [$row getOrient] -status FIRM",
+             "        set x [expr {$x + [[$cell getMaster] getWidth] / double($dbu)}]",
+             "      }",
              "      return",
              "    }",
              "  }",

@@ -1,4 +1,4 @@
-"""Layout picture of scmp_top: macros, standard cells and ports.
+"""Layout picture of scmp_top: macros, standard cells, placement blockages and ports.
 
     openroad -python -exit flow/top/picture.py dump DESIGN.odb SHAPES.txt
     $PYTHON_EXE flow/top/picture.py draw SHAPES.txt PICTURE.png
@@ -29,6 +29,10 @@ def dump(odb_path, shapes_path):
             else:
                 kind = "cell"
             out.write(f"{kind} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        for blockage in block.getBlockages():
+            box = blockage.getBBox()
+            kind = "soft" if blockage.isSoft() else "blockage"
+            out.write(f"{kind} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
         for bterm in block.getBTerms():
             if bterm.getSigType() in ("POWER", "GROUND"):
                 continue
@@ -44,11 +48,14 @@ def draw(shapes_path, picture_path):
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("scmp_top")
+    # kind: fill, layer, frame, dither (1 is hollow)
     styles = {
-        "die": (0x101010, 0, True), "sram": (0x3060c0, 1, False), "partition": (0x30a050, 2, False),
-        "cell": (0xd0a020, 3, False), "register": (0xe04040, 4, False), "port": (0xffffff, 5, False),
+        "die": (0x101010, 0, 0x909090, 0), "sram": (0x3060c0, 1, 0x3060c0, 0),
+        "partition": (0x30a050, 2, 0x30a050, 0), "cell": (0xd0a020, 3, 0xd0a020, 0),
+        "register": (0xe04040, 4, 0xe04040, 0), "port": (0xffffff, 5, 0xffffff, 0),
+        "soft": (0x00c0c0, 6, 0x00c0c0, 1), "blockage": (0xc000c0, 7, 0xc000c0, 1),
     }
-    indices = {kind: layout.layer(number, 0) for kind, (_, number, _) in styles.items()}
+    indices = {kind: layout.layer(number, 0) for kind, (_, number, _, _) in styles.items()}
     scale = 1.0
     with open(shapes_path) as shapes:
         for line in shapes:
@@ -65,12 +72,12 @@ def draw(shapes_path, picture_path):
     view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
-    for kind, (colour, number, outline) in styles.items():
+    for kind, (colour, number, frame, dither) in styles.items():
         properties = lay.LayerPropertiesNode()
         properties.source = f"{number}/0@1"
         properties.fill_color = colour
-        properties.frame_color = 0x909090 if outline else colour
-        properties.dither_pattern = 0
+        properties.frame_color = frame
+        properties.dither_pattern = dither
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()

@@ -22,7 +22,10 @@ foreach clock {core_clk pix_clk0 ring_clk} {
 report_checks -path_delay max -group_path_count 20 -format end > $out/endpoints.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 
-# congestion after global routing, with a few rounds of rip-up only
+# congestion after global routing, with rip-up rounds until the overflow is gone
+# or TOP_REPORT_ROUNDS have run
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $out/congestion.rpt -verbose
+set rounds [expr {[env_var_exists_and_non_empty TOP_REPORT_ROUNDS] ? $::env(TOP_REPORT_ROUNDS) : 50}]
+global_route -allow_congestion -congestion_iterations $rounds \
+  -congestion_report_file $out/congestion.rpt -verbose

@@ -28,7 +28,7 @@ TOP_PACKAGES = $(TOP_ROOT)/rtl/common/scmp_pkg.sv $(TOP_ROOT)/rtl/channel/scmp_c
 TOP_SOURCES ?= $(TOP_ROOT)/rtl/top
 TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_SOURCES)/*.sv))
 TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/top/*.sdc))
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl)
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py keepouts.tcl pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl)
 TOP_CTS_HOOKS = $(TOP_ROOT)/flow/top/post_cts.tcl
 
 # Stage keys
@@ -78,7 +78,7 @@ $(TOP_BUILD)/floorplan/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 # global placement, then legal placement
 top-global-place: $(TOP_BUILD)/place/3_3_place_gp.odb
 $(TOP_BUILD)/global_place.inputs: $(TOP_BUILD)/floorplan/2_floorplan.odb FORCE
-	$(call top_hash,$@,$< $(TOP_BUILD)/pin_placement.tcl $(TOP_SDC) $(TOP_CONFIG))
+	$(call top_hash,$@,$< $(TOP_BUILD)/pin_placement.tcl $(TOP_ROOT)/flow/top/port_buffers.tcl $(TOP_SDC) $(TOP_CONFIG))
 $(TOP_BUILD)/place/3_3_place_gp.odb: $(TOP_BUILD)/global_place.inputs
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mkdir -p $(@D)
