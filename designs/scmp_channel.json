@@ -108,7 +108,18 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=capacity",
+      "+test=core_reset",
+      "+test=pixel_reset",
+      "+test=ring_reset",
+      "+test=handover",
+      "+test=frame_rows",
+      "+test=regions",
+      "+test=ecc",
+      "+test=disable",
+      "+test=standby",
+      "+test=underflow"
     ]
   },
   "spec": "doc/plan.rst",

@@ -110,9 +110,16 @@ module scmp_ring_master (
 
   task automatic read(input int station, input int address, output logic [31:0] data,
                       input logic [7:0] status = STATUS_TAKEN);
-    int tag;
+    read_finish(read_start(station, address, status), station, address, data);
+  endtask
+
+  // a read whose answer is collected later, so that several reads follow each other on the ring
+  function automatic int read_start(input int station, input int address, input logic [7:0] status = STATUS_TAKEN);
+    return queue_packet(station, 0, address, 32'd0, status, 1, 0);
+  endfunction
+
+  task automatic read_finish(input int tag, input int station, input int address, output logic [31:0] data);
     longint start;
-    tag = queue_packet(station, 0, address, 32'd0, status, 1, 0);
     start = ring_cycle;
     while (!result_data.exists(tag) && ring_cycle - start < 3 * timeout_cycles) begin
       @(posedge ring_clk);

@@ -73,7 +73,10 @@ module scmp_tb_runs_memory;
 
   task automatic underflow();
     logic [31:0] data;
-    scmp_tb.watchdog_ns = 200000;
+    int blanks;
+    int vblanks;
+    longint rise_before;
+    scmp_tb.watchdog_ns = 300000;
     scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
     scmp_tb.u_runs_check.run_channels(4'b0010);
     scmp_tb.u_tasks.wait_shown(1, 2, 200);
@@ -108,6 +111,36 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010, "fault_underflow[1] stays set through the stop");
     scmp_tb.u_tasks.expect_register(2, 8'h24, 32'h00070000, 32'd0, "the stop's channel reset clears the fault bits of STATUS");
     scmp_tb.u_tasks.set_enables(4'b0010);
+    scmp_tb.u_driver.hold[1] = 0;
+    scmp_tb.u_tasks.feed[1] = 1;
+    lane[1].every_frame = 1;
+    scmp_tb.u_tasks.wait_shown(1, 1, 200);
+
+    // Reads stall from line 10 until the lane is past the next start of vertical blanking, so the rest
+    // of the frame reaches the partition only after that blanking, ahead of the next scan's first word.
+    lane[1].underflow_allowed = 1;
+    lane[1].every_frame = 0;
+    blanks = lane[1].underflow_blanks;
+    rise_before = scmp_tb.u_faults.rise_cycle[UNDERFLOW][1];
+    scmp_tb.u_tasks.wait_line(1, 10);
+    scmp_tb.u_noc.read_stall = 1;
+    vblanks = lane[1].vblanks;
+    while (lane[1].vblanks == vblanks) begin
+      scmp_tb.u_tasks.core_cycles(20);
+    end
+    scmp_tb.u_tasks.core_cycles(400);
+    scmp_tb.u_noc.read_stall = 0;
+    scmp_tb.u_tasks.expect_true(lane[1].underflow_blanks == blanks + 1,
+                                "lane 1 blanked mid-frame while reads stall past the blanking");
+    vblanks = lane[1].vblanks;
+    while (lane[1].vblanks == vblanks) begin
+      scmp_tb.u_tasks.core_cycles(20);
+    end
+    lane[1].underflow_allowed = 0;
+    scmp_tb.u_tasks.wait_shown(1, 2, 150);
+    scmp_tb.u_tasks.expect_true(lane[1].error_count == 0, "the frames after the late scan are shown aligned and clean");
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010 && scmp_tb.u_faults.rise_cycle[UNDERFLOW][1] != rise_before,
+                                "fault_underflow[1] raised again after the enable cleared it");
   endtask
 
 endmodule

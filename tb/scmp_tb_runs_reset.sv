@@ -28,6 +28,18 @@ module scmp_tb_runs_reset;
     scmp_tb.u_tasks.wait_all_shown(mask, 2, 200);
   endtask
 
+  // REGION_SIGNATURE of both layers of the channels in the mask, once their regions have been shown
+  task automatic check_signatures(input logic [3:0] mask, input string when);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        for (int layer = 0; layer < 2; layer++) begin
+          scmp_tb.u_tasks.expect_register(channel + 1, 16 * layer + 8'h0B, 32'hFFFFFFFF, region_signature(channel, layer),
+                                          $sformatf("REGION_SIGNATURE of channel %0d layer %0d %s", channel, layer, when));
+        end
+      end
+    end
+  endtask
+
   // wait for a write burst with at least some beats sent and reads outstanding
   task automatic wait_traffic(input int beats, input int timeout_cycles = 2000);
     int cycles;
@@ -65,12 +77,17 @@ module scmp_tb_runs_reset;
       lane_start(channel);
     end
 
-    // first allowed cycle on the ring and stream ports
+    // first allowed cycle on the ring and stream ports; the fault bits of STATUS follow the flags that
+    // the core reset cleared
     fork
       begin
         logic [31:0] data;
         scmp_tb.u_tasks.read_register(TOP, 8'h01, data);
         scmp_tb.u_tasks.expect_true(data[3:0] == 4'hF, $sformatf("ENABLE kept through the core reset (%h)", data));
+        for (int channel = 0; channel < 4; channel++) begin
+          scmp_tb.u_tasks.expect_register(channel + 1, 8'h24, 32'h0007FFFF, 32'd0,
+                                          $sformatf("STATUS of channel %0d just after the core reset", channel));
+        end
       end
       begin
         scmp_tb.u_tasks.core_cycles(8);
@@ -85,6 +102,7 @@ module scmp_tb_runs_reset;
                                   $sformatf("lane %0d shows clean frames after the core reset", channel));
     end
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'd0, "FAULT after the core reset");
+    check_signatures(4'hF, "after the core reset");
   endtask
 
   task automatic pixel_reset();
@@ -120,6 +138,7 @@ module scmp_tb_runs_reset;
     scmp_tb.u_tasks.core_cycles(2000);
     @(negedge scmp_tb.pix_clk2);
     scmp_tb.pix_rst_n2 = 1;
+    scmp_tb.u_tasks.expect_register(3, 8'h24, 32'h0007FFFF, 32'd0, "STATUS of channel 2 just after its pixel reset");
 
     // channel 2 runs again before it gets new frames
     scmp_tb.u_tasks.wait_running(4'b0100);
@@ -134,6 +153,7 @@ module scmp_tb_runs_reset;
       end
     end
     scmp_tb.u_tasks.expect_true(lane[2].error_count == 0, "lane 2 shows clean aligned frames after its reset");
+    check_signatures(4'hF, "after the pixel reset of channel 2");
   endtask
 
   // ICON_ADDR is an unconfigured register, so its value shows whether a packet was taken
@@ -206,6 +226,10 @@ module scmp_tb_runs_reset;
     scmp_tb.u_tasks.expect_register(TOP, 8'h14, 32'hFFFFFFFF, 32'h0870001E, "FRAME of channel 0 after ring reset");
     scmp_tb.u_tasks.expect_register(1, 8'h20, 32'h7FF, 32'd1920, "H_ACTIVE of channel 0 after ring reset");
     scmp_tb.u_tasks.expect_register(1, 8'h00, 32'h3, 32'd0, "LAYER_CTRL of channel 0 after ring reset");
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.expect_register(channel + 1, 8'h24, 32'hFFFFFFFF, 32'h80000,
+                                      $sformatf("STATUS of stopped channel %0d after ring reset", channel));
+    end
     scmp_tb.u_tasks.expect_true(scmp_tb.u_axi_checker.idle(), "AXI idle after the drain");
 
     // a write in reset and at each of the first four ring edges
@@ -222,6 +246,7 @@ module scmp_tb_runs_reset;
     scmp_tb.u_tasks.set_enables(4'b0001);
     scmp_tb.u_tasks.feed[0] = 1;
     scmp_tb.u_tasks.wait_shown(0, 2, 200);
+    check_signatures(4'b0001, "after the ring reset");
   endtask
 
   // disable mid-frame early in a line, a burst half sent and reads outstanding

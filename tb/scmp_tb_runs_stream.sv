@@ -27,14 +27,107 @@ module scmp_tb_runs_stream;
     scmp_tb.u_tasks.expect_register(channel + 1, 8'h24, 32'h000FFFFF, 32'd0, $sformatf("STATUS of channel %0d", channel));
   endtask
 
+  // The workload's channels carry about the same pixels a frame, so each display keeps its share of the
+  // 4K60 load, but their tile rows are one to four tiles wide and their telltales cross tile edges.
+  // The regions reach past the icons to last columns whose bits differ from channel to channel.
+  localparam int WORKLOAD_TILES [4] = '{1, 2, 4, 3};
+  localparam int WORKLOAD_LINES [4] = '{80, 40, 20, 26};
+  localparam int WORKLOAD_X [4] = '{40, 120, 250, 240};
+  localparam int WORKLOAD_Y [4] = '{10, 10, 2, 10};
+  localparam int WORKLOAD_REGION_LAST [4][2] = '{'{63, 79}, '{207, 183}, '{287, 319}, '{331, 375}};
+
+  task automatic setup_workload();
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.set_format(channel, WORKLOAD_TILES[channel], WORKLOAD_LINES[channel]);
+      scmp_tb.u_tasks.set_layers(channel, WORKLOAD_X[channel], WORKLOAD_Y[channel]);
+      for (int layer = 0; layer < 2; layer++) begin
+        channel_config[channel].layer[layer].region_x1 = WORKLOAD_REGION_LAST[channel][layer];
+      end
+      scmp_tb.u_tasks.program_channel(channel);
+      scmp_tb.u_tasks.load_icons(channel);
+    end
+    scmp_tb.u_ring.flush();
+  endtask
+
+  // Read-only registers of running channels, read over and over while the frames pass. Each
+  // REGION_SIGNATURE holds the reset value 0 until its first region is complete and then the
+  // specification's signature, which does not change while the configuration stays. STATUS shows
+  // no fault, no underflow and no stop.
+  bit polling = 0;
+
+  task automatic poll_read_only(input logic [3:0] mask);
+    logic [31:0] signature [4][2];
+    bit          signed_once [4][2];
+    int          tags [$];
+    int          reads;
+    int          wrong;
+    reads = 0;
+    wrong = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int layer = 0; layer < 2; layer++) begin
+        signature[channel][layer] = region_signature(channel, layer);
+        signed_once[channel][layer] = 0;
+      end
+    end
+    while (polling) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (mask[channel]) begin
+          tags.push_back(scmp_tb.u_ring.read_start(channel + 1, 8'h0B));
+          tags.push_back(scmp_tb.u_ring.read_start(channel + 1, 8'h1B));
+          tags.push_back(scmp_tb.u_ring.read_start(channel + 1, 8'h24));
+        end
+      end
+      for (int channel = 0; channel < 4; channel++) begin
+        if (mask[channel]) begin
+          logic [31:0] data;
+          for (int layer = 0; layer < 2; layer++) begin
+            scmp_tb.u_ring.read_finish(tags.pop_front(), channel + 1, 16 * layer + 8'h0B, data);
+            reads++;
+            if (data == signature[channel][layer]) begin
+              signed_once[channel][layer] = 1;
+            end else if (data != 32'd0 || signed_once[channel][layer]) begin
+              wrong++;
+              scmp_tb.u_tasks.fail($sformatf("REGION_SIGNATURE of channel %0d layer %0d reads %h, expected %s%h", channel,
+                                             layer, data, signed_once[channel][layer] ? "" : "0 or ",
+                                             signature[channel][layer]));
+            end
+          end
+          scmp_tb.u_ring.read_finish(tags.pop_front(), channel + 1, 8'h24, data);
+          reads++;
+          if (data[19:0] != 20'd0) begin
+            wrong++;
+            scmp_tb.u_tasks.fail($sformatf("STATUS of running channel %0d reads %h", channel, data));
+          end
+        end
+      end
+    end
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        scmp_tb.u_tasks.expect_true(signed_once[channel][0] && signed_once[channel][1],
+                                    $sformatf("REGION_SIGNATURE of channel %0d reads the signatures %h and %h",
+                                              channel, signature[channel][0], signature[channel][1]));
+      end
+    end
+    scmp_tb.u_tasks.expect_true(wrong == 0, $sformatf("%0d reads of REGION_SIGNATURE and STATUS while running, %0d wrong",
+                                                      reads, wrong));
+  endtask
+
   task automatic workload();
     logic [31:0] data;
-    scmp_tb.watchdog_ns = 260000;
+    scmp_tb.watchdog_ns = 450000;
     scmp_tb.u_tasks.expect_register(TOP, 8'h00, 32'hFFFFFFFF, 32'h53434D50, "ID");
     scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'h1FF, 32'h00F, "STATUS after reset");
-    scmp_tb.u_tasks.expect_register(1, 8'h24, 32'h000FFFFF, 32'h80000, "channel 0 STATUS after reset");
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.expect_register(channel + 1, 8'h24, 32'hFFFFFFFF, 32'h80000,
+                                      $sformatf("channel %0d STATUS after reset", channel));
+      for (int layer = 0; layer < 2; layer++) begin
+        scmp_tb.u_tasks.expect_register(channel + 1, 16 * layer + 8'h0B, 32'hFFFFFFFF, 32'd0,
+                                        $sformatf("REGION_SIGNATURE of channel %0d layer %0d after reset", channel, layer));
+      end
+    end
+    scmp_tb.u_tasks.check_register_readback();
     scmp_tb.u_ring.gap_percent = 10;
-    setup_channels(4'hF, 1);
+    setup_workload();
     scmp_tb.u_ring.gap_percent = 0;
     scmp_tb.u_noc.aw_ready_percent = 80;
     scmp_tb.u_noc.w_ready_percent = 90;
@@ -47,7 +140,17 @@ module scmp_tb_runs_stream;
       lane[channel].every_frame = 1;
     end
     scmp_tb.u_tasks.wait_running(4'hF);
-    scmp_tb.u_tasks.wait_all_shown(4'hF, 4, 300);
+    $display("FIGURE workload_load_from_ns %0d", longint'($realtime));
+    scmp_tb.u_tasks.ring_cycles(20);
+    polling = 1;
+    fork
+      poll_read_only(4'hF);
+      begin
+        scmp_tb.u_tasks.wait_all_shown(4'hF, 4, 300);
+        polling = 0;
+      end
+    join
+    $display("FIGURE workload_load_to_ns %0d", longint'($realtime));
     for (int channel = 0; channel < 4; channel++) begin
       scmp_tb.u_tasks.expect_true(lane[channel].distinct_frames >= 2,
                                   $sformatf("lane %0d showed %0d distinct frames", channel, lane[channel].distinct_frames));
@@ -57,6 +160,63 @@ module scmp_tb_runs_stream;
     end
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'd0, "FAULT");
     scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'hFF, 32'hF0, "STATUS while running");
+    full_row();
+  endtask
+
+  // The stream's round robin takes whole tiles, so a channel of thirty short tiles would starve beside
+  // the others. It runs alone at the end instead: every column CRC of the partition then carries its
+  // tile from the first line to the second.
+  task automatic full_row();
+    layer_config_t settings;
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.feed[channel] = 0;
+      scmp_tb.u_driver.hold[channel] = 1;
+      scmp_tb.u_driver.invalidate(channel);
+    end
+    scmp_tb.u_tasks.set_enables(4'h0);
+    scmp_tb.u_tasks.wait_stopped(4'hF);
+
+    // the rest of a frame cut by the stop goes first, in its own format, and queued frames are dropped
+    while (scmp_tb.u_driver.active[3]) begin
+      scmp_tb.u_tasks.core_cycles(64);
+    end
+    scmp_tb.u_driver.drop_pending(3);
+    scmp_tb.u_driver.hold[3] = 0;
+    scmp_tb.u_tasks.set_format(3, 30, 2, 1, 1, 1, 1, 1, 1);
+    scmp_tb.u_tasks.set_layers(3, 3800, 0);
+    settings = channel_config[3].layer[0];
+    settings.height = 2;
+    settings.region_x0 = 3700;
+    settings.region_x1 = 3831;
+    settings.region_y0 = 0;
+    settings.region_y1 = 1;
+    channel_config[3].layer[0] = settings;
+    settings = channel_config[3].layer[1];
+    settings.y = 1;
+    settings.height = 1;
+    settings.region_x1 = 3839;
+    settings.region_y0 = 0;
+    settings.region_y1 = 1;
+    channel_config[3].layer[1] = settings;
+    scmp_tb.u_tasks.program_channel(3);
+    scmp_tb.u_tasks.load_icons(3);
+    scmp_tb.u_tasks.set_enables(4'b1000);
+    scmp_tb.u_tasks.feed[3] = 1;
+    scmp_tb.u_tasks.wait_shown(3, 1, 120);
+    begin
+      int vblanks;
+      vblanks = lane[3].vblanks;
+      while (lane[3].vblanks == vblanks) begin
+        scmp_tb.u_tasks.core_cycles(64);
+      end
+    end
+    scmp_tb.u_tasks.core_cycles(100);
+    scmp_tb.u_tasks.expect_true(lane[3].error_count == 0 && scmp_tb.u_faults.seen[0] == 4'd0,
+                                "a row of thirty tiles is shown with its tile CRCs agreeing");
+    for (int layer = 0; layer < 2; layer++) begin
+      scmp_tb.u_tasks.expect_register(4, 16 * layer + 8'h0B, 32'hFFFFFFFF, region_signature(3, layer),
+                                      $sformatf("REGION_SIGNATURE of layer %0d over the row of thirty tiles", layer));
+    end
   endtask
 
   task automatic capacity();

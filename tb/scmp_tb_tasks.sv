@@ -90,6 +90,120 @@ module scmp_tb_tasks;
     expect_true((data & mask) == value, $sformatf("%s reads %h (mask %h), expected %h", name, data & mask, mask, value));
   endtask
 
+  // A distinct value for a register, legal in every field that has a range. The second pass writes
+  // the complement, so every defined bit is seen at 0 and at 1 where its range allows.
+  function automatic logic [31:0] readback_value(input int station, input int address, input int pass);
+    logic [31:0] value;
+    value = 32'h9E3779B9 * 32'(station * 256 + address + 1) ^ 32'h5BD1E995;
+    if (pass == 1) begin
+      value = ~value;
+    end
+    if (station == TOP && address >= 8'h10 && address % 8 == 4) begin
+      value = {4'd0, 12'(1 + value[27:16] % 2160), 11'd0, 5'(1 + value[4:0] % 30)};
+    end
+    if (station != TOP && address % 16 == 2 && address < 8'h20) begin
+      value = {9'd0, 7'(1 + value[22:16] % 64), 9'd0, 7'(1 + value[6:0] % 64)};
+    end
+    if (station != TOP && address == H_ACTIVE) begin
+      value = 32'(64 * (1 + value[10:6] % 30));
+    end
+    if (station != TOP && address == V_ACTIVE) begin
+      value = 32'(1 + value[11:0] % 2160);
+    end
+    if (station != TOP && (address == H_BLANK || address == V_BLANK)) begin
+      for (int field = 0; field < 3; field++) begin
+        if (value[8*field +: 8] == 8'd0) begin
+          value[8*field +: 8] = 8'd1;
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  // defined fields of a configuration register, 0 for a register outside the test
+  function automatic logic [31:0] readback_mask(input int station, input int address);
+    if (station == TOP) begin
+      if (address == ICON_ADDR) begin
+        return 32'h000003FF;
+      end
+      if (address == ICON_DATA_LO) begin
+        return 32'hFFFFFFFF;
+      end
+      if (address >= 8'h10 && address < 8'h30) begin
+        case (address % 8)
+          0, 2: return 32'hFFFFF000;
+          1, 3: return 32'h000000FF;
+          4: return 32'h0FFF001F;
+          default: return 32'h0;
+        endcase
+      end
+      return 32'h0;
+    end
+    if (address < 8'h20 && address % 16 <= 10) begin
+      case (address % 16)
+        0: return 32'h00000003;
+        1, 8, 9: return 32'h0FFF0FFF;
+        2: return 32'h007F007F;
+        3, 4, 5, 6: return 32'h3FFFFFFF;
+        default: return 32'hFFFFFFFF;
+      endcase
+    end
+    case (address)
+      H_ACTIVE: return 32'h000007FF;
+      V_ACTIVE: return 32'h00000FFF;
+      H_BLANK, V_BLANK: return 32'h00FFFFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Every configuration register of every station, written with distinct values while all channels
+  // are stopped and each read back before the next write. The mirror is written to the registers
+  // again afterwards by program_channel.
+  task automatic check_register_readback();
+    int          tags [$];
+    int          stations [$];
+    int          addresses [$];
+    logic [31:0] expected [$];
+    int          mismatches;
+    int          count;
+    mismatches = 0;
+    count = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int station = 0; station < 5; station++) begin
+        for (int address = 0; address < 8'h30; address++) begin
+          logic [31:0] mask;
+          logic [31:0] value;
+          mask = readback_mask(station, address);
+          if (mask != 32'h0) begin
+            value = readback_value(station, address, pass);
+            write_register(station, address, value);
+            tags.push_back(scmp_tb.u_ring.read_start(station, address));
+            stations.push_back(station);
+            addresses.push_back(address);
+            expected.push_back(value & mask);
+          end
+        end
+        while (tags.size() > 0) begin
+          logic [31:0] data;
+          logic [31:0] mask;
+          mask = readback_mask(stations[0], addresses[0]);
+          scmp_tb.u_ring.read_finish(tags.pop_front(), stations[0], addresses[0], data);
+          count++;
+          if ((data & mask) != expected[0]) begin
+            mismatches++;
+            fail($sformatf("station %0d register %h reads %h after a write of %h (fields %h)", stations[0],
+                           addresses[0], data & mask, expected[0], mask));
+          end
+          void'(stations.pop_front());
+          void'(addresses.pop_front());
+          void'(expected.pop_front());
+        end
+      end
+    end
+    expect_true(mismatches == 0 && count == 252,
+                $sformatf("%0d configuration register writes read back, %0d differ", count, mismatches));
+  endtask
+
   // frame format and timing into the mirror
   function automatic void set_format(input int channel, input int tiles_per_row, input int lines,
                                      input int h_front = 3, input int h_sync = 3, input int h_back = 2,
@@ -104,12 +218,13 @@ module scmp_tb_tasks;
     channel_config[channel].v_front = v_front;
     channel_config[channel].v_sync = v_sync;
     channel_config[channel].v_back = v_back;
+    // buffers 8 MiB apart, room for a row of thirty tiles and more
     for (int buffer = 0; buffer < 2; buffer++) begin
       if (channel == 3) begin
-        channel_config[channel].base[buffer] = 40'hA5_4300_0000 + 40'(buffer) * 40'h0010_0000;
+        channel_config[channel].base[buffer] = 40'hA5_4300_0000 + 40'(buffer) * 40'h0080_0000;
       end else begin
         channel_config[channel].base[buffer] = 40'h00_4000_0000 + 40'(channel) * 40'h0100_0000
-                                               + 40'(buffer) * 40'h0010_0000;
+                                               + 40'(buffer) * 40'h0080_0000;
       end
       scmp_tb.u_noc.set_region(2 * channel + buffer, channel_config[channel].base[buffer], tile_count(channel));
     end
