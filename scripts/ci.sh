@@ -38,6 +38,8 @@ signoff_check() {
 check model-tests python3 -m pytest -q model/test_model.py
 check channel-function signoff_check build/ci/signoff-channel signoff/scmp_channel.toml --only lock,design,bench
 check top-function signoff_check build/ci/signoff-top signoff/scmp_top.toml --only lock,design,bench
+check channel-mutants signoff_check build/ci/mutants-channel signoff/scmp_channel.toml --only mutants
+check top-mutants signoff_check build/ci/mutants-top signoff/scmp_top.toml --only mutants
 check channel-place make channel-place CHANNEL_THREADS=$threads
 check channel-supplies-macros env CHECK_ODB=build/channel/placed.odb openroad -exit -no_splash -threads 2 scripts/check_placed.tcl
 check channel-floorplan python3 scripts/check_floorplan.py --level channel
