@@ -62,3 +62,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0 after 11 rip-up rounds
      - not run
      - 34,692 cells at synthesis (die 440.91 x 220.59 um)
+   * - top-place-3
+     - RTL 42ac8dc, ``scan_en`` budget of the top's func SDC set to 0
+     - detailed placement, trial global route
+     - +16.7 (core), -93.2 (lane window, not judged)
+     - -17,197.1 (lane endpoints)
+     - +9.0
+     - 0
+     - not run
+     - die 440.91 x 220.59 um

@@ -149,3 +149,44 @@ and the partition's ``pix_clk`` pin of 70.8 fF, which the pixel gate drives alon
 the tree is built (412 ps of slew). The timing above is from the slow corner only. Not
 run here: the clock tree (and so whether it accepts the held gates), detailed routing,
 the fast corner and sign-off beyond its early run.
+
+top-place-3
+-----------
+
+The scan-enable paths of top-place-2 came from a budget, not from the design. The
+tester holds ``scan_en`` at 0 outside ``shift``, so the top's ``func`` constraints now
+give it no input delay, and it stays timed only so that the flow buffers its tree into
+the partitions. Nothing else changed (RTL of 42ac8dc, the same partition views).
+
+.. code-block:: text
+
+   worst slack max -93.22       lane0_pixel[58] against fwd_clk0
+   tns max -17197.05            fwd_clk0..3 lane endpoints only
+   worst slack min 9.02
+   core_clk worst path +16.7 ps (axi_wvalid output), scan_en into u_channel3 +102.3 ps
+   global route: 18.34% usage, overflow 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-place-2
+     - top-place-3
+   * - core_clk WNS (ps)
+     - -125.8
+     - +16.7
+   * - TNS (ps)
+     - -17,431.6
+     - -17,197.1 (lane endpoints)
+   * - hold (ps)
+     - +9.0
+     - +9.0
+   * - overflow
+     - 0
+     - 0
+
+Every remaining negative figure is a lane output timed against a forwarded clock whose
+latency the partition's view does not carry, so the lane window is not judged here.
+
+.. image:: pictures/top_place_3.png
+   :width: 80%

@@ -35,10 +35,16 @@ report = "build/signoff/scmp_channel/report.json"
 # Scan ports outside shift, a third of each chain's clock period: chains 0 to 4
 # core, 5 to 8 pixel, 9 ring
 [[timing.port]]
-name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_en"]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]"]
 modes = ["func"]
 input_ns = [0.0, 0.296]
 output_ns = [0.0, 0.296]
+
+# held at 0 by the tester outside shift
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = ["scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]"]

@@ -32,8 +32,10 @@ for {set chain 0} {$chain < 10} {incr chain} {
 }
 
 # scan_en is timed on the core clock alone. Its paths into the pixel and ring domains
-# are then core crossings, bounded as every other one.
-set_input_delay {*}$core_outside -max [expr {$core_period / 3}] [get_ports scan_en]
+# are then core crossings, bounded as every other one. The tester holds it at 0
+# outside shift, so it takes no input delay here: it stays timed only so that the
+# flow buffers its tree into the partitions, whose own scan-enable tree needs 387 ps.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # The flow leaves scan_en free. Sign-off holds it at 0 in this mode.
