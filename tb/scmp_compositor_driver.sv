@@ -18,6 +18,7 @@ module scmp_compositor_driver (
     int          lines;
     longint      not_before;
     int          padded_tile;
+    int          cut_beats;
   } frame_request_t;
 
   // settings written by the bench; a rate of 0 streams back to back
@@ -78,7 +79,7 @@ module scmp_compositor_driver (
   endfunction
 
   function automatic void queue_frame(input int channel, input int number, input int padded_tile = -1,
-                                      input longint not_before = 0);
+                                      input longint not_before = 0, input int cut_beats = -1);
     frame_request_t request;
     request.number = number;
     request.seed = frame_seed(channel, number);
@@ -86,6 +87,7 @@ module scmp_compositor_driver (
     request.lines = channel_config[channel].lines;
     request.not_before = not_before;
     request.padded_tile = padded_tile;
+    request.cut_beats = cut_beats;
     pending[channel].push_back(request);
   endfunction
 
@@ -107,6 +109,9 @@ module scmp_compositor_driver (
 
   function automatic int beats_of_tile(input frame_request_t request, input int index);
     int remaining;
+    if (index == 0 && request.cut_beats >= 0) begin
+      return request.cut_beats;
+    end
     remaining = request.lines - (index / request.tiles_per_row) * TILE_HEIGHT;
     if (index == request.padded_tile || remaining > TILE_HEIGHT) begin
       return TILE_HEIGHT * 16;
@@ -206,7 +211,7 @@ module scmp_compositor_driver (
             frame_record_t record;
             active[channel_now] = 0;
             frames_done[channel_now]++;
-            if (current[channel_now].padded_tile == -1) begin
+            if (current[channel_now].padded_tile == -1 && current[channel_now].cut_beats < 0) begin
               record.number = current[channel_now].number;
               record.seed = current[channel_now].seed;
               record.done_cycle = cycle;

@@ -40,6 +40,11 @@ module scmp_noc_model (
   bit write_response_hold = 0;
   int write_hold_after_beats = -1;
 
+  // responses offered while the core is in reset, which the design must not take
+  bit offer_in_reset = 0;
+  bit reset_offered = 0;
+  int reset_offer_edges = 0;
+
   // frame buffers of the bench, region 2c+b is channel c buffer b
   bit          region_valid [8];
   logic [39:0] region_base [8];
@@ -60,6 +65,7 @@ module scmp_noc_model (
   int          reads_outstanding = 0;
   int          write_beats_in_burst = 0;
   longint      write_bursts_done [4];
+  int          frame_writes [4];
   longint      read_bursts_done [4];
   longint      read_beats_done = 0;
   longint      write_beats_done = 0;
@@ -114,6 +120,7 @@ module scmp_noc_model (
     end
     for (int index = 0; index < 4; index++) begin
       write_bursts_done[index] = 0;
+      frame_writes[index] = 0;
       read_bursts_done[index] = 0;
       last_read_region[index] = -1;
     end
@@ -284,6 +291,15 @@ module scmp_noc_model (
   always @(posedge clock) begin
     if (!reset_n) begin
       clear_state();
+      if (reset_offered) begin
+        reset_offer_edges++;
+        if (rvalid && rready) begin
+          report("an R beat offered in reset was taken");
+        end
+        if (bvalid && bready) begin
+          report("a B response offered in reset was taken");
+        end
+      end
     end else begin
       cycle++;
 
@@ -379,6 +395,11 @@ module scmp_noc_model (
         data_ps = w_ps_q.pop_front();
         if (w_beat_index == 0) begin
           note_first_write(aw_region_q[0], aw_addr_q[0], aw_ps_q[0] < data_ps ? aw_ps_q[0] : data_ps, data);
+
+          // every frame that a buffer takes writes line 0 of tile 0 once
+          if (aw_region_q[0] >= 0 && aw_addr_q[0] == region_base[aw_region_q[0]]) begin
+            frame_writes[aw_region_q[0] / 2]++;
+          end
         end
         memory[address[39:5]] = data;
         if (aw_len_q[0] == 8'd1) begin
@@ -409,15 +430,17 @@ module scmp_noc_model (
   // drive at the falling edge
   always @(negedge clock) begin
     if (!reset_n) begin
+      reset_offered = offer_in_reset;
       awready <= 0;
       wready <= 0;
       arready <= 0;
-      bvalid <= 0;
+      bvalid <= offer_in_reset;
       bresp <= 0;
-      rvalid <= 0;
-      rlast <= 0;
+      rvalid <= offer_in_reset;
+      rlast <= offer_in_reset;
       rresp <= 0;
     end else begin
+      reset_offered = 0;
       awready <= chance(aw_ready_percent);
       wready <= chance(w_ready_percent)
                 && !(write_hold_after_beats >= 0 && write_beats_in_burst >= write_hold_after_beats);

@@ -92,6 +92,8 @@ module scmp_tb_runs_check;
     return scmp_tb.u_noc.region_base[scmp_tb.u_noc.last_read_region[channel]];
   endfunction
 
+  localparam int CUT_BEATS [4] = '{3 * 16 + 15, 5 * 16 + 11, 7 * 16 + 4, 9 * 16};
+
   task automatic frame_rows();
     logic [39:0] base;
     logic [39:0] word_address;
@@ -110,9 +112,15 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.feed[0] = 0;
     scmp_tb.u_faults.allowed[STREAM][0] = 1;
     scmp_tb.u_tasks.queue_frames(0, 1, 1);
+
+    // tile 0 cut by an early cmp_last one beat short of a line's end, within lines and at a line's end
+    foreach (CUT_BEATS[index]) begin
+      scmp_tb.u_driver.queue_frame(0, scmp_tb.u_tasks.next_sequence[0], -1, 0, CUT_BEATS[index]);
+      scmp_tb.u_tasks.next_sequence[0]++;
+    end
     scmp_tb.u_tasks.queue_frames(0, 2);
     settle(4'b0001);
-    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'b0001, "padded tile raises fault_stream[0]");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'b0001, "padded and cut tiles raise fault_stream[0]");
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h10, "FAULT shows the stream fault");
 
     // a background word changed with its check byte, once this frame has read tile 0

@@ -40,9 +40,18 @@ module scmp_tb_runs_memory;
     flip(base, 40, 2, 5, 1);
     flip(base, 50, 9, 60, 0);
     flip(base, 55, 40, 0, 1);
+
+    // every data bit and every check bit at each of the four word places of a beat
+    for (int word = 0; word < 256; word++) begin
+      flip(base, 56 + word / 64, word % 64, (word / 64) * 16 + (word % 64) / 4, 0);
+    end
+    for (int word = 0; word < 32; word++) begin
+      flip(base, 60, word, word / 4, 1);
+    end
     scmp_tb.u_tasks.wait_shown(0, 2, 100);
-    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.flips_delivered == 4, "four single-bit errors read");
-    scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd4, "ECC_COUNT of channel 0 counts four corrected words");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.flips_delivered == 69,
+                                $sformatf("%0d beats with single-bit errors read, expected 69", scmp_tb.u_noc.flips_delivered));
+    scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd292, "ECC_COUNT of channel 0 counts 292 corrected words");
     scmp_tb.u_tasks.expect_true(lane[0].error_count == 0, "corrected pixels are right");
 
     // A double error on channel 0 and a read error response on channel 1. The uncorrectable word
@@ -66,7 +75,7 @@ module scmp_tb_runs_memory;
                                           scmp_tb.u_faults.seen[MEMORY]));
     scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.read_errors_delivered == 1, "one read SLVERR delivered");
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC][0], "the uncorrectable word also raises fault_crc[0]");
-    scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd4, "ECC_COUNT does not count the double error");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd292, "ECC_COUNT does not count the double error");
     scmp_tb.u_tasks.expect_register(TOP, 8'h1D, 32'hFFFF, 32'd0, "ECC_COUNT of channel 1");
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h03, "FAULT shows both memory faults");
   endtask

@@ -69,7 +69,15 @@ module scmp_tb_runs_reset;
     for (int channel = 0; channel < 4; channel++) begin
       completed[channel].delete();
     end
-    scmp_tb.u_tasks.core_cycles(64);
+
+    // the NoC offers an R beat and a B response for most of the reset, and neither may be taken
+    scmp_tb.u_tasks.core_cycles(8);
+    scmp_tb.u_noc.offer_in_reset = 1;
+    scmp_tb.u_tasks.core_cycles(48);
+    scmp_tb.u_noc.offer_in_reset = 0;
+    scmp_tb.u_tasks.core_cycles(8);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.reset_offer_edges >= 40,
+                                $sformatf("responses offered on %0d core edges in reset", scmp_tb.u_noc.reset_offer_edges));
     scmp_tb.u_driver.clear_first_accept();
     @(negedge scmp_tb.core_clk);
     scmp_tb.core_rst_n = 1;

@@ -164,8 +164,8 @@ module scmp_tb_runs_stream;
   endtask
 
   // The stream's round robin takes whole tiles, so a channel of thirty short tiles would starve beside
-  // the others. It runs alone at the end instead: every column CRC of the partition then carries its
-  // tile from the first line to the second.
+  // channels of narrow frames. Every channel shows the same row of thirty tiles at the end instead, so
+  // that every column CRC of each partition carries its tile from the first line to the second.
   task automatic full_row();
     layer_config_t settings;
     for (int channel = 0; channel < 4; channel++) begin
@@ -177,45 +177,64 @@ module scmp_tb_runs_stream;
     scmp_tb.u_tasks.wait_stopped(4'hF);
 
     // the rest of a frame cut by the stop goes first, in its own format, and queued frames are dropped
-    while (scmp_tb.u_driver.active[3]) begin
-      scmp_tb.u_tasks.core_cycles(64);
-    end
-    scmp_tb.u_driver.drop_pending(3);
-    scmp_tb.u_driver.hold[3] = 0;
-    scmp_tb.u_tasks.set_format(3, 30, 2, 1, 1, 1, 1, 1, 1);
-    scmp_tb.u_tasks.set_layers(3, 3800, 0);
-    settings = channel_config[3].layer[0];
-    settings.height = 2;
-    settings.region_x0 = 3700;
-    settings.region_x1 = 3831;
-    settings.region_y0 = 0;
-    settings.region_y1 = 1;
-    channel_config[3].layer[0] = settings;
-    settings = channel_config[3].layer[1];
-    settings.y = 1;
-    settings.height = 1;
-    settings.region_x1 = 3839;
-    settings.region_y0 = 0;
-    settings.region_y1 = 1;
-    channel_config[3].layer[1] = settings;
-    scmp_tb.u_tasks.program_channel(3);
-    scmp_tb.u_tasks.load_icons(3);
-    scmp_tb.u_tasks.set_enables(4'b1000);
-    scmp_tb.u_tasks.feed[3] = 1;
-    scmp_tb.u_tasks.wait_shown(3, 1, 120);
-    begin
-      int vblanks;
-      vblanks = lane[3].vblanks;
-      while (lane[3].vblanks == vblanks) begin
+    for (int channel = 0; channel < 4; channel++) begin
+      while (scmp_tb.u_driver.active[channel]) begin
         scmp_tb.u_tasks.core_cycles(64);
       end
+      scmp_tb.u_driver.drop_pending(channel);
+      scmp_tb.u_driver.hold[channel] = 0;
+    end
+
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.set_format(channel, 30, 2, 1, 1, 1, 1, 1, 1);
+      scmp_tb.u_tasks.set_layers(channel, 3800, 0);
+      settings = channel_config[channel].layer[0];
+      settings.height = 2;
+      settings.region_x0 = 3700;
+      settings.region_x1 = 3831;
+      settings.region_y0 = 0;
+      settings.region_y1 = 1;
+      channel_config[channel].layer[0] = settings;
+      settings = channel_config[channel].layer[1];
+      settings.y = 1;
+      settings.height = 1;
+      settings.region_x1 = 3839;
+      settings.region_y0 = 0;
+      settings.region_y1 = 1;
+      channel_config[channel].layer[1] = settings;
+      scmp_tb.u_tasks.program_channel(channel);
+      scmp_tb.u_tasks.load_icons(channel);
+    end
+    scmp_tb.u_tasks.set_enables(4'hF);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.feed[channel] = 1;
+    end
+    scmp_tb.u_tasks.wait_all_shown(4'hF, 1, 120);
+    begin
+      int vblanks [4];
+      bit waiting;
+      for (int channel = 0; channel < 4; channel++) begin
+        vblanks[channel] = lane[channel].vblanks;
+      end
+      do begin
+        scmp_tb.u_tasks.core_cycles(64);
+        waiting = 0;
+        for (int channel = 0; channel < 4; channel++) begin
+          if (lane[channel].vblanks == vblanks[channel]) begin
+            waiting = 1;
+          end
+        end
+      end while (waiting);
     end
     scmp_tb.u_tasks.core_cycles(100);
-    scmp_tb.u_tasks.expect_true(lane[3].error_count == 0 && scmp_tb.u_faults.seen[0] == 4'd0,
-                                "a row of thirty tiles is shown with its tile CRCs agreeing");
-    for (int layer = 0; layer < 2; layer++) begin
-      scmp_tb.u_tasks.expect_register(4, 16 * layer + 8'h0B, 32'hFFFFFFFF, region_signature(3, layer),
-                                      $sformatf("REGION_SIGNATURE of layer %0d over the row of thirty tiles", layer));
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.expect_true(lane[channel].error_count == 0 && scmp_tb.u_faults.seen[0][channel] == 1'b0,
+                                  $sformatf("channel %0d shows a row of thirty tiles with its tile CRCs agreeing", channel));
+      for (int layer = 0; layer < 2; layer++) begin
+        scmp_tb.u_tasks.expect_register(channel + 1, 16 * layer + 8'h0B, 32'hFFFFFFFF, region_signature(channel, layer),
+                                        $sformatf("REGION_SIGNATURE of channel %0d layer %0d over the row of thirty tiles",
+                                                  channel, layer));
+      end
     end
   endtask
 
@@ -306,6 +325,9 @@ module scmp_tb_runs_stream;
     return longint'(period / scmp_tb.core_period);
   endfunction
 
+  // channel 2, whose frames are dropped more than four times
+  localparam int HANDOVER = 2;
+
   task automatic handover();
     longint period;
     int vblanks;
@@ -313,71 +335,80 @@ module scmp_tb_runs_stream;
     int dropped_before;
     logic [31:0] data;
     int region;
+    int buffers;
+    buffers = 8'h16 + 8 * HANDOVER;
     scmp_tb.watchdog_ns = 560000;
-    setup_channels(4'b0001, 0);
-    period = frame_cycles(0);
+    setup_channels(4'b0100, 0);
+    period = frame_cycles(HANDOVER);
     scmp_tb.u_driver.rate = 10240 * 1000 / int'(period * 85 / 100);
-    scmp_tb.u_tasks.set_enables(4'b0001);
-    lane[0].every_frame = 1;
+    scmp_tb.u_tasks.set_enables(4'b0100);
+    lane[HANDOVER].every_frame = 1;
 
     // the first frame after the blanking that follows the enable, so that it is not dropped
-    scmp_tb.u_tasks.wait_restart_blanking(0, 50);
-    scmp_tb.u_tasks.queue_frames(0, 1);
-    scmp_tb.u_tasks.wait_shown(0, 1, 100);
-    scmp_tb.u_tasks.read_register(TOP, 8'h16, data);
+    scmp_tb.u_tasks.wait_restart_blanking(HANDOVER, 50);
+    scmp_tb.u_tasks.queue_frames(HANDOVER, 1);
+    scmp_tb.u_tasks.wait_shown(HANDOVER, 1, 100);
+    scmp_tb.u_tasks.read_register(TOP, buffers, data);
     dropped_before = data[15:8];
 
     // each start of frame about 5% of a frame period before the display's blanking
     for (int frame = 0; frame < 6; frame++) begin
-      vblanks = lane[0].vblanks;
-      while (lane[0].vblanks == vblanks) begin
+      vblanks = lane[HANDOVER].vblanks;
+      while (lane[HANDOVER].vblanks == vblanks) begin
         @(posedge scmp_tb.core_clk);
       end
-      scmp_tb.u_driver.queue_frame(0, scmp_tb.u_tasks.next_sequence[0], -1,
+      scmp_tb.u_driver.queue_frame(HANDOVER, scmp_tb.u_tasks.next_sequence[HANDOVER], -1,
                                    scmp_tb.u_driver.cycle + period - period / 20);
-      scmp_tb.u_tasks.next_sequence[0]++;
+      scmp_tb.u_tasks.next_sequence[HANDOVER]++;
     end
-    scmp_tb.u_tasks.wait_shown(0, 3, 200);
-    scmp_tb.u_tasks.read_register(TOP, 8'h16, data);
-    $display("NOTE handover: %0d distinct frames shown of %0d sent, BUFFERS %h", lane[0].distinct_frames,
-             scmp_tb.u_driver.frames_done[0], data);
-    scmp_tb.u_tasks.expect_true(lane[0].largest_step <= 2, "the display got at least every second frame");
-    scmp_tb.u_tasks.expect_true(lane[0].distinct_frames >= 4, $sformatf("%0d distinct frames shown", lane[0].distinct_frames));
+    scmp_tb.u_tasks.wait_shown(HANDOVER, 3, 200);
+    scmp_tb.u_tasks.read_register(TOP, buffers, data);
+    $display("NOTE handover: %0d distinct frames shown of %0d sent, BUFFERS %h", lane[HANDOVER].distinct_frames,
+             scmp_tb.u_driver.frames_done[HANDOVER], data);
+    scmp_tb.u_tasks.expect_true(lane[HANDOVER].largest_step <= 2, "the display got at least every second frame");
+    scmp_tb.u_tasks.expect_true(lane[HANDOVER].distinct_frames >= 4, $sformatf("%0d distinct frames shown", lane[HANDOVER].distinct_frames));
     scmp_tb.u_tasks.expect_true(8'(data[15:8] - dropped_before) >= 2, $sformatf("%0d frames dropped", 8'(data[15:8] - dropped_before)));
 
     // back-to-back frames while write responses take 300 cycles
     dropped_before = data[15:8];
     scmp_tb.u_noc.write_latency = 300;
     scmp_tb.u_driver.rate = 0;
-    scmp_tb.u_tasks.queue_frames(0, 6);
-    while (scmp_tb.u_driver.pending[0].size() > 0 || scmp_tb.u_driver.active[0]) begin
+    scmp_tb.u_tasks.queue_frames(HANDOVER, 6);
+    while (scmp_tb.u_driver.pending[HANDOVER].size() > 0 || scmp_tb.u_driver.active[HANDOVER]) begin
       scmp_tb.u_tasks.core_cycles(100);
     end
-    scmp_tb.u_tasks.wait_shown(0, 2, 100);
-    scmp_tb.u_tasks.read_register(TOP, 8'h16, data);
+    scmp_tb.u_tasks.wait_shown(HANDOVER, 2, 100);
+    scmp_tb.u_tasks.read_register(TOP, buffers, data);
     scmp_tb.u_tasks.expect_true(8'(data[15:8] - dropped_before) >= 3,
                                 $sformatf("back-to-back frames dropped: %0d", 8'(data[15:8] - dropped_before)));
     scmp_tb.u_noc.write_latency = 10;
-    scmp_tb.u_tasks.wait_shown(0, 2, 100);
+    scmp_tb.u_tasks.wait_shown(HANDOVER, 2, 100);
 
     // a write error: the buffer never becomes ready and the display keeps the last good frame
-    shown_sequence = lane[0].last_sequence;
-    region = scmp_tb.u_noc.last_read_region[0] ^ 1;
+    shown_sequence = lane[HANDOVER].last_sequence;
+    region = scmp_tb.u_noc.last_read_region[HANDOVER] ^ 1;
     scmp_tb.u_noc.write_error_low = scmp_tb.u_noc.region_base[region];
     scmp_tb.u_noc.write_error_high = scmp_tb.u_noc.region_base[region] + 40'(TILE_BYTES);
     scmp_tb.u_noc.write_error_count = 1;
-    scmp_tb.u_faults.allowed[3][0] = 1;
+    scmp_tb.u_faults.allowed[3][HANDOVER] = 1;
     scmp_tb.u_driver.rate = 1769;
-    scmp_tb.u_tasks.queue_frames(0, 1);
-    while (scmp_tb.u_driver.pending[0].size() > 0 || scmp_tb.u_driver.active[0]) begin
+    scmp_tb.u_tasks.queue_frames(HANDOVER, 1);
+    while (scmp_tb.u_driver.pending[HANDOVER].size() > 0 || scmp_tb.u_driver.active[HANDOVER]) begin
       scmp_tb.u_tasks.core_cycles(100);
     end
-    scmp_tb.u_tasks.wait_shown(0, 3, 100);
+    scmp_tb.u_tasks.wait_shown(HANDOVER, 3, 100);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.write_errors_delivered == 1, "one write SLVERR delivered");
-    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[3] == 4'b0001, "fault_memory[0] raised by the write error");
-    scmp_tb.u_tasks.expect_true(lane[0].last_sequence == shown_sequence,
-                                $sformatf("display keeps frame %0d, shows %0d", shown_sequence, lane[0].last_sequence));
-    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h01, "FAULT after the write error");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[3] == 4'b0100, "fault_memory[2] raised by the write error");
+    scmp_tb.u_tasks.expect_true(lane[HANDOVER].last_sequence == shown_sequence,
+                                $sformatf("display keeps frame %0d, shows %0d", shown_sequence, lane[HANDOVER].last_sequence));
+    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h04, "FAULT after the write error");
+
+    // every frame start that no buffer took is counted, so the count is the frames sent less those written
+    scmp_tb.u_tasks.read_register(TOP, buffers, data);
+    scmp_tb.u_tasks.expect_true(data[15:8] == 8'(scmp_tb.u_driver.frames_started[HANDOVER] - scmp_tb.u_noc.frame_writes[HANDOVER]),
+                                $sformatf("BUFFERS counts %0d dropped frames, %0d started and %0d written", data[15:8],
+                                          scmp_tb.u_driver.frames_started[HANDOVER],
+                                          scmp_tb.u_noc.frame_writes[HANDOVER]));
   endtask
 
 endmodule

@@ -202,6 +202,36 @@ module scmp_tb_tasks;
     end
     expect_true(mismatches == 0 && count == 252,
                 $sformatf("%0d configuration register writes read back, %0d differ", count, mismatches));
+    check_unknown_addresses();
+  endtask
+
+  // Every station returns status taken and unknown address for a read or a write at an address that
+  // its table does not have. The mirror is written to the registers again afterwards.
+  localparam int UNKNOWN_TOP [9] = '{8'h07, 8'h08, 8'h0F, 8'h17, 8'h1F, 8'h2F, 8'h30, 8'h80, 8'hFF};
+  localparam int UNKNOWN_CHANNEL [7] = '{8'h0C, 8'h0F, 8'h1C, 8'h1F, 8'h25, 8'h30, 8'hFF};
+
+  task automatic check_unknown_addresses();
+    int errors_before;
+    int packets;
+    logic [31:0] data;
+    errors_before = scmp_tb.u_ring.error_count;
+    packets = 0;
+    foreach (UNKNOWN_TOP[index]) begin
+      scmp_tb.u_ring.write(TOP, UNKNOWN_TOP[index], 32'hA5A5A5A5, 8'h05);
+      scmp_tb.u_ring.read(TOP, UNKNOWN_TOP[index], data, 8'h05);
+      packets += 2;
+    end
+    for (int station = 1; station < 5; station++) begin
+      foreach (UNKNOWN_CHANNEL[index]) begin
+        scmp_tb.u_ring.write(station, UNKNOWN_CHANNEL[index], 32'h5A5A5A5A, 8'h05);
+        scmp_tb.u_ring.read(station, UNKNOWN_CHANNEL[index], data, 8'h05);
+        packets += 2;
+      end
+    end
+    scmp_tb.u_ring.flush();
+    expect_true(scmp_tb.u_ring.error_count == errors_before,
+                $sformatf("%0d packets to unknown addresses return status 05, %0d ring errors", packets,
+                          scmp_tb.u_ring.error_count - errors_before));
   endtask
 
   // frame format and timing into the mirror
