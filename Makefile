@@ -10,6 +10,9 @@ all: views
 include flow/channel/channel.mk
 include flow/top/top.mk
 
+# the project's own checks of what sign-off does not measure
+include $(sort $(wildcard scripts/*.mk))
+
 # reference model and its vectors
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py

@@ -213,6 +213,29 @@ and there are no clock groups. Every crossing has ``set_max_delay -ignore_clock_
 with ``set_false_path -hold``, of at most the shorter of the two periods, and 700 ps on
 Gray-coded buses.
 
+Lane window constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane output and ``fwd_clk`` leave on the same rising edge of ``pix_clk``: the lane
+flops and the gate of ``fwd_clk`` hang on one leaf of the pixel tree, and the gate's
+output runs through two delay cells and the same pin buffer as the data. The bridge
+samples the data on the falling edge of ``fwd_clk``, half a period later, so what must be
+held is the skew between data and clock at the pins, not a transfer from one edge to the
+next. The constraints state exactly that. ``fwd_clk`` is a generated clock on its output
+pin, each lane output has an output delay of -60 ps (max) and +60 ps (min) against it
+(-75 and +75 ps at the top's pins), and two multicycle settings move both checks onto the
+launching edge: ``set_multicycle_path 0 -setup`` and ``set_multicycle_path -1 -hold``
+from ``pix_clk`` to ``fwd_clk``. With launch and capture on the same edge, the setup check
+reads data arrival <= clock arrival + 60 ps and the hold check data arrival >= clock
+arrival - 60 ps, which is the window and nothing else. Without them, setup would be
+checked against the next edge, 3.367 ns later, and hold against the edge before, and
+neither would bound the skew. The settings apply only to the lane ports, whose only
+clock is ``fwd_clk``, so they cannot relax any other path.
+
+The partition's timing view is written without ``fwd_clk`` and without the lane's output
+delays, so that it keeps an arc from ``pix_clk`` to ``fwd_clk``. The top then derives
+``fwd_clkN`` on its own pin through that arc and times the window at its pins.
+
 In the ``func`` mode the clocks run as above. In the ``shift`` mode every clock port is
 driven at 10 ns by the tester, ``scan_en`` is 1 and every clock gate is open through its
 test enable.

@@ -64,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# power at the workload's full four-channel load
+[power]
+workload = "test=workload"
+from_ns = "workload_load_from_ns"
+to_ns = "workload_load_to_ns"

@@ -17,8 +17,12 @@ create_clock -name pix_clk -period $pixel_period [get_ports pix_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # The lane leaves on pix_clk beside its forwarded copy, and the bridge times it
-# against that copy at the pin.
-create_generated_clock -name fwd_clk -source [get_ports pix_clk] -divide_by 1 [get_ports fwd_clk]
+# against that copy at the pin. The partition's timing view is written without
+# fwd_clk, so that it keeps the arc from pix_clk to fwd_clk through which the
+# top derives its own forwarded clock.
+if {![info exists ::scmp_abstract]} {
+  create_generated_clock -name fwd_clk -source [get_ports pix_clk] -divide_by 1 [get_ports fwd_clk]
+}
 
 # uncertainty
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
@@ -30,8 +34,10 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # The pixel PLL's jitter is common to the lane and fwd_clk, so the forwarded
 # clock carries only the hold figure.
-set_clock_uncertainty -setup 8 [get_clocks fwd_clk]
-set_clock_uncertainty -hold 8 [get_clocks fwd_clk]
+if {![info exists ::scmp_abstract]} {
+  set_clock_uncertainty -setup 8 [get_clocks fwd_clk]
+  set_clock_uncertainty -hold 8 [get_clocks fwd_clk]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

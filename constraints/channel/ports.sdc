@@ -10,9 +10,10 @@ set_load 10 [all_outputs]
 # Link and channel control
 # The top launches the link from registers beside our south edge and captures
 # our outputs there, so its side takes a clock-to-output or a setup and some
-# 40 um of wire. A third of the core period covers that, and the rest goes to
-# our pins, which are captured or launched by registers next to them.
-set link_budget [expr {$core_period / 3}]
+# 40 um of wire. A third of the functional core period covers that, and the
+# rest goes to our pins, which are captured or launched by registers next to
+# them. The top's side takes as long in shift, so the figure stays.
+set link_budget [expr {888 / 3}]
 set core_inputs [get_ports {link_bg_valid link_bg_data[*] link_bg_sof link_side_valid link_side_kind
   link_side_data[*] channel_run core_rst_n}]
 set core_outputs [get_ports {link_bg_credit link_side_credit link_icon_request link_icon_layer
@@ -39,21 +40,23 @@ set_input_delay {*}[at_mean_arrival pix_clk] -min 0 [get_ports pix_rst_n]
 # fwd_clk at the top's pins. The top's wires from our north edge to its pins
 # are short and use one buffer type, so we keep 60 ps here and leave 15 ps to
 # the top. Setup and hold are then both checked on the launching edge.
-set lane_ports [get_ports {lane_pixel[*] lane_de lane_hs lane_vs}]
-set_output_delay -clock fwd_clk -max -60 $lane_ports
-set_output_delay -clock fwd_clk -min 60 $lane_ports
+if {![info exists ::scmp_abstract]} {
+  set lane_ports [get_ports {lane_pixel[*] lane_de lane_hs lane_vs}]
+  set_output_delay -clock fwd_clk -max -60 $lane_ports
+  set_output_delay -clock fwd_clk -min 60 $lane_ports
 
-# Before the tree, fwd_clk is ideal and would reach its pin with no delay, so
-# it gets the delay of its gate, delay cells and pin buffer as a latency. The
-# built tree replaces it with the real one.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  set_clock_latency 110 [get_clocks fwd_clk]
+  # Before the tree, fwd_clk is ideal and would reach its pin with no delay, so
+  # it gets the delay of its gate, delay cells and pin buffer as a latency. The
+  # built tree replaces it with the real one.
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency 110 [get_clocks fwd_clk]
+  }
+
+  # lane window on the launching edge, setup (Saury-SCMP plan, Lane window constraints)
+  set_multicycle_path 0 -setup -from [get_clocks pix_clk] -to [get_clocks fwd_clk]
+  # lane window on the launching edge, hold (Saury-SCMP plan, Lane window constraints)
+  set_multicycle_path -1 -hold -from [get_clocks pix_clk] -to [get_clocks fwd_clk]
 }
-
-# lane window on the launching edge, setup
-set_multicycle_path 0 -setup -from [get_clocks pix_clk] -to [get_clocks fwd_clk]
-# lane window on the launching edge, hold
-set_multicycle_path -1 -hold -from [get_clocks pix_clk] -to [get_clocks fwd_clk]
 
 # Ring
 # Stations pass the ring through one register each, so a hop between

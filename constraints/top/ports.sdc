@@ -52,9 +52,9 @@ for {set channel 0} {$channel < 4} {incr channel} {
   set lane [get_ports "lane${channel}_*"]
   set_output_delay -clock fwd_clk$channel -max -75 $lane
   set_output_delay -clock fwd_clk$channel -min 75 $lane
-  # lane window on the launching edge, setup
+  # lane window on the launching edge, setup (Saury-SCMP plan, Lane window constraints)
   set_multicycle_path 0 -setup -from [get_clocks pix_clk$channel] -to [get_clocks fwd_clk$channel]
-  # lane window on the launching edge, hold
+  # lane window on the launching edge, hold (Saury-SCMP plan, Lane window constraints)
   set_multicycle_path -1 -hold -from [get_clocks pix_clk$channel] -to [get_clocks fwd_clk$channel]
 }
 

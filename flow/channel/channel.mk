@@ -38,8 +38,8 @@ channel_floorplan_inputs = $(CHANNEL_ROOT)/flow/channel/floorplan.py \
   $(CHANNEL_ROOT)/flow/channel/pins.tcl $(CHANNEL_ROOT)/flow/channel/post_floorplan.tcl \
   $(CHANNEL_ROOT)/flow/common/scan_swap.tcl $(CHANNEL_ROOT)/flow/channel/pdn.tcl \
   $(CHANNEL_ROOT)/flow/channel/parasitics.tcl
-channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
-channel_cts_inputs = $(CHANNEL_ROOT)/flow/common/post_cts.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
+channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROOT)/flow/common/scan_chains.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
+channel_cts_inputs = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl $(CHANNEL_ROOT)/flow/common/scan_reorder.tcl $(CHANNEL_ROOT)/flow/channel/lane_match.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
 channel_route_inputs =
 channel_final_inputs =
 channel_abstract_inputs = $(CHANNEL_ROOT)/flow/channel/abstract.tcl $(channel_abstract_odb)
@@ -95,8 +95,21 @@ $(CHANNEL_BUILD)/placed.odb: $(CHANNEL_KEYS)/place.sha | $(CHANNEL_BUILD)/floorp
 	$(CHANNEL_ORFS) do-place
 	cp $(CHANNEL_RESULTS)/3_place.odb $@
 
+# clock tree, then the fwd_clk delay cells matched to the lane at each corner
+CHANNEL_LANE = $(CHANNEL_BUILD)/lane
+channel_lane_match = CHANNEL_ROOT=$(CHANNEL_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  LANE_ODB=$(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_PIN) openroad -exit -no_splash -threads 1 \
+  $(CHANNEL_ROOT)/flow/channel/lane_match.tcl
 $(CHANNEL_BUILD)/cts.odb: $(CHANNEL_KEYS)/cts.sha | $(CHANNEL_BUILD)/placed.odb
 	$(CHANNEL_ORFS) do-cts
+	mkdir -p $(CHANNEL_LANE)
+	LANE_MODE=evaluate LANE_LIBS="$(call channel_corner_libs,SS)" LANE_TABLE=$(CHANNEL_LANE)/slow.txt \
+	  $(channel_lane_match) > $(CHANNEL_LANE)/slow.log 2>&1 || { tail -20 $(CHANNEL_LANE)/slow.log; exit 1; }
+	LANE_MODE=evaluate LANE_LIBS="$(call channel_corner_libs,FF)" LANE_TABLE=$(CHANNEL_LANE)/fast.txt \
+	  $(channel_lane_match) > $(CHANNEL_LANE)/fast.log 2>&1 || { tail -20 $(CHANNEL_LANE)/fast.log; exit 1; }
+	LANE_MODE=apply LANE_TABLES="$(CHANNEL_LANE)/slow.txt $(CHANNEL_LANE)/fast.txt" LANE_OUT=$(CHANNEL_RESULTS)/4_cts.odb \
+	  $(channel_lane_match) > $(CHANNEL_LANE)/apply.log 2>&1 || { tail -20 $(CHANNEL_LANE)/apply.log; exit 1; }
+	grep FLW-0963 $(CHANNEL_LANE)/apply.log
 	cp $(CHANNEL_RESULTS)/4_cts.odb $@
 
 $(CHANNEL_BUILD)/routed.odb: $(CHANNEL_KEYS)/route.sha | $(CHANNEL_BUILD)/cts.odb
@@ -106,7 +119,8 @@ $(CHANNEL_BUILD)/routed.odb: $(CHANNEL_KEYS)/route.sha | $(CHANNEL_BUILD)/cts.od
 $(CHANNEL_BUILD)/final/6_final.odb: $(CHANNEL_KEYS)/final.sha | $(CHANNEL_BUILD)/routed.odb
 	$(CHANNEL_ORFS) do-finish do-gds
 	mkdir -p $(@D)
-	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.sdc $(@D)/
+	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.sdc \
+	  $(CHANNEL_RESULTS)/6_final.spef $(@D)/
 	cp $(CHANNEL_RESULTS)/6_final.odb $@
 
 # floorplan and scan targets of the placed partition
@@ -120,7 +134,10 @@ CHANNEL_ABSTRACT_SOURCE ?= final
 channel_abstract_odb = $(if $(filter placed,$(CHANNEL_ABSTRACT_SOURCE)),$(CHANNEL_BUILD)/placed.odb,$(CHANNEL_BUILD)/final/6_final.odb)
 channel_abstract_spef = $(CHANNEL_BUILD)/final/6_final.spef
 CHANNEL_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-channel_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(CHANNEL_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)) $(CHANNEL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+# the platform's files, one a group (a second RVT FF SIMPLE file is left out)
+channel_corner_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120,\
+  $(CHANNEL_LIB_DIR)/asap7sc7p5t_$(firstword $(subst _, ,$(group)))_$(vt)_$(1)_nldm_$(lastword $(subst _, ,$(group))).lib.gz) \
+  $(CHANNEL_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 $(CHANNEL_BUILD)/abstract/scmp_channel.lef: $(CHANNEL_KEYS)/abstract.sha | $(channel_abstract_odb)
 	mkdir -p $(@D)

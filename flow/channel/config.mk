@@ -43,7 +43,7 @@ export SCAN_CLOCKS = core_clk pix_clk ring_clk
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(CHANNEL_ROOT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export POST_CTS_TCL = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1

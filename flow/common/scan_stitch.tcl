@@ -2,70 +2,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Chain N runs from scan_in[N] to scan_out[N] through the flops of the Nth
-# clock of SCAN_CLOCKS.
-set chain_of {}
-set index 0
-foreach clock $::env(SCAN_CLOCKS) {
-  dict set chain_of $clock $index
-  incr index
-}
-
-# The clock port behind a net, through buffers, inverters and clock gates
-proc clock_source {net} {
-  global clock_sources
-  set start $net
-  while {![info exists clock_sources($net)]} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        set clock_sources($net) [$bterm getName]
-        break
-      }
-    }
-    if {[info exists clock_sources($net)]} break
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set clock_sources($net) ""
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      set clock_sources($net) ""
-      break
-    }
-  }
-  set clock_sources($start) $clock_sources($net)
-  return $clock_sources($net)
-}
-
-# The net that a port's pin leads to inside, past an inserted port buffer
-proc inner_net {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set loads [$net getITerms]
-  if {[llength $loads] == 1} {
-    set load [lindex $loads 0]
-    if {[string match BUF* [[[$load getInst] getMaster] getName]] && [$load isInputSignal]} {
-      return [[[$load getInst] findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
-# flops of each domain
-set members {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock [clock_source [[$inst findITerm CLK] getNet]]
-  if {![dict exists $chain_of $clock]} {
-    utl::error FLW 931 "Scan flop [$inst getName] is clocked from '$clock', which has no chain."
-  }
-  dict lappend members [dict get $chain_of $clock] $inst
-}
+source [file join [file dirname [info script]] scan_chains.tcl]
+set members [scan_members]
 
 # Each chain snakes through rows of flops 5 um high, west to east and back,
 # from the south edge up. Flops of a placement group (a fence) come first and
@@ -101,12 +39,40 @@ dict for {chain insts} $members {
   set order [lsort -integer -index 0 [lsort -integer -index 1 $grouped]]
   lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 
-  # scan_in to the first flop, each QN to the next SI
+  # What scan_in drove before, a partition's chain or scan_out, follows the
+  # last flop.
   set previous [inner_net scan_in\[$chain\]]
+  set former_loads {}
+  foreach load [$previous getITerms] {
+    if {[$load isInputSignal]} {
+      lappend former_loads $load
+    }
+  }
+  set former_ports {}
+  foreach bterm [$previous getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend former_ports $bterm
+    }
+  }
+
+  # scan_in to the first flop, each QN to the next SI
   foreach entry $order {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+  }
+
+  if {[llength $former_loads] || [llength $former_ports]} {
+    foreach load $former_loads {
+      $load disconnect
+      $load connect $previous
+    }
+    foreach bterm $former_ports {
+      $bterm disconnect
+      $bterm connect $previous
+    }
+    utl::info FLW 934 "Scan chain $chain: [llength $order] flops ahead of [llength $former_loads] pins and [llength $former_ports] ports."
+    continue
   }
 
   # The RTL ties scan_out low, so the tie gives way to the last flop.
@@ -130,7 +96,7 @@ dict for {chain insts} $members {
   if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
     odb::dbNet_destroy $tie_net
   }
-  utl::info FLW 932 "Scan chain $chain: [llength $order] flops on [lindex $::env(SCAN_CLOCKS) $chain]."
+  utl::info FLW 932 "Scan chain $chain: [llength $order] flops."
 }
 
 # no scan input left open

@@ -16,15 +16,11 @@ close $listing
 
 # DFFHQN to SDFH of the same strength and threshold
 set swapped 0
-set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> strength flavour]} continue
   set name [$inst getName]
-  if {[dict exists $synchronizers [string map {\\ {}} $name]]} {
-    incr kept
-    continue
-  }
+  if {[dict exists $synchronizers [string map {\\ {}} $name]]} continue
   set scan [odb::dbInst_create $block [$db findMaster SDFHx${strength}_ASAP7_75t_${flavour}] ${name}_scan]
   foreach pin {D CLK QN} {
     [$scan findITerm $pin] connect [[$inst findITerm $pin] getNet]
@@ -33,9 +29,6 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   $scan rename $name
   incr swapped
-}
-if {$kept != [dict size $synchronizers]} {
-  utl::error FLW 911 "Found $kept of [dict size $synchronizers] synchronizer registers."
 }
 
 # Synthesis tied the test enable of its clock gates low.
@@ -46,7 +39,9 @@ foreach inst [$block getInsts] {
   set net [$test_enable getNet]
   if {$net eq "NULL" || $net == $scan_enable} continue
   set driver [[$net getFirstOutput] getInst]
-  if {![string match TIELO* [[$driver getMaster] getName]]} {
+  set master [[$driver getMaster] getName]
+  if {[string match BUF* $master] && [[$driver findITerm A] getNet] == $scan_enable} continue
+  if {![string match TIELO* $master]} {
     utl::error FLW 912 "Clock gate [$inst getName] has its test enable on [$net getName]."
   }
   $test_enable disconnect
@@ -58,12 +53,20 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
-# Every other register must be a scan flop or a synchronizer.
+# Every other register must be a scan flop or a synchronizer, and every
+# listed synchronizer must be found. Reset synchronizers keep their
+# asynchronous flops.
+set found 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^(DFF|DHL|DLL|ASYNC|SDFL)} $master] && ![dict exists $synchronizers $name]} {
+  if {[dict exists $synchronizers $name]} {
+    incr found
+  } elseif {[regexp {^(DFF|DHL|DLL|ASYNC|SDFL)} $master]} {
     utl::error FLW 913 "Register [$inst getName] ($master) has no scan twin."
   }
 }
-utl::info FLW 914 "Scan: $swapped flops swapped, $kept synchronizer registers kept, $gates clock gates on scan_en."
+if {$found != [dict size $synchronizers]} {
+  utl::error FLW 911 "Found $found of [dict size $synchronizers] synchronizer registers."
+}
+utl::info FLW 914 "Scan: $swapped flops swapped, $found synchronizer registers kept, $gates clock gates on scan_en."

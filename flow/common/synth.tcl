@@ -11,8 +11,8 @@ delete t:\$print
 yosys rename -wire
 opt -purge
 
-# synchronizer registers, by their source module
-select -set synchronizers t:\$_*DFF* a:src=*scmp_sync_bit.sv* %i
+# synchronizer registers, by their source module; they stay out of the scan chains
+select -set synchronizers t:\$_*DFF* a:src=*scmp_sync_bit.sv* %i t:\$_*DFF* a:src=*scmp_reset_sync.sv* %i %u
 tee -q -o $::env(RESULTS_DIR)/synchronizers.txt select -list @synchronizers
 
 # Every enable register set gets an LVT clock gate. Its test enable is tied low

@@ -63,6 +63,7 @@ export PRE_FLOORPLAN_TCL = $(TOP_BUILD)/root_gates.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/macro_placement.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/top/keepouts.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top/io_placement.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PROJECT_ROOT)/flow/top/pdn.tcl
@@ -72,13 +73,18 @@ export IO_PLACER_V = M5 M7
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/post_global_place.tcl
+
+# Chains 0 to 3 pass only through the partitions' core chains. The top's own
+# flops form chain 4 on core_clk, and go ahead of partition N's pixel chain
+# (5 + N) and of the ring chain (9).
+export SCAN_CHAINS = 4:core_clk 5:pix_clk0 6:pix_clk1 7:pix_clk2 8:pix_clk3 9:ring_clk
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # routing

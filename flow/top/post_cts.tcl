@@ -1,9 +1,65 @@
-# Timing repair after the tree, POST_CTS_TCL
+# SRAM clock pins onto the register tree, scan order and timing repair, POST_CTS_TCL
+set block [ord::get_db_block]
+
+# The net at the top of a clock net's buffers, below any clock gate
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Each SRAM takes the leaf of the nearest register under the net it had.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  dict lappend leaves [[tree_root $leaf] getName] [list $inst $leaf]
+}
+dict for {name root} $::sram_clock_nets {
+  set sram [$block findInst $name]
+  set clock_pin [$sram findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
+  if {![dict exists $leaves $root]} {
+    utl::error FLW 971 "No register is clocked from $root, the clock net of $name."
+  }
+  set best ""
+  set best_distance 0
+  foreach entry [dict get $leaves $root] {
+    lassign $entry register leaf
+    lassign [$register getLocation] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $clock_pin connect $best
+}
+utl::info FLW 972 "[dict size $::sram_clock_nets] SRAM clock pins on register leaves."
+
+foreach name $::held_gates {
+  [$block findInst $name] setDoNotTouch 1
+}
 
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
+# the reordered chains and moved pins need fresh estimates
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# supplies of the tree and repair buffers
+source $::env(PROJECT_ROOT)/flow/common/supply_connect.tcl

@@ -28,8 +28,10 @@ TOP_PACKAGES = $(TOP_ROOT)/rtl/common/scmp_pkg.sv $(TOP_ROOT)/rtl/channel/scmp_c
 TOP_SOURCES ?= $(TOP_ROOT)/rtl/top
 TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_SOURCES)/*.sv))
 TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/top/*.sdc))
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py keepouts.tcl pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl)
-TOP_CTS_HOOKS = $(TOP_ROOT)/flow/top/post_cts.tcl
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py keepouts.tcl pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl) \
+  $(TOP_ROOT)/flow/common/scan_swap.tcl $(wildcard $(TOP_ROOT)/build/channel/abstract/scmp_channel.lef)
+TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl common/scan_reorder.tcl common/scan_chains.tcl \
+  common/supply_connect.tcl)
 
 # Stage keys
 # Each stage keeps its database under build/top and runs again only when the content of
@@ -56,7 +58,7 @@ $(TOP_STANDIN_LEF): $(TOP_BUILD)/partition.inputs
 # synthesis
 top-synth: $(TOP_BUILD)/synth/1_synth.odb
 $(TOP_BUILD)/synth.inputs: $(TOP_STANDIN_LEF) FORCE
-	$(call top_hash,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/synth.tcl $(TOP_STANDIN_LEF) $(TOP_CHANNEL_VIEWS))
+	$(call top_hash,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/synth.tcl $(TOP_STANDIN_LEF))
 $(TOP_BUILD)/synth/1_synth.odb: $(TOP_BUILD)/synth.inputs
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	mkdir -p $(@D)
@@ -78,7 +80,7 @@ $(TOP_BUILD)/floorplan/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 # global placement, then legal placement
 top-global-place: $(TOP_BUILD)/place/3_3_place_gp.odb
 $(TOP_BUILD)/global_place.inputs: $(TOP_BUILD)/floorplan/2_floorplan.odb FORCE
-	$(call top_hash,$@,$< $(TOP_BUILD)/pin_placement.tcl $(TOP_ROOT)/flow/top/port_buffers.tcl $(TOP_SDC) $(TOP_CONFIG))
+	$(call top_hash,$@,$< $(TOP_BUILD)/pin_placement.tcl $(addprefix $(TOP_ROOT)/flow/,top/port_buffers.tcl top/post_global_place.tcl common/scan_stitch.tcl common/scan_chains.tcl) $(TOP_SDC) $(TOP_CONFIG))
 $(TOP_BUILD)/place/3_3_place_gp.odb: $(TOP_BUILD)/global_place.inputs
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	mkdir -p $(@D)
@@ -94,9 +96,9 @@ $(TOP_BUILD)/place/3_place.odb: $(TOP_BUILD)/place.inputs
 # clock tree, routing and the final database, as sign-off reads them
 top-cts: $(TOP_BUILD)/cts/4_cts.odb
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/place/3_place.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_HOOKS))
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_CTS_HOOKS) $(TOP_CHANNEL_VIEWS))
 $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts.inputs
-	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) PRE_CTS_TCL=$(TOP_ROOT)/flow/top/pre_cts.tcl do-cts
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
