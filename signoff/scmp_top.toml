@@ -70,3 +70,57 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 workload = "test=workload"
 from_ns = "workload_load_from_ns"
 to_ns = "workload_load_to_ns"
+
+# AXI fields that the interface fixes: one ID each way, 32-byte aligned
+# addresses, 32-byte beats, incrementing bursts of 2 or 16 beats, full strobes
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_arid", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]", "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awlen[0]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_arlen[0]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_awsize", "axi_arsize", "axi_awburst", "axi_arburst", "axi_wstrb"]
+reason = "fixed by the interface: one AWID and one ARID, tiles and segments 64-byte aligned, 256-bit beats, INCR bursts of 2 or 16 beats, every byte written"
+
+# Responses come back in order on one ID, a read burst's end is counted, and
+# only the error bit of a response is needed.
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid", "axi_bresp[0]", "axi_rresp[0]", "axi_rlast"]
+reason = "one ID each way, so responses return in order and IDs carry nothing; the reader counts a burst's beats; SLVERR and DECERR both have bit 1 set"
+
+# Crossings, by scheme
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n", "core_rst_n", "pix_rst_n*"]
+reason = "each domain's reset, asserted at once and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_reset_control.g_pixel[*].u_pix_reset.reset_out_n"]
+reason = "a channel's synchronized pixel reset, taken into the core side's restart synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_control.channel_reset", "g_channel[*].u_control.pixel_wake", "g_channel[*].u_control.stopped", "g_channel[*].u_icon.load_ack", "u_clock_control.g_pixel_gate[*].parked", "u_memory_path.g_channel[*].u_buffer_manager.buffer_status", "u_memory_path.g_channel[*].u_buffer_manager.frames_dropped", "u_memory_path.u_refetch.u_reader.ecc_count", "u_ring_station.channel_enable", "u_ring_station.icon_request", "g_channel[*].u_control.fault_status"]
+reason = "levels, requests and acknowledges, status and counters read by the ring station, each bit into a two-stage synchronizer; the counters are read only while their channel is stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_control.channel_run"]
+to = ["u_ring_station.g_status_sync[*].u_running.first_stage"]
+reason = "the channel's run level, read by the ring station"
+
+[[crossing]]
+scheme = "other"
+from = ["g_channel[*].u_control.channel_run"]
+to = ["u_channel*.channel_run"]
+reason = "the run level enters the partition on core_clk and is synchronized there into the pixel side (the partition's own crossing list)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.icon_data_high", "u_ring_station.icon_data_low", "u_ring_station.icon_pointer"]
+reason = "icon words and address, held by the ring station until the synchronized load acknowledge, and written into the icon store only on the synchronized load request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_station.base0_register", "u_ring_station.base1_register", "u_ring_station.lines_register", "u_ring_station.tiles_register"]
+reason = "frame buffer bases and frame sizes, written only while the channel is stopped, so static whenever the core side reads them"

@@ -82,7 +82,9 @@ dict for {key slack} $worst {
   }
 }
 foreach inst $delay_cells master $best {
+  $inst setDoNotTouch 0
   $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch 1
 }
 utl::info FLW 963 [format "fwd_clk delay cells %s, worst lane slack %.1f ps over both corners." $best [dict get $worst $best]]
 

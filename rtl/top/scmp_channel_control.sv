@@ -35,7 +35,8 @@ module scmp_channel_control (
 
   // faults held until the next enable
   input  logic [4:0] fault_in,
-  output logic [4:0] fault_out
+  output logic [4:0] fault_out,
+  output logic [4:0] fault_status
 );
 
   localparam int HOLD_CYCLES = 4;
@@ -197,6 +198,10 @@ module scmp_channel_control (
     end
   end
 
+  // The pins take the fault in the cycle it arrives. The ring station's
+  // synchronizers take the register alone, since an OR of two flops can
+  // glitch low as one rises and the other falls.
   assign fault_out = fault_held | fault_in;
+  assign fault_status = fault_held;
 
 endmodule

@@ -154,6 +154,8 @@ module scmp_top (
   logic [3:0][31:0]    reference_response_crc;
   logic [3:0]          memory_fault_memory;
   logic [3:0]          memory_fault_stream;
+  logic [3:0]          station_fault_memory;
+  logic [3:0]          station_fault_stream;
   logic [3:0][15:0]    ecc_count;
   logic [3:0][15:0]    buffer_status;
 
@@ -250,8 +252,8 @@ module scmp_top (
     .ring_ready(ring_ready),
     .channel_stopped(stopped),
     .channel_running(running),
-    .fault_memory(fault_memory),
-    .fault_stream(fault_stream),
+    .fault_memory(station_fault_memory),
+    .fault_stream(station_fault_stream),
     .ecc_count(ecc_count),
     .buffer_status(buffer_status),
     .icon_ack(icon_ack),
@@ -348,6 +350,7 @@ module scmp_top (
 
     logic [4:0]   fault_source;
     logic [4:0]   fault_held;
+    logic [4:0]   fault_status;
 
     scmp_channel_control u_control (
       .clock(channel_clock[channel]),
@@ -370,7 +373,8 @@ module scmp_top (
       .stopped(stopped[channel]),
       .running(running[channel]),
       .fault_in(fault_source),
-      .fault_out(fault_held)
+      .fault_out(fault_held),
+      .fault_status(fault_status)
     );
 
     assign fault_source = {
@@ -386,6 +390,8 @@ module scmp_top (
     assign fault_underflow[channel] = fault_held[2];
     assign fault_memory[channel] = fault_held[3];
     assign fault_stream[channel] = fault_held[4];
+    assign station_fault_memory[channel] = fault_status[3];
+    assign station_fault_stream[channel] = fault_status[4];
 
     scmp_prefetch_buffer u_prefetch (
       .clock(channel_clock[channel]),
