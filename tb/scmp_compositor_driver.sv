@@ -19,6 +19,8 @@ module scmp_compositor_driver (
     longint      not_before;
     int          padded_tile;
     int          cut_beats;
+    int          tiles_sent;
+    int          extra_tiles;
   } frame_request_t;
 
   // settings written by the bench; a rate of 0 streams back to back
@@ -78,8 +80,11 @@ module scmp_compositor_driver (
     end
   endfunction
 
+  // A frame may stop after tiles_sent of its tiles (-1 sends them all), or be followed by extra_tiles
+  // tiles of one line each that belong to no frame.
   function automatic void queue_frame(input int channel, input int number, input int padded_tile = -1,
-                                      input longint not_before = 0, input int cut_beats = -1);
+                                      input longint not_before = 0, input int cut_beats = -1,
+                                      input int tiles_sent = -1, input int extra_tiles = 0);
     frame_request_t request;
     request.number = number;
     request.seed = frame_seed(channel, number);
@@ -88,6 +93,8 @@ module scmp_compositor_driver (
     request.not_before = not_before;
     request.padded_tile = padded_tile;
     request.cut_beats = cut_beats;
+    request.tiles_sent = tiles_sent;
+    request.extra_tiles = extra_tiles;
     pending[channel].push_back(request);
   endfunction
 
@@ -107,10 +114,21 @@ module scmp_compositor_driver (
            || (!hold[channel] && pending[channel].size() > 0 && pending[channel][0].not_before <= cycle);
   endfunction
 
+  function automatic int frame_tiles(input frame_request_t request);
+    return request.tiles_per_row * ((request.lines + TILE_HEIGHT - 1) / TILE_HEIGHT);
+  endfunction
+
+  function automatic int tiles_to_send(input frame_request_t request);
+    return (request.tiles_sent >= 0) ? request.tiles_sent : frame_tiles(request) + request.extra_tiles;
+  endfunction
+
   function automatic int beats_of_tile(input frame_request_t request, input int index);
     int remaining;
     if (index == 0 && request.cut_beats >= 0) begin
       return request.cut_beats;
+    end
+    if (index >= frame_tiles(request)) begin
+      return 16;
     end
     remaining = request.lines - (index / request.tiles_per_row) * TILE_HEIGHT;
     if (index == request.padded_tile || remaining > TILE_HEIGHT) begin
@@ -206,18 +224,18 @@ module scmp_compositor_driver (
         if (beat == tile_beats) begin
           in_tile = 0;
           tile[channel_now]++;
-          if (tile[channel_now] == current[channel_now].tiles_per_row
-                                   * ((current[channel_now].lines + TILE_HEIGHT - 1) / TILE_HEIGHT)) begin
+          if (tile[channel_now] == frame_tiles(current[channel_now]) && current[channel_now].padded_tile == -1
+              && current[channel_now].cut_beats < 0 && current[channel_now].tiles_sent < 0) begin
             frame_record_t record;
+            record.number = current[channel_now].number;
+            record.seed = current[channel_now].seed;
+            record.done_cycle = cycle;
+            record.sof_ps = sof_ps[channel_now];
+            completed[channel_now].push_back(record);
+          end
+          if (tile[channel_now] == tiles_to_send(current[channel_now])) begin
             active[channel_now] = 0;
             frames_done[channel_now]++;
-            if (current[channel_now].padded_tile == -1 && current[channel_now].cut_beats < 0) begin
-              record.number = current[channel_now].number;
-              record.seed = current[channel_now].seed;
-              record.done_cycle = cycle;
-              record.sof_ps = sof_ps[channel_now];
-              completed[channel_now].push_back(record);
-            end
           end
         end
       end

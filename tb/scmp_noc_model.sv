@@ -58,6 +58,7 @@ module scmp_noc_model (
   logic [39:0] read_error_high = 0;
   int          read_error_count = 0;
   logic [255:0] flip_mask [logic [34:0]];
+  int          flip_every_word_channel = -1;
 
   // observations for the bench
   longint      cycle = 0;
@@ -66,12 +67,15 @@ module scmp_noc_model (
   int          write_beats_in_burst = 0;
   longint      write_bursts_done [4];
   int          frame_writes [4];
+  logic [39:0] frame_write_address [4][$];
+  logic [255:0] frame_write_data [4][$];
   longint      read_bursts_done [4];
   longint      read_beats_done = 0;
   longint      write_beats_done = 0;
   int          region_writes_open [8];
   int          last_read_region [4];
   int          flips_delivered = 0;
+  longint      words_flipped = 0;
   int          write_errors_delivered = 0;
   int          read_errors_delivered = 0;
   logic [34:0] watch_beat = '1;
@@ -245,6 +249,18 @@ module scmp_noc_model (
     return read_memory(word_address[39:5])[64*word_address[4:3] +: 64];
   endfunction
 
+  // buffer into which a frame was written, found by its first beat; 0 when it was never written
+  function automatic logic [39:0] frame_buffer_of(input int channel, input logic [31:0] seed);
+    logic [39:0] address;
+    address = '0;
+    foreach (frame_write_data[channel][index]) begin
+      if (frame_write_data[channel][index] == first_beat(seed)) begin
+        address = frame_write_address[channel][index];
+      end
+    end
+    return address;
+  endfunction
+
   // the first write burst of a channel since its restart, judged once its blanking is known
   function automatic void note_first_write(input int region, input logic [39:0] address, input longint when_ps,
                                            input logic [255:0] data);
@@ -399,6 +415,8 @@ module scmp_noc_model (
           // every frame that a buffer takes writes line 0 of tile 0 once
           if (aw_region_q[0] >= 0 && aw_addr_q[0] == region_base[aw_region_q[0]]) begin
             frame_writes[aw_region_q[0] / 2]++;
+            frame_write_address[aw_region_q[0] / 2].push_back(aw_addr_q[0]);
+            frame_write_data[aw_region_q[0] / 2].push_back(data);
           end
         end
         memory[address[39:5]] = data;
@@ -470,6 +488,17 @@ module scmp_noc_model (
             data = data ^ flip_mask[beat];
             flip_mask.delete(beat);
             flips_delivered++;
+          end
+
+          // one bit of every word of a channel's line bursts, at a place that moves from word to word
+          if (flip_every_word_channel >= 0 && ar_region_q[0] >= 0 && ar_region_q[0] / 2 == flip_every_word_channel
+              && ar_len_q[0] == 8'd15) begin
+            for (int word = 0; word < 4; word++) begin
+              int position;
+              position = 64 * word + ((r_beat_index * 4 + word) * 7) % 64;
+              data[position] = ~data[position];
+            end
+            words_flipped += 4;
           end
           r_offered = 1;
           rvalid <= 1;

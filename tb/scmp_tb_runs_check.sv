@@ -101,7 +101,7 @@ module scmp_tb_runs_check;
     logic [31:0] seed;
     real latency_axi;
     real lead_lane;
-    scmp_tb.watchdog_ns = 550000;
+    scmp_tb.watchdog_ns = 620000;
     start_channel(0, 1, 112, 0);
     start_channel(3, 2, 112, 0);
     run_channels(4'b1001);
@@ -122,6 +122,7 @@ module scmp_tb_runs_check;
     settle(4'b0001);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'b0001, "padded and cut tiles raise fault_stream[0]");
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h10, "FAULT shows the stream fault");
+    cut_frame();
 
     // a background word changed with its check byte, once this frame has read tile 0
     scmp_tb.u_tasks.wait_line(0, 90);
@@ -148,6 +149,34 @@ module scmp_tb_runs_check;
              latency_axi, lead_lane);
     scmp_tb.u_tasks.expect_true(latency_axi > 0.0, "fault_crc rises after the AXI beat that carries the tile's last pixel");
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'd0, "the changed word passes ECC");
+  endtask
+
+  // A frame that stops after its first tile of two leaves its buffer writing, so the next frame start
+  // goes into that buffer again. That frame is followed by a tile of one line that belongs to no
+  // frame, and must still be shown. The specification does not say whether either of the two raises
+  // fault_stream, so the pin is allowed but not required here.
+  task automatic cut_frame();
+    int          cut_number;
+    int          next_number;
+    logic [39:0] cut_buffer;
+    logic [39:0] next_buffer;
+    cut_number = scmp_tb.u_tasks.next_sequence[0];
+    scmp_tb.u_driver.queue_frame(0, cut_number, -1, 0, -1, 1);
+    next_number = cut_number + 1;
+    scmp_tb.u_driver.queue_frame(0, next_number, -1, 0, -1, -1, 1);
+    scmp_tb.u_tasks.next_sequence[0] = next_number + 1;
+    wait_stream_idle(4'b0001);
+    for (int attempt = 0; attempt < 2 && lane[0].last_sequence != next_number; attempt++) begin
+      scmp_tb.u_tasks.wait_shown(0, 1, 80);
+    end
+    cut_buffer = scmp_tb.u_noc.frame_buffer_of(0, frame_seed(0, cut_number));
+    next_buffer = scmp_tb.u_noc.frame_buffer_of(0, frame_seed(0, next_number));
+    scmp_tb.u_tasks.expect_true(cut_buffer != '0 && next_buffer == cut_buffer,
+                                $sformatf("the frame after one cut at a tile edge restarts its buffer (%h, then %h)",
+                                          cut_buffer, next_buffer));
+    scmp_tb.u_tasks.expect_true(lane[0].last_sequence == next_number,
+                                $sformatf("lane 0 shows frame %0d, which a tile of no frame followed (showing %0d)",
+                                          next_number, lane[0].last_sequence));
   endtask
 
   task automatic expect_signature(input int channel, input int layer, input string name);

@@ -27,7 +27,7 @@ module scmp_tb_runs_memory;
 
   task automatic ecc();
     logic [39:0] base;
-    scmp_tb.watchdog_ns = 320000;
+    scmp_tb.watchdog_ns = 700000;
     scmp_tb.u_runs_check.start_channel(0, 1, 80, 0);
     scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
     scmp_tb.u_runs_check.run_channels(4'b0011);
@@ -78,6 +78,19 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFF, 32'd292, "ECC_COUNT does not count the double error");
     scmp_tb.u_tasks.expect_register(TOP, 8'h1D, 32'hFFFF, 32'd0, "ECC_COUNT of channel 1");
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h03, "FAULT shows both memory faults");
+
+    // Every line word of channel 0 is read with one bit flipped until well past 65,535 corrected
+    // words. The count must stop at 0xFFFF, and the pixels must still be right.
+    scmp_tb.u_noc.flip_every_word_channel = 0;
+    while (scmp_tb.u_noc.words_flipped < 66000 && $realtime < scmp_tb.watchdog_ns) begin
+      scmp_tb.u_tasks.core_cycles(256);
+    end
+    scmp_tb.u_noc.flip_every_word_channel = -1;
+    scmp_tb.u_tasks.core_cycles(200);
+    scmp_tb.u_tasks.expect_register(TOP, 8'h15, 32'hFFFFFFFF, 32'h0000FFFF,
+                                    $sformatf("ECC_COUNT of channel 0 saturates after %0d more corrected words",
+                                              scmp_tb.u_noc.words_flipped));
+    scmp_tb.u_tasks.expect_true(lane[0].error_count == 0, "pixels right with every line word corrected");
   endtask
 
   task automatic underflow();
@@ -85,7 +98,7 @@ module scmp_tb_runs_memory;
     int blanks;
     int vblanks;
     longint rise_before;
-    scmp_tb.watchdog_ns = 300000;
+    scmp_tb.watchdog_ns = 420000;
     scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
     scmp_tb.u_runs_check.run_channels(4'b0010);
     scmp_tb.u_tasks.wait_shown(1, 2, 200);
@@ -150,6 +163,64 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.expect_true(lane[1].error_count == 0, "the frames after the late scan are shown aligned and clean");
     scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010 && scmp_tb.u_faults.rise_cycle[UNDERFLOW][1] != rise_before,
                                 "fault_underflow[1] raised again after the enable cleared it");
+    pixel_reset_at_enable();
+  endtask
+
+  // The held fault pin falls in the first cycles of the next enable, which no other port shows, and
+  // pix_rst_n1 is asserted right then. The channel must stop as for a disable, stay stopped while
+  // the pixel reset lasts, and start again with clean frames once it ends.
+  bit     enable_reset_done = 0;
+  bit     enable_pin_fell = 0;
+  longint enable_fall_cycle = -1;
+
+  task automatic pixel_reset_at_enable();
+    logic [31:0] data;
+    scmp_tb.u_tasks.feed[1] = 0;
+    scmp_tb.u_driver.hold[1] = 1;
+    scmp_tb.u_driver.invalidate(1);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.wait_stopped(4'b0010);
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010, "fault_underflow[1] set before the enable");
+    fork
+      begin
+        int cycles;
+        cycles = 0;
+        while (scmp_tb.fault_underflow[1] && cycles < 5000) begin
+          @(posedge scmp_tb.core_clk);
+          cycles++;
+        end
+        enable_pin_fell = !scmp_tb.fault_underflow[1];
+        enable_fall_cycle = scmp_tb.u_faults.cycle;
+        #0.2;
+        scmp_tb.pix_rst_n1 = 0;
+        enable_reset_done = 1;
+      end
+    join_none
+    scmp_tb.u_tasks.set_enables(4'b0010);
+    scmp_tb.u_faults.allowed[UNDERFLOW][1] = 0;
+    scmp_tb.u_tasks.expect_true(enable_reset_done && enable_pin_fell,
+                                $sformatf("pix_rst_n1 asserted as the enable clears fault_underflow[1] (cycle %0d)",
+                                          enable_fall_cycle));
+
+    // stopped as for a disable while the pixel reset lasts, with the enable kept
+    scmp_tb.u_tasks.core_cycles(300);
+    scmp_tb.u_tasks.read_register(TOP, 8'h02, data);
+    scmp_tb.u_tasks.expect_true(data[1] && !data[5],
+                                $sformatf("channel 1 stopped and not running in its pixel reset (STATUS %h)", data));
+    scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'h2, "ENABLE kept through the pixel reset");
+    @(negedge scmp_tb.pix_clk1);
+    scmp_tb.pix_rst_n1 = 1;
+
+    // the channel starts again at the next blanking and shows clean frames
+    scmp_tb.u_tasks.wait_running(4'b0010);
+    scmp_tb.u_driver.hold[1] = 0;
+    scmp_tb.u_tasks.feed[1] = 1;
+    lane[1].every_frame = 1;
+    scmp_tb.u_tasks.wait_shown(1, 2, 200);
+    scmp_tb.u_tasks.expect_true(lane[1].error_count == 0, "lane 1 shows clean frames after a pixel reset in its enable");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_tasks.channel_faults(1) == 5'd0,
+                                $sformatf("no fault pin of channel 1 after the pixel reset (%b)",
+                                          scmp_tb.u_tasks.channel_faults(1)));
   endtask
 
 endmodule

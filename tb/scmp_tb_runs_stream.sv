@@ -160,6 +160,16 @@ module scmp_tb_runs_stream;
     end
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'd0, "FAULT");
     scmp_tb.u_tasks.expect_register(TOP, 8'h02, 32'hFF, 32'hF0, "STATUS while running");
+
+    // a read-only register takes a write while its channel runs, and keeps its value
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int layer = 0; layer < 2; layer++) begin
+        scmp_tb.u_tasks.write_register(channel + 1, 16 * layer + 8'h0B, ~region_signature(channel, layer));
+        scmp_tb.u_tasks.expect_register(channel + 1, 16 * layer + 8'h0B, 32'hFFFFFFFF, region_signature(channel, layer),
+                                        $sformatf("REGION_SIGNATURE of running channel %0d layer %0d after a write",
+                                                  channel, layer));
+      end
+    end
     full_row();
   endtask
 

@@ -203,6 +203,7 @@ module scmp_tb_tasks;
     expect_true(mismatches == 0 && count == 252,
                 $sformatf("%0d configuration register writes read back, %0d differ", count, mismatches));
     check_unknown_addresses();
+    check_read_only_writes();
   endtask
 
   // Every station returns status taken and unknown address for a read or a write at an address that
@@ -232,6 +233,56 @@ module scmp_tb_tasks;
     expect_true(scmp_tb.u_ring.error_count == errors_before,
                 $sformatf("%0d packets to unknown addresses return status 05, %0d ring errors", packets,
                           scmp_tb.u_ring.error_count - errors_before));
+  endtask
+
+  // A write to a read-only register is taken and changes nothing. Every read-only register of every
+  // station is written with all ones right after reset and must still read its reset value.
+  localparam int READ_ONLY_TOP [11] = '{8'h00, 8'h02, 8'h03, 8'h15, 8'h16, 8'h1D, 8'h1E, 8'h25, 8'h26, 8'h2D, 8'h2E};
+  localparam logic [31:0] READ_ONLY_TOP_VALUE [11] = '{32'h53434D50, 32'h0000000F, 32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+                                                       32'd0, 32'd0, 32'd0, 32'd0};
+  localparam int READ_ONLY_CHANNEL [3] = '{8'h0B, 8'h1B, 8'h24};
+  localparam logic [31:0] READ_ONLY_CHANNEL_VALUE [3] = '{32'd0, 32'd0, 32'h00080000};
+
+  task automatic check_read_only_writes();
+    int          tags [$];
+    logic [31:0] expected [$];
+    int          stations [$];
+    int          addresses [$];
+    int          wrong;
+    int          errors_before;
+    errors_before = scmp_tb.u_ring.error_count;
+    wrong = 0;
+    foreach (READ_ONLY_TOP[index]) begin
+      write_register(TOP, READ_ONLY_TOP[index], 32'hFFFFFFFF);
+      tags.push_back(scmp_tb.u_ring.read_start(TOP, READ_ONLY_TOP[index]));
+      expected.push_back(READ_ONLY_TOP_VALUE[index]);
+      stations.push_back(TOP);
+      addresses.push_back(READ_ONLY_TOP[index]);
+    end
+    for (int station = 1; station < 5; station++) begin
+      foreach (READ_ONLY_CHANNEL[index]) begin
+        write_register(station, READ_ONLY_CHANNEL[index], 32'hFFFFFFFF);
+        tags.push_back(scmp_tb.u_ring.read_start(station, READ_ONLY_CHANNEL[index]));
+        expected.push_back(READ_ONLY_CHANNEL_VALUE[index]);
+        stations.push_back(station);
+        addresses.push_back(READ_ONLY_CHANNEL[index]);
+      end
+    end
+    while (tags.size() > 0) begin
+      logic [31:0] data;
+      scmp_tb.u_ring.read_finish(tags.pop_front(), stations[0], addresses[0], data);
+      if (data != expected[0]) begin
+        wrong++;
+        fail($sformatf("read-only register %h of station %0d reads %h after a write of ones, expected %h",
+                       addresses[0], stations[0], data, expected[0]));
+      end
+      void'(stations.pop_front());
+      void'(addresses.pop_front());
+      void'(expected.pop_front());
+    end
+    expect_true(wrong == 0 && scmp_tb.u_ring.error_count == errors_before,
+                $sformatf("23 writes to read-only registers are taken and change nothing (%0d differ, %0d ring errors)",
+                          wrong, scmp_tb.u_ring.error_count - errors_before));
   endtask
 
   // frame format and timing into the mirror
@@ -658,7 +709,11 @@ module scmp_tb_tasks;
       if (first_error == "") begin
         first_error = "no message recorded";
       end
-      $display("BENCH FAIL: %0d error%s, first at %s", total, total == 1 ? "" : "s", first_error);
+      if (total == 1) begin
+        $display("BENCH FAIL: 1 error, first at %s", first_error);
+      end else begin
+        $display("BENCH FAIL: %0d errors, first at %s", total, first_error);
+      end
     end
     $finish;
   endtask
