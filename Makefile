@@ -3,7 +3,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all test ci bench model model-test vectors signoff signoff-channel signoff-top views
+.PHONY: all test ci bench model model-test vectors signoff signoff-channel signoff-top own-checks views
 
 all: views
 
@@ -33,8 +33,12 @@ bench:
 ci test:
 	bash scripts/ci.sh
 
-# full sign-off of both levels, partition first
+# full sign-off of both levels, partition first, then the project's own checks
 signoff: signoff-channel signoff-top
+	$(MAKE) own-checks
+
+own-checks:
+	bash scripts/own_checks.sh
 
 signoff-channel: channel-abstract
 	$(SIGNOFF) run signoff/scmp_channel.toml

@@ -38,6 +38,8 @@ signoff_check() {
 check model-tests python3 -m pytest -q model/test_model.py
 check channel-function signoff_check build/ci/signoff-channel signoff/scmp_channel.toml --only lock,design,bench
 check top-function signoff_check build/ci/signoff-top signoff/scmp_top.toml --only lock,design,bench
+check channel-coverage signoff_check build/ci/coverage-channel signoff/scmp_channel.toml --only coverage
+check top-coverage signoff_check build/ci/coverage-top signoff/scmp_top.toml --only coverage
 check channel-mutants signoff_check build/ci/mutants-channel signoff/scmp_channel.toml --only mutants
 check top-mutants signoff_check build/ci/mutants-top signoff/scmp_top.toml --only mutants
 check channel-place make channel-place CHANNEL_THREADS=$threads

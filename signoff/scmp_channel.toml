@@ -80,6 +80,12 @@ modes = ["func"]
 input_ns = [0.0, 3.333]
 output_ns = [0.0, 3.333]
 
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # fault pins read by the tester through the top in shift
 [[timing.port]]
 name = ["fault_*"]

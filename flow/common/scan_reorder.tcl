@@ -22,7 +22,7 @@ proc chain_continuation {iterm} {
     }
     set net [[$inst findITerm Y] getNet]
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
+      if {[string match scan_out* [$bterm getName]] && [llength [$net getITerms]] == 1} {
         return 1
       }
     }
@@ -40,6 +40,31 @@ proc chain_continuation {iterm} {
   return 0
 }
 
+# The net past any buffers that repair put on a hop, where the next scan
+# input hangs
+proc past_buffers {net by_input} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    if {[dict exists $by_input [$net getName]]} {
+      return $net
+    }
+    set next ""
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {[dict exists $by_input [$output getName]] || $next eq ""} {
+          set next $output
+        }
+      }
+    }
+    if {$next eq ""} {
+      return $net
+    }
+    set net $next
+  }
+  return $net
+}
+
 dict for {chain insts} [scan_members] {
   # the chain as stitched, walked from scan_in
   set by_input {}
@@ -48,9 +73,11 @@ dict for {chain insts} [scan_members] {
   }
   set net [inner_net scan_in\[$chain\]]
   set order {}
-  while {[dict exists $by_input [$net getName]]} {
-    set inst [dict get $by_input [$net getName]]
-    dict unset by_input [$net getName]
+  while {1} {
+    set reached [past_buffers $net $by_input]
+    if {![dict exists $by_input [$reached getName]]} break
+    set inst [dict get $by_input [$reached getName]]
+    dict unset by_input [$reached getName]
     lappend order $inst
     set net [[$inst findITerm QN] getNet]
   }

@@ -116,7 +116,7 @@ $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final.inputs
 	$(TOP_ORFS) do-finish do-gds
 	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.gds $(@D)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(@D)/
 	cp $(TOP_RESULTS)/6_final.odb $@
 
 # the project's own check of the placed floorplan
