@@ -59,3 +59,43 @@ because with both corners loaded the forwarded clock's latency takes the slow
 corner's delays at the fast one. The lane cells are kept out of that repair, and the
 single-corner sessions of the lane match give +11.0 ps at the slow corner and +29 ps
 at the fast one.
+
+channel-final-2 and its sign-off run
+------------------------------------
+
+The same database went through global and detailed routing (0 violations after the
+router's last iteration, 0 antenna violations), fill and GDS at 07:56, and the
+partition's views were written from it with its extracted SPEF, one corner a session.
+The fast view's ``fwd_clk`` now has a rising-edge arc from ``pix_clk`` (237 ps at the
+smallest load in the slow view) in place of the arc to itself of the earlier views.
+
+.. image:: pictures/channel_final_2.png
+   :width: 50%
+
+The whole ``signoff run signoff/scmp_channel.toml`` on it (RTL and flow of d1d80a0
+with the ring station fix of 4981e5c, bench of a5179aa) gave SIGNOFF FAIL, with 19
+checks passing:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed   setup +11.0 ps, hold +0.5 ps, lane window included
+   PASS  clocks       22 of 22 items passed
+   PASS  drc          3 of 3 items passed     (36 of 99 windows)
+   PASS  lvs, routing, grid, placement, crossings, structure, size, parasitics, corners,
+         constrained, exceptions, coverage, bench, mutants, design, lock
+   FAIL  gatesim      0 of 24 items passed    fault_crc is 0011 in core reset, from random starts
+   FAIL  equiv        1 of 6699 registers differ: u_station.u_node.read_hold[14]
+   FAIL  rtl          1432 of 6661 registers' next states differ from the RTL
+   ERROR power, ir    the workload fails on the final netlist (a ring read-back bit)
+   FAIL  electrical   24 scan-enable pins over the 0.32 ns slew limit
+   FAIL  sdc          no func driver and load entry (lost from signoff/scmp_channel.toml, restored after)
+   ERROR record       runs/signoff.csv has no row
+
+Setup and hold now meet at every corner in both modes, and the lane window at the
+partition's pins meets, where channel-route-1 missed hold by 81.9 ps. The equivalence
+miss and the failing read-back on the final netlist point at one register of the ring
+node. The scan reorder took a chain's end from any buffer that led to ``scan_out``,
+including one that also fed logic, which would rewire that logic; the reorder now takes
+only a buffer that feeds nothing else. That fix, the gate-simulation reset fault and
+the scan-enable slew are not yet tried on a new run. The figures: die 8,330.1 um2,
+cell area 5,018.7 um2, wire 171.5 mm, 28,741 cells at synthesis.

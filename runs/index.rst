@@ -44,6 +44,15 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations
      - die 100.17 x 83.70 um
+   * - channel-final-2
+     - d1d80a0 flow, 4981e5c RTL
+     - GDS and a whole sign-off run (SIGNOFF FAIL, 19 checks pass)
+     - +11.0 (sign-off, every corner and mode)
+     - 0
+     - +0.5 (sign-off, lane window included)
+     - 0
+     - 0 router violations, DRC deck clean (36 of 99 windows)
+     - 5,018.7 (die 100.17 x 83.70 um)
    * - top-place-1
      - working tree before 4930b3a, partitions as 100 x 57 um stand-ins
      - detailed placement, trial global route

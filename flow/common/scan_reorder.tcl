@@ -21,6 +21,14 @@ proc chain_continuation {iterm} {
       return 0
     }
     set net [[$inst findITerm Y] getNet]
+    if {[llength [$net getITerms]] == 2} {
+      foreach load [$net getITerms] {
+        set next_inst [$load getInst]
+        if {[$load isInputSignal] && [[$next_inst getMaster] isBlock]} {
+          return [string match scan_in* [[$load getMTerm] getName]]
+        }
+      }
+    }
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]] && [llength [$net getITerms]] == 1} {
         return 1
@@ -43,24 +51,24 @@ proc chain_continuation {iterm} {
 # The net past any buffers that repair put on a hop, where the next scan
 # input hangs
 proc past_buffers {net by_input} {
+  set frontier [list $net]
   for {set depth 0} {$depth < 6} {incr depth} {
-    if {[dict exists $by_input [$net getName]]} {
-      return $net
-    }
-    set next ""
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {[dict exists $by_input [$output getName]] || $next eq ""} {
-          set next $output
+    set next {}
+    foreach candidate $frontier {
+      if {[dict exists $by_input [$candidate getName]]} {
+        return $candidate
+      }
+      foreach load [$candidate getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
         }
       }
     }
-    if {$next eq ""} {
-      return $net
+    if {![llength $next]} {
+      break
     }
-    set net $next
+    set frontier $next
   }
   return $net
 }
