@@ -649,10 +649,13 @@ Scan
      - 10
      - chain outputs
 
-Chains 0 to 3 hold channel N's core flops (the top's channel logic, then the
-partition's), chain 4 the top's shared core flops, chains 5 to 8 channel N's pixel
-flops, and chain 9 every ring flop. In the ``shift`` mode every clock runs at 10 ns.
-The reset synchronizers are not scanned.
+Chains 0 to 3 hold the core flops of channel N's partition, chain 4 every core flop
+of the top (its channel logic and its shared units), chains 5 to 8 the top's pixel
+flops of channel N and then its partition's pixel flops, and chain 9 the top's ring
+flops and then the four partitions' ring flops, from channel 0 to 3. In the ``shift``
+mode every clock runs at 10 ns. The flops of the synchronizers (the reset
+synchronizers and both stages of every bit and pointer synchronizer) are plain flops
+outside every chain.
 
 Requests that meet
 ------------------

@@ -440,7 +440,10 @@ about 440 x 215 um. The top routes to M7 and the partitions to M6.
 Scan and test
 -------------
 
-Every flop except the reset synchronizers is scanned. Chains are built per clock
+Every flop except the synchronizers' is scanned. The architecture leaves out only the
+reset synchronizers; the layout also leaves out both stages of every bit and pointer
+synchronizer (52 flops in a partition and 340 at the top at synthesis), so that no
+chain starts, passes or ends inside a crossing. Chains are built per clock
 domain, and each partition brings its own chains (core, pixel, ring) out on ``scan_``
 ports declared in its RTL. The top has ten chains (the interface document lists them).
 Clock gates take ``scan_en`` as their test enable. No chain ends on a synchronizer's

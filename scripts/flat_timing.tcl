@@ -204,12 +204,39 @@ proc load_design {scope mode corner} {
   cd $here
   stage "constraints read"
 
+  if {$scope eq "flat"} {
+    partition_bounds
+  }
   if {$mode eq "shift"} {
     open_gates_in_shift
   }
   check_annotation
   sta::find_timing
   stage "timing updated"
+}
+
+# The top's constraints see each partition as a view, so the crossings inside a
+# copy that the top has no path of its own for keep the partition's bounds here:
+# ring to pixel and back (3,367 ps), and the pixel FIFO's Gray pointers into their
+# first stages (700 ps), as the partition's constraints set them (Crossings).
+proc partition_bounds {} {
+  for {set channel 0} {$channel < 4} {incr channel} {
+    set pixel [get_clocks pix_clk$channel]
+    set ring [get_clocks ring_clk]
+    set_max_delay 3367 -ignore_clock_latency -from $ring -to $pixel
+    set_false_path -hold -from $ring -to $pixel
+    set_max_delay 3367 -ignore_clock_latency -from $pixel -to $ring
+    set_false_path -hold -from $pixel -to $ring
+    foreach {sync from} {u_write_pointer_sync core_clk u_read_pointer_sync pix_clk} {
+      set stages [get_cells -quiet u_channel$channel/u_pixel_fifo.$sync.*first_stage*]
+      if {[llength $stages] == 0} {
+        error "no first stages of u_channel$channel/u_pixel_fifo.$sync"
+      }
+      set clock [expr {$from eq "core_clk" ? "core_clk" : "pix_clk$channel"}]
+      set_max_delay 700 -ignore_clock_latency -from [get_clocks $clock] -to $stages
+    }
+  }
+  note "partition crossing bounds applied to u_channel0 to u_channel3"
 }
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in

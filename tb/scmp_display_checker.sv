@@ -22,7 +22,7 @@ module scmp_display_checker #(
   bit          hs_previous = 0;
   bit          vs_previous = 0;
   int          reset_edges = 0;
-  bit          in_reset = 0;
+  bit          in_reset = 1;  // from power-on until the first edge out of reset
   int          frame_mismatches = 0;
   bit          stop_blanked = 0;
   int          restarts_seen = 0;

@@ -70,7 +70,9 @@ module scmp_fault_monitor (
     if (!core_rst_n) begin
       edges_in_reset++;
       for (int kind = 0; kind < 5; kind++) begin
-        if (edges_in_reset >= 3 && now[kind] != 4'd0) begin
+        // A stopped channel's gate opens on the first edge in reset, its control
+        // clears on the second and its partition on the third.
+        if (edges_in_reset >= 4 && now[kind] != 4'd0) begin
           report($sformatf("%s is %b in core reset", kind_name(kind), now[kind]));
         end
         previous[kind] = 4'd0;

@@ -4,17 +4,17 @@ module scmp_tb;
 
   // clocks and resets
   logic         core_clk = 0;
-  logic         core_rst_n = 0;
+  logic         core_rst_n = 1;
   logic         pix_clk0 = 0;
   logic         pix_clk1 = 0;
   logic         pix_clk2 = 0;
   logic         pix_clk3 = 0;
-  logic         pix_rst_n0 = 0;
-  logic         pix_rst_n1 = 0;
-  logic         pix_rst_n2 = 0;
-  logic         pix_rst_n3 = 0;
+  logic         pix_rst_n0 = 1;
+  logic         pix_rst_n1 = 1;
+  logic         pix_rst_n2 = 1;
+  logic         pix_rst_n3 = 1;
   logic         ring_clk = 0;
-  logic         ring_rst_n = 0;
+  logic         ring_rst_n = 1;
 
   // compositor stream
   logic         cmp_valid;
@@ -205,6 +205,21 @@ module scmp_tb;
   scmp_tb_runs_reset u_runs_reset ();
   scmp_tb_runs_check u_runs_check ();
   scmp_tb_runs_memory u_runs_memory ();
+
+  // Power-on: every reset falls at 0.1 ns, before the first clock edge, so the
+  // asynchronous assertion of the reset synchronizers acts as it does on the die.
+  // A reset that starts low has no falling edge in the simulator, and from a
+  // random start in gate simulation the synchronizers would then act only at
+  // their first clock edge, one edge later than the checkers allow.
+  initial begin
+    #0.1;
+    core_rst_n = 0;
+    pix_rst_n0 = 0;
+    pix_rst_n1 = 0;
+    pix_rst_n2 = 0;
+    pix_rst_n3 = 0;
+    ring_rst_n = 0;
+  end
 
   // clocks, each pixel clock with its own phase
   initial begin

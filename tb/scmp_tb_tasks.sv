@@ -52,7 +52,7 @@ module scmp_tb_tasks;
     repeat (count) @(posedge scmp_tb.ring_clk);
   endtask
 
-  // every reset together at time 0 for 16 ring cycles, released one domain after another
+  // every reset together from 0.1 ns for 16 ring cycles, released one domain after another
   task automatic reset_all();
     ring_cycles(16);
     @(negedge scmp_tb.ring_clk);

@@ -45,5 +45,8 @@ export SCAN_CLOCKS = core_clk pix_clk ring_clk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
+# Repair aims a fifth under the slew limit: routed wire took scan_en's leaves from
+# the estimate to 0.342 ns against 0.32 in the first full run.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1

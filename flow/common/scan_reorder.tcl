@@ -8,44 +8,58 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {5 * $dbu}]
 
-# a load that continues the chain past its last flop: a port, a partition's
-# scan input or a buffer towards a scan_out port
-proc chain_continuation {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock]} {
-    return [string match scan_in* [[$iterm getMTerm] getName]]
-  }
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return 0
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {[llength [$net getITerms]] == 2} {
-      foreach load [$net getITerms] {
-        set next_inst [$load getInst]
-        if {[$load isInputSignal] && [[$next_inst getMaster] isBlock]} {
-          return [string match scan_in* [[$load getMTerm] getName]]
+# The chain's continuation past its last flop: a partition's scan input or a
+# scan_out port, reached from the net through buffers alone. Buffers on the way
+# may also feed logic (repair shares them), so the terminal is taken off its net
+# and not the buffer.
+proc chain_terminals {net} {
+  set found {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach candidate $frontier {
+      foreach bterm [$candidate getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port $bterm]
+        }
+      }
+      foreach load [$candidate getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+          if {[string match scan_in* [[$load getMTerm] getName]]} {
+            lappend found [list pin $load]
+          }
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
         }
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]] && [llength [$net getITerms]] == 1} {
-        return 1
-      }
-    }
-    set loads [$net getITerms]
-    set inst ""
-    foreach load $loads {
-      if {[$load isInputSignal]} {
-        set inst [$load getInst]
-      }
-    }
-    if {$inst eq "" || [llength $loads] != 2} {
-      return 0
-    }
+    set frontier $next
   }
-  return 0
+  return $found
+}
+
+# Buffers left driving nothing once a terminal or a scan input has moved go,
+# with their nets, back towards the driver.
+proc sweep_loadless_buffers {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} return
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
 }
 
 # The net past any buffers that repair put on a hop, where the next scan
@@ -93,21 +107,11 @@ dict for {chain insts} [scan_members] {
     utl::error FLW 981 "Chain $chain reaches [llength $order] of its [llength $insts] flops from scan_in."
   }
   set last_net $net
-  set tail_iterms {}
-  foreach load [$last_net getITerms] {
-    if {[$load isInputSignal] && [chain_continuation $load]} {
-      lappend tail_iterms $load
-    }
+  set terminals [chain_terminals $last_net]
+  if {[llength $terminals] != 1} {
+    utl::error FLW 982 "Chain $chain has [llength $terminals] continuations after its last flop, not one."
   }
-  set tail_bterms {}
-  foreach bterm [$last_net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend tail_bterms $bterm
-    }
-  }
-  if {[llength $tail_iterms] + [llength $tail_bterms] == 0} {
-    utl::error FLW 982 "Chain $chain has no continuation after its last flop."
-  }
+  lassign [lindex $terminals 0] kind terminal
 
   # grouped head, then leaves from the latest to the earliest
   set head {}
@@ -150,28 +154,35 @@ dict for {chain insts} [scan_members] {
   if {[llength $head]} {
     set previous [[[lindex $head end] findITerm QN] getNet]
   }
+  set freed {}
   foreach inst $new_order {
     set input [$inst findITerm SI]
+    lappend freed [[$input getNet] getName]
     $input disconnect
     $input connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  foreach load $tail_iterms {
-    $load disconnect
-    $load connect $previous
+  # The continuation hangs on a buffer of its own beside it, fed by the new last flop.
+  lappend freed [[$terminal getNet] getName]
+  if {$kind eq "port"} {
+    set base [string map {[ {} ] {}} [$terminal getName]]
+    set box [lindex [[lindex [$terminal getBPins] 0] getBoxes] 0]
+    set x [$box xMin]
+    set y [$box yMin]
+  } else {
+    set base [string map {[ {} ] {} / _} [$terminal getName]]
+    lassign [$terminal getAvgXY] ok x y
   }
-  # a port that the last flop drove directly gets a buffer of its own
-  foreach bterm $tail_bterms {
-    set base [string map {[ {} ] {}} [$bterm getName]]
-    set port_net [odb::dbNet_create $block ${base}_port]
-    $bterm disconnect
-    $bterm connect $port_net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${base}_buffer]
-    [$buffer findITerm A] connect $previous
-    [$buffer findITerm Y] connect $port_net
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${base}_chain]
+  $terminal disconnect
+  $terminal connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${base}_chain_buffer]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach name [lsort -unique $freed] {
+    sweep_loadless_buffers [$block findNet $name]
   }
   utl::info FLW 983 "Scan chain $chain: [llength $head] flops at the head, [llength $new_order] over [dict size $leaves] leaves, latest first."
 }

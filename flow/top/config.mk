@@ -85,6 +85,9 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
+# Repair aims a fifth under the slew limit: routed wire took scan_en's leaves from
+# the estimate to 0.342 ns against 0.32 in the first full run.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # routing
