@@ -10,7 +10,8 @@ module scmp_delay_line #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic [WIDTH-1:0] stage [STAGES];
+  // packed, so that synthesis keeps one register name a stage and bit
+  logic [STAGES-1:0][WIDTH-1:0] stage;
 
   for (genvar index = 0; index < STAGES; index++) begin : g_stage
     logic [WIDTH-1:0] source;
