@@ -9,8 +9,8 @@ PYTHON_EXE ?= python3
 CHANNEL_RTL ?= $(sort $(wildcard $(CHANNEL_ROOT)/rtl/common/*.sv)) \
   $(sort $(wildcard $(CHANNEL_ROOT)/rtl/channel/*.sv))
 
-# four threads, pinned when CHANNEL_CPUS names the cores (taskset list)
-CHANNEL_THREADS ?= 4
+# eight threads, pinned when CHANNEL_CPUS names the cores (taskset list)
+CHANNEL_THREADS ?= 8
 CHANNEL_CPUS ?=
 CHANNEL_PIN = $(if $(CHANNEL_CPUS),taskset -c $(CHANNEL_CPUS))
 
@@ -40,7 +40,7 @@ channel_floorplan_inputs = $(CHANNEL_ROOT)/flow/channel/floorplan.py \
   $(CHANNEL_ROOT)/flow/channel/parasitics.tcl
 channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROOT)/flow/common/scan_chains.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
 channel_cts_inputs = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl $(CHANNEL_ROOT)/flow/common/scan_reorder.tcl $(CHANNEL_ROOT)/flow/channel/lane_match.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
-channel_route_inputs =
+channel_route_inputs = $(CHANNEL_ROOT)/flow/common/pre_global_route.tcl
 channel_final_inputs =
 channel_abstract_inputs = $(CHANNEL_ROOT)/flow/channel/abstract.tcl $(channel_abstract_odb)
 
@@ -113,7 +113,7 @@ $(CHANNEL_BUILD)/cts.odb: $(CHANNEL_KEYS)/cts.sha | $(CHANNEL_BUILD)/placed.odb
 	cp $(CHANNEL_RESULTS)/4_cts.odb $@
 
 $(CHANNEL_BUILD)/routed.odb: $(CHANNEL_KEYS)/route.sha | $(CHANNEL_BUILD)/cts.odb
-	$(CHANNEL_ORFS) do-route
+	$(CHANNEL_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CHANNEL_ROOT)/flow/common/pre_global_route.tcl do-route
 	cp $(CHANNEL_RESULTS)/5_route.odb $@
 
 $(CHANNEL_BUILD)/final/6_final.odb: $(CHANNEL_KEYS)/final.sha | $(CHANNEL_BUILD)/routed.odb

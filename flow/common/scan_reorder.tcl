@@ -174,8 +174,15 @@ dict for {chain insts} [scan_members] {
     lassign [$terminal getAvgXY] ok x y
   }
   set port_net [odb::dbNet_create $block ${base}_chain]
+  set old_net [$terminal getNet]
   $terminal disconnect
   $terminal connect $port_net
+  # A net that keeps the port's name but feeds only logic now would write out
+  # as a second driver of the port.
+  if {$kind eq "port" && [$old_net getName] eq [$terminal getName]} {
+    set freed [lreplace $freed end end ${base}_logic]
+    $old_net rename ${base}_logic
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] ${base}_chain_buffer]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net

@@ -52,6 +52,28 @@ foreach name $::held_gates {
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# The lane window is judged one corner at a time (the project's lane check and
+# sign-off), because a session with both corners mixes them in the forwarded
+# clocks' latency: here the lanes read up to -1.9 ns of setup and -148 ps of
+# hold, and repair strung thousands of hold buffers on them. In this session and
+# the routing stage that inherits its constraints, the lanes are left out of
+# repair and their nets from the partitions' pins to the ports stay as they are.
+set_false_path -to [get_ports lane*]
+set held 0
+foreach bterm [$block getBTerms] {
+  if {![string match lane* [$bterm getName]] && ![string match fwd_clk* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
+  incr held
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+    [[[$driver getInst] findITerm A] getNet] setDoNotTouch 1
+    [$driver getInst] setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 974 "$held lane and forwarded clock nets held out of repair."
 estimate_parasitics -placement
 
 source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl

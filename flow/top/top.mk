@@ -7,9 +7,9 @@ TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/base
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
-# four threads on four pinned cores by default
-TOP_THREADS ?= 4
-TOP_CPUS ?= 8-11
+# eight threads on eight pinned cores by default
+TOP_THREADS ?= 8
+TOP_CPUS ?= 0-7
 TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 
 # The platform sets DONT_USE_CELLS itself, so it is given here on the command line.
@@ -104,9 +104,9 @@ $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts.inputs
 
 top-route: $(TOP_BUILD)/route/5_route.odb
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts/4_cts.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG))
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/pre_global_route.tcl)
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_ROOT)/flow/common/pre_global_route.tcl do-route
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
