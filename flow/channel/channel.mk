@@ -95,7 +95,8 @@ $(CHANNEL_BUILD)/placed.odb: $(CHANNEL_KEYS)/place.sha | $(CHANNEL_BUILD)/floorp
 	$(CHANNEL_ORFS) do-place
 	cp $(CHANNEL_RESULTS)/3_place.odb $@
 
-# clock tree, then the fwd_clk delay cells matched to the lane at each corner
+# clock tree, then the fwd_clk delay cells matched to the lane at each corner,
+# both corners evaluated side by side, one session each
 CHANNEL_LANE = $(CHANNEL_BUILD)/lane
 channel_lane_match = CHANNEL_ROOT=$(CHANNEL_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   LANE_ODB=$(CHANNEL_RESULTS)/4_cts.odb $(CHANNEL_PIN) openroad -exit -no_splash -threads 1 \
@@ -104,9 +105,11 @@ $(CHANNEL_BUILD)/cts.odb: $(CHANNEL_KEYS)/cts.sha | $(CHANNEL_BUILD)/placed.odb
 	$(CHANNEL_ORFS) do-cts
 	mkdir -p $(CHANNEL_LANE)
 	LANE_MODE=evaluate LANE_LIBS="$(call channel_corner_libs,SS)" LANE_TABLE=$(CHANNEL_LANE)/slow.txt \
-	  $(channel_lane_match) > $(CHANNEL_LANE)/slow.log 2>&1 || { tail -20 $(CHANNEL_LANE)/slow.log; exit 1; }
+	  $(channel_lane_match) > $(CHANNEL_LANE)/slow.log 2>&1 & slow=$$!; \
 	LANE_MODE=evaluate LANE_LIBS="$(call channel_corner_libs,FF)" LANE_TABLE=$(CHANNEL_LANE)/fast.txt \
-	  $(channel_lane_match) > $(CHANNEL_LANE)/fast.log 2>&1 || { tail -20 $(CHANNEL_LANE)/fast.log; exit 1; }
+	  $(channel_lane_match) > $(CHANNEL_LANE)/fast.log 2>&1 & fast=$$!; \
+	wait $$slow || { tail -20 $(CHANNEL_LANE)/slow.log; exit 1; }; \
+	wait $$fast || { tail -20 $(CHANNEL_LANE)/fast.log; exit 1; }
 	LANE_MODE=apply LANE_TABLES="$(CHANNEL_LANE)/slow.txt $(CHANNEL_LANE)/fast.txt" LANE_OUT=$(CHANNEL_RESULTS)/4_cts.odb \
 	  $(channel_lane_match) > $(CHANNEL_LANE)/apply.log 2>&1 || { tail -20 $(CHANNEL_LANE)/apply.log; exit 1; }
 	grep FLW-0963 $(CHANNEL_LANE)/apply.log
