@@ -176,6 +176,21 @@ module scmp_ring_master (
     end
   end
 
+  // ring_ready low from the first ring edge in reset
+  // The bench moves ring_rst_n only at a falling edge or before the first edge, so the level at a rising
+  // edge is the one the stations saw there.
+  bit reset_at_edge = 0;
+
+  always @(posedge ring_clk) begin
+    reset_at_edge = !ring_rst_n;
+  end
+
+  always @(negedge ring_clk) begin
+    if (reset_at_edge && ring_ready !== 1'b0) begin
+      report("ring_ready not low after a ring edge in reset");
+    end
+  end
+
   // collect returning packets at the rising edge
   always @(posedge ring_clk) begin
     ring_cycle++;

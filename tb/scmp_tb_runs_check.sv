@@ -21,9 +21,10 @@ module scmp_tb_runs_check;
     end
   endtask
 
-  task automatic run_channels(input logic [3:0] mask);
+  // channels in quiet are enabled too, but get no frames from the feed
+  task automatic run_channels(input logic [3:0] mask, input logic [3:0] quiet = 4'd0);
     scmp_tb.u_driver.rate = 1769;
-    scmp_tb.u_tasks.set_enables(mask);
+    scmp_tb.u_tasks.set_enables(mask | quiet);
     for (int channel = 0; channel < 4; channel++) begin
       if (mask[channel]) begin
         scmp_tb.u_tasks.feed[channel] = 1;
@@ -94,6 +95,34 @@ module scmp_tb_runs_check;
 
   localparam int CUT_BEATS [4] = '{3 * 16 + 15, 5 * 16 + 11, 7 * 16 + 4, 9 * 16};
 
+  // One frame of more than 512 lines, whose bottom tile row is a single line, shown whole. It runs
+  // beside the other channels' checks, since its display frame alone takes about 120 us, and the
+  // channel is stopped after it.
+  localparam int TALL = 1;
+  localparam int TALL_LINES = 513;
+  bit tall_done = 0;
+
+  task automatic tall_frame();
+    int number;
+    int vblanks;
+    scmp_tb.u_tasks.wait_restart_blanking(TALL, 200);
+    number = scmp_tb.u_tasks.next_sequence[TALL];
+    scmp_tb.u_tasks.queue_frames(TALL, 1);
+    scmp_tb.u_tasks.wait_shown(TALL, 1, 300);
+    vblanks = lane[TALL].vblanks;
+    while (lane[TALL].vblanks == vblanks && $realtime < scmp_tb.watchdog_ns) begin
+      scmp_tb.u_tasks.core_cycles(64);
+    end
+    scmp_tb.u_tasks.expect_true(lane[TALL].last_sequence == number && lane[TALL].error_count == 0,
+                                $sformatf("lane %0d shows a frame of %0d lines whole (frame %0d, %0d lane errors)",
+                                          TALL, TALL_LINES, lane[TALL].last_sequence, lane[TALL].error_count));
+    scmp_tb.u_driver.hold[TALL] = 1;
+    scmp_tb.u_driver.invalidate(TALL);
+    scmp_tb.u_tasks.set_enables(scmp_tb.u_tasks.enable_mask & ~(4'b0001 << TALL));
+    scmp_tb.u_tasks.wait_stopped(4'b0001 << TALL);
+    tall_done = 1;
+  endtask
+
   task automatic frame_rows();
     logic [39:0] base;
     logic [39:0] word_address;
@@ -104,7 +133,11 @@ module scmp_tb_runs_check;
     scmp_tb.watchdog_ns = 620000;
     start_channel(0, 1, 112, 0);
     start_channel(3, 2, 112, 0);
-    run_channels(4'b1001);
+    start_channel(TALL, 1, TALL_LINES, 0);
+    run_channels(4'b1001, 4'b0001 << TALL);
+    fork
+      tall_frame();
+    join_none
     scmp_tb.u_tasks.wait_all_shown(4'b1001, 2, 300);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC] == 4'd0, "tile CRCs of 112-line frames agree");
 
@@ -149,6 +182,10 @@ module scmp_tb_runs_check;
              latency_axi, lead_lane);
     scmp_tb.u_tasks.expect_true(latency_axi > 0.0, "fault_crc rises after the AXI beat that carries the tile's last pixel");
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'd0, "the changed word passes ECC");
+
+    while (!tall_done && $realtime < scmp_tb.watchdog_ns) begin
+      scmp_tb.u_tasks.core_cycles(64);
+    end
   endtask
 
   // A frame that stops after its first tile of two leaves its buffer writing, so the next frame start

@@ -164,6 +164,57 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010 && scmp_tb.u_faults.rise_cycle[UNDERFLOW][1] != rise_before,
                                 "fault_underflow[1] raised again after the enable cleared it");
     pixel_reset_at_enable();
+    underflow_others();
+  endtask
+
+  // Channels 0, 2 and 3 each run dry once in frames of 20 lines, and each STATUS counts it. Reads
+  // stall for all of them at once, so a channel may also blank a frame or count more than one.
+  localparam logic [3:0] OTHERS = 4'b1101;
+
+  task automatic underflow_others();
+    logic [31:0] data;
+    scmp_tb.u_tasks.feed[1] = 0;
+    scmp_tb.u_driver.hold[1] = 1;
+    scmp_tb.u_driver.invalidate(1);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.wait_stopped(4'b0010);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (OTHERS[channel]) begin
+        scmp_tb.u_runs_check.start_channel(channel, 1, 20, 0);
+        lane[channel].underflow_allowed = 1;
+        scmp_tb.u_faults.allowed[UNDERFLOW][channel] = 1;
+      end
+    end
+    scmp_tb.u_runs_check.run_channels(OTHERS);
+    for (int channel = 0; channel < 4; channel++) begin
+      lane[channel].every_frame = 0;
+    end
+
+    // A stall from line 1 of a shown frame runs the lane dry before the frame ends, because the
+    // prefetch buffer holds at most 16 lines of a one-tile frame.
+    for (int channel = 0; channel < 4; channel++) begin
+      if (OTHERS[channel]) begin
+        int blanks;
+        scmp_tb.u_tasks.wait_shown(channel, 1, 50);
+        blanks = lane[channel].underflow_blanks;
+        scmp_tb.u_tasks.wait_line(channel, 1);
+        scmp_tb.u_noc.read_stall = 1;
+        while (lane[channel].underflow_blanks == blanks && lane[channel].v < 19) begin
+          scmp_tb.u_tasks.core_cycles(20);
+        end
+        scmp_tb.u_noc.read_stall = 0;
+        scmp_tb.u_tasks.expect_true(lane[channel].underflow_blanks > blanks,
+                                    $sformatf("lane %0d blanked mid-frame at line %0d", channel, lane[channel].v));
+      end
+    end
+    scmp_tb.u_tasks.core_cycles(100);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (OTHERS[channel]) begin
+        scmp_tb.u_tasks.read_register(channel + 1, 8'h24, data);
+        scmp_tb.u_tasks.expect_true(data[15:0] >= 1 && data[18],
+                                    $sformatf("STATUS of channel %0d counts its underflow (%h)", channel, data));
+      end
+    end
   endtask
 
   // The held fault pin falls in the first cycles of the next enable, which no other port shows, and
