@@ -23,8 +23,11 @@ if {$::env(ABSTRACT_PROPAGATED)} {
 
 # the top adds its own source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name scmp_channel_$::env(ABSTRACT_CORNER) \
-  $::env(ABSTRACT_DIR)/scmp_channel_$::env(ABSTRACT_CORNER).lib
+set view $::env(ABSTRACT_DIR)/scmp_channel_$::env(ABSTRACT_CORNER).lib
+write_timing_model -library_name scmp_channel_$::env(ABSTRACT_CORNER) $view
+
+# fwd_clk as a clock path, so the top's generated fwd_clkN rises with pix_clkN
+puts [exec python3 $::env(CHANNEL_ROOT)/flow/channel/clock_arc.py $view]
 if {$::env(ABSTRACT_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/scmp_channel.lef
 }

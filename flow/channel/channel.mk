@@ -42,7 +42,7 @@ channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROO
 channel_cts_inputs = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl $(CHANNEL_ROOT)/flow/common/scan_reorder.tcl $(CHANNEL_ROOT)/flow/channel/lane_match.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
 channel_route_inputs = $(CHANNEL_ROOT)/flow/common/pre_global_route.tcl
 channel_final_inputs =
-channel_abstract_inputs = $(CHANNEL_ROOT)/flow/channel/abstract.tcl $(channel_abstract_odb)
+channel_abstract_inputs = $(CHANNEL_ROOT)/flow/channel/abstract.tcl $(CHANNEL_ROOT)/flow/channel/clock_arc.py $(channel_abstract_odb)
 
 define channel_key
 $(CHANNEL_KEYS)/$(1).sha: FORCE $(if $(2),$(CHANNEL_KEYS)/$(2).sha)
