@@ -7,9 +7,9 @@ TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/base
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
-# eight threads on eight pinned cores by default
-TOP_THREADS ?= 8
-TOP_CPUS ?= 0-7
+# ten threads on ten pinned cores by default
+TOP_THREADS ?= 10
+TOP_CPUS ?= 0-9
 TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 
 # The platform sets DONT_USE_CELLS itself, so it is given here on the command line.
