@@ -233,8 +233,11 @@ neither would bound the skew. The settings apply only to the lane ports, whose o
 clock is ``fwd_clk``, so they cannot relax any other path.
 
 The partition's timing view is written without ``fwd_clk`` and without the lane's output
-delays, so that it keeps an arc from ``pix_clk`` to ``fwd_clk``. The top then derives
-``fwd_clkN`` on its own pin through that arc and times the window at its pins.
+delays, so that it keeps an arc from ``pix_clk`` to ``fwd_clk``. The timing model writes
+that arc as a register output, once from each edge, and the top's generated clock would
+then take its rise from the fall of ``pix_clkN``, so the view gets one positive unate
+combinational arc in its place. The top derives ``fwd_clkN`` on its own pin through
+that arc and times the window at its pins.
 
 In the ``func`` mode the clocks run as above. In the ``shift`` mode every clock port is
 driven at 10 ns by the tester, ``scan_en`` is 1 and every clock gate is open through its
@@ -431,11 +434,12 @@ south pins. The SRAMs block M1 to M4 only, so south pins and links cross them on
 to M7.
 
 The first estimate was a partition of 23,000 cells, about 3,300 um2 of cells, 5,700 um2
-at 58%, or 100 x 57 um. The first synthesis at one blend lane gave 29,079 cells and
-4,150 um2, so at 58% the partition is 100.17 x 83.70 um, with its width held to the SRAM
-group below it. A group is about 107 um
+at 58%, or 100 x 57 um. The frozen RTL synthesizes at one blend lane to 28,763 cells
+and 4,124 um2, with 485 um2 more once its flops are scan flops, so at 58% the partition
+is 100.17 x 83.43 um (57.9% of its core), with its width held to the SRAM group below
+it. A group is about 107 um
 wide (2 x 16.72 + 33.25 + 16.72 = 83.4 um of SRAM and two pin channels), so the die is
-about 440 x 215 um. The top routes to M7 and the partitions to M6.
+440.91 x 220.59 um. The top routes to M7 and the partitions to M6.
 
 Scan and test
 -------------
@@ -448,6 +452,16 @@ domain, and each partition brings its own chains (core, pixel, ring) out on ``sc
 ports declared in its RTL. The top has ten chains (the interface document lists them).
 Clock gates take ``scan_en`` as their test enable. No chain ends on a synchronizer's
 first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at 65522db. Its last change packed the flag delay line's stages into
+one array, because synthesis had written the unpacked array as a memory of two wide
+words and the equivalence with the RTL could not pair its registers. The outlines at
+the freeze are 100.17 x 83.43 um for the partition and 440.91 x 220.59 um for the top.
+A later RTL change needs a reason from a report, a design review row or a failing test,
+and is listed here with it.
 
 Verification
 ------------
