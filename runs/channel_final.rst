@@ -125,8 +125,8 @@ Both fixes and the packed delay line went into channel-final-4.
 channel-final-4 and its sign-off run
 ------------------------------------
 
-RTL of 65522db (the RTL freeze) with the flow of 2d0535e and the views of 30d2b0b's
-successor (fwd_clk's arc rewritten), built from synthesis at 16:26 with eight threads,
+RTL of 65522db (the RTL freeze) with the flow of 2d0535e and the views of e380223
+(fwd_clk's arc rewritten), built from synthesis at 16:26 with eight threads,
 to GDS and views at 18:05. The die grew by one row to 100.17 x 83.43 um, since
 synthesis gave 28,763 cells and 4,124 um2. The tree took 1,317 hold buffers, the lane
 match chose HB4xp67 and HB1xp67 (both SLVT) at +14.1 ps over both corners, and the
