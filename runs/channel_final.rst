@@ -188,3 +188,12 @@ no margin left for the flat run's few picoseconds.
    * - core insertion, skew, port skew (sign-off)
      - not read
      - 261 ps, 43 ps, 24 ps
+
+With those rows removed, the same database's whole run (18:44 to 19:10, without
+``--record``) gave:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN scmp_channel (not signed off): 26 passed; open: electrical;
+         not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
