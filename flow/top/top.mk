@@ -112,9 +112,9 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 
 top-final: $(TOP_BUILD)/final/6_final.odb
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG))
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/pre_final_report.tcl)
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final.inputs
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl do-finish do-gds
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(@D)/
 	cp $(TOP_RESULTS)/6_final.odb $@
