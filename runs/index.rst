@@ -80,3 +80,39 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - not run
      - die 440.91 x 220.59 um
+   * - channel-final-3
+     - 4664653 flow and bench, 4981e5c RTL
+     - GDS, sign-off checks of the layout (channel_final.rst)
+     - +4.1 (sign-off)
+     - 0
+     - +1.2 (sign-off)
+     - 0
+     - 0 router violations
+     - die 100.17 x 83.16 um
+   * - channel-final-4
+     - 65522db RTL (freeze), 2d0535e flow, e380223 views
+     - GDS, views and two whole sign-off runs (SIGNOFF OPEN, 26 pass)
+     - +0.8 (sign-off)
+     - 0
+     - +2.4 (sign-off)
+     - 0
+     - 0 router violations, DRC deck clean (36 of 99 windows)
+     - 5,077.1 (die 100.17 x 83.43 um)
+   * - top-route-0
+     - 2d0535e flow, channel-final-3 views (discovery, stopped in routing)
+     - global route (top_route.rst)
+     - -149.8 (scan_en, flow); -84 on core paths at the tree (own session)
+     - -11,007 (flow)
+     - +5.0 (flow)
+     - 0 after 11 extra iterations
+     - not run
+     - die 440.91 x 220.59 um
+   * - top-final-1
+     - 65522db RTL, e3c7fe7 flow, channel-final-4
+     - GDS (top_route.rst); sign-off running at landing
+     - -18.0 (flow's final report, both corners)
+     - -54.2 (flow)
+     - +5.0 (flow, after global route)
+     - 0 after 12 extra iterations
+     - 0 router violations
+     - 34,848 cells at synthesis (die 440.91 x 220.59 um)

@@ -51,3 +51,29 @@ analysis) also showed real core paths short by up to 84 ps, all in channel 3's l
 sender and prefetch buffer and channel 2's signature table, whose branch of the
 tree carries seven delay buffers to meet the partitions' insertion. That tree's
 repair had not reached them.
+
+top-final-1
+-----------
+
+RTL of 65522db, flow and views of e3c7fe7, with the partition of channel-final-4,
+built from synthesis at 18:06 with ten threads on ten pinned cores. The die is
+440.91 x 220.59 um with the partitions of 100.17 x 83.43 um in a row along the north
+edge.
+
+.. image:: pictures/top_final_1.png
+   :width: 70%
+
+- Tree: every chain reordered, 16 SRAM clock pins moved onto register leaves, 512
+  lane and forwarded clock nets held out of repair, and 4,440 hold buffers, most on
+  SRAM write data. Setup repair ended at -15.3 ps on ``fault_crc[3]`` in the flow's
+  two-corner session, and hold at +5.0 ps.
+- Global routing: no overflow after 12 extra iterations. The fanout repair split 690
+  nets (1,504 buffers, 1,074 s), then setup ended at +0.6 ps and hold at +5.0 ps with
+  791 more hold buffers.
+- Detailed routing: 15,756 violations after the first pass, 0 at the end, and no
+  antenna violation.
+- The final report stopped once on PSM-0021 (M8 and M9 have no resistance in the
+  platform), and the GDS merge once on the partition's missing layout. The final
+  stage now sets the extraction rules' resistance for those layers and merges the
+  partition's GDS. The flow's own final report read -18.0 ps of setup (TNS -54.2 ps)
+  with both corners loaded.
