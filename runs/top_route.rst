@@ -77,3 +77,53 @@ edge.
   stage now sets the extraction rules' resistance for those layers and merges the
   partition's GDS. The flow's own final report read -18.0 ps of setup (TNS -54.2 ps)
   with both corners loaded.
+
+The whole ``signoff run signoff/scmp_top.toml`` on top-final-1 (20:24 to 21:13, ten
+cores, patience 4):
+
+.. code-block:: text
+
+   FAIL  slack        fail setup/func/SS: -0.018013 ns, u_memory_path.u_intake.phase[0]
+                      to u_memory_path.u_intake.u_crc.data_term[7]; 6 of 20544 endpoints miss
+                      fail hold/func/FF: -0.010593 ns, ... to
+                      u_memory_path.g_channel[3].u_signature_table.u_sram.held_data[193]/SI
+   FAIL  electrical   fail slew/func/SS: 39 pins over; worst place8213/A 0.377 ns
+   FAIL  clocks       fail port_skew/func/SS/core_clk: 0.076156 ns (at most 0.0444)
+                      fail slew/func/TT: 199.75 ps (at most 60),
+                      u_reset_control.g_pixel[1].u_pix_reset.first_stage/CLK
+   FAIL  ir           fail drop/VDD: 3.2106 % (at most 2.5)
+   FAIL  equiv        fail macros: 5 of 3884 macro inputs differ: u_channel3/scan_in[1], ...
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed (207 of 1035 windows)
+   PASS  lvs, crossings, structure, power, routing, grid, macros, sdc, constrained,
+         exceptions, coverage, mutants, bench, design, goals
+   OPEN  levels       the partition's report says OPEN
+   figures: synth_cells=34828 cell_area_um2=6890.5 power_mw=162.37 period_ns=0.888
+   SIGNOFF FAIL scmp_top (not signed off): 22 passed; failed: equiv, rtl, ir, slack,
+         clocks, electrical, record; open: levels
+
+The lane window is met at the top's pins through the partition's rewritten views:
+over the four forwarded clocks the worst lane path has +23.4 ps of setup and +24.7 ps
+of hold at SS and +35.0 ps of hold at FF, against the +/-75 ps window. The top's core
+insertion is 528 ps with 133 ps of skew among its own registers (sign-off figures,
+partitions' registers not counted). The failing items, each now a row in
+``signoff/pending``, are for the next pass:
+
+- setup -18.0 ps on six endpoints in the intake's CRC and the re-fetch decoders, and
+  hold -10.6 ps at FF on 41 scan hops into the SRAM wrappers, both small enough for an
+  ECO on the routed database;
+- 39 slew misses at SS and port-register skew of 76 ps on core_clk against 44.4;
+- 199.8 ps of clock slew at TT on 18 pixel reset synchronizer pins;
+- IR drop of 3.21% on VDD against the top's 2.5% share;
+- equiv and rtl compare the partitions' scan inputs, which the top's scan stitching
+  rewires by design, and ``[[inserted]]`` takes only the top's own ports (a 'tool:'
+  row; the own scan flush through every chain passes on top-final-1);
+- record, since runs/signoff.csv has no row for the top yet.
+
+The own checks on the final netlists (runs started at 20:24): the scan flush of the
+top's chains through the partitions and its broken twin pass, and so do the four-state
+run and the floorplan checks. Flat timing fails: setup -61.4 ps in u_channel2 and
+-33.5 ps in u_channel3, on the func-mode path from the top's ``scan_in[2]`` and
+``scan_in[3]`` pins in the south across the die into each partition's first tile CRC
+flop, which the partition's view times with a much smaller input load, and -18.0 ps
+and -9.1 ps (hold) at the top, as in sign-off.
