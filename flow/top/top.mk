@@ -20,7 +20,8 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD)/orfs TOP_BUILD=$(TOP_BUILD) \
 	NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-# partition views, as config.mk finds them
+# partition views, as config.mk finds them, and the layout merged into the top's GDS
+TOP_CHANNEL_GDS = $(TOP_ROOT)/build/channel/final/6_final.gds
 TOP_CHANNEL_VIEWS = $(wildcard $(TOP_ROOT)/build/channel/abstract/scmp_channel*)
 TOP_STANDIN_LEF = $(TOP_BUILD)/partition/scmp_channel.lef
 TOP_PACKAGES = $(TOP_ROOT)/rtl/common/scmp_pkg.sv $(TOP_ROOT)/rtl/channel/scmp_channel_pkg.sv
@@ -112,9 +113,10 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 
 top-final: $(TOP_BUILD)/final/6_final.odb
 $(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/pre_final_report.tcl)
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/pre_final_report.tcl $(TOP_CHANNEL_GDS))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final.inputs
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl do-finish do-gds
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl \
+	  ADDITIONAL_GDS=$(TOP_CHANNEL_GDS) do-finish do-gds
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(@D)/
 	cp $(TOP_RESULTS)/6_final.odb $@
