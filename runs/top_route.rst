@@ -127,3 +127,12 @@ run and the floorplan checks. Flat timing fails: setup -61.4 ps in u_channel2 an
 ``scan_in[3]`` pins in the south across the die into each partition's first tile CRC
 flop, which the partition's view times with a much smaller input load, and -18.0 ps
 and -9.1 ps (hold) at the top, as in sign-off.
+
+Later own checks on the same final netlists: the flat lane window passes at both
+corners (at SS the lanes leave from 43.3 ps before to 40.7 ps after their forwarded
+clock, at FF from 32.0 ps before to 16.2 ps after, against +/-75 ps), and so does its
+broken twin's miss. The flat clock check fails on the core clock: 650.1 ps of
+insertion (limit 600) and 149.0 ps of skew at SS, 120.0 ps at FF (limit 100), counted
+from the pin to every flop and SRAM of both levels; the pixel clocks pass with at
+most 329 ps and 84 ps. The top's branches to the partitions carry up to seven delay
+buffers to meet the partitions' 261 ps inside, so the partitions' registers end late.
