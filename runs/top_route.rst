@@ -134,5 +134,7 @@ clock, at FF from 32.0 ps before to 16.2 ps after, against +/-75 ps), and so doe
 broken twin's miss. The flat clock check fails on the core clock: 650.1 ps of
 insertion (limit 600) and 149.0 ps of skew at SS, 120.0 ps at FF (limit 100), counted
 from the pin to every flop and SRAM of both levels; the pixel clocks pass with at
-most 329 ps and 84 ps. The top's branches to the partitions carry up to seven delay
-buffers to meet the partitions' 261 ps inside, so the partitions' registers end late.
+most 329 ps and 84 ps. Of the 30,567 core sinks, the latest are the top's intake CRC
+registers at 650.1 ps and the earliest partition 1's layer rows at 501.1 ps, so the
+top's own tree, which also carries delay buffers to meet the partitions' 261 ps
+inside, is what runs late.
