@@ -138,3 +138,8 @@ most 329 ps and 84 ps. Of the 30,567 core sinks, the latest are the top's intake
 registers at 650.1 ps and the earliest partition 1's layer rows at 501.1 ps, so the
 top's own tree, which also carries delay buffers to meet the partitions' 261 ps
 inside, is what runs late.
+
+The last own checks passed on the final netlists: standby standard-cell power is
+2.07 mW against 48.18 mW in the workload window, a ratio of 0.0429 (limit 0.15), and
+7.06% of cells are SLVT (limit 25%), with their broken twins failing as they should.
+``make own-checks`` ended with 16 passed and 2 failed (flat timing, clock tree).
