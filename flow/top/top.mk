@@ -41,11 +41,11 @@ TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl c
 TOP_SETTINGS = $(TOP_DONT_USE) | $(TOP_THREADS) | $(TOP_SOURCES)
 define top_hash
 	@mkdir -p $(dir $(1))
-	@{ echo '$(TOP_SETTINGS)'; sha256sum $(2); } > $(1).new
+	@{ echo '$(TOP_SETTINGS)$(if $(3), | $(3))'; sha256sum $(2); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
 endef
 
-.PHONY: top-partition-views top-synth top-floorplan top-global-place top-place top-cts top-route top-final top-check-floorplan top-check-floorplan-broken top-picture top-place-report top-clean FORCE
+.PHONY: top-partition-views top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final top-check-floorplan top-check-floorplan-broken top-picture top-place-report top-clean FORCE
 FORCE:
 
 # The partition's ports for the top's synthesis, and a stand-in abstract until its
@@ -111,15 +111,44 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# ECO round on the routed top (flow/common/eco.tcl with the top's edits in
+# flow/top/eco_edits.tcl), timed on its own extraction, in the flow variant 'eco'.
+# Its database is saved as a stage of its own, so that a new layout of the
+# partition reruns only the final stage.
+top-eco: $(TOP_BUILD)/eco/5_route.odb
+TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
+TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_edits.tcl top/eco_reroute_pins.txt)
+TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 \
+	ECO_CLOCK_SLEW=55 ECO_BRANCH_SLEW=120 ECO_CLOCK_REACH=25 ECO_CLEAR_ROWS=2 \
+	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_CHANNEL_VIEWS),$(TOP_ECO_SETTINGS))
+$(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
+	mkdir -p $(TOP_ECO_RESULTS)
+	rm -f $(TOP_ECO_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/eco_before.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_EXTRACT=$(TOP_BUILD)/route/5_route.odb ECO_SPEF=$(TOP_ECO_RESULTS)/eco_before.spef \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROOT=$(TOP_ROOT) ECO_SPEF=$(TOP_ECO_RESULTS)/eco_before.spef \
+	  ECO_ODB=$(TOP_BUILD)/route/5_route.odb ECO_SDC=$(TOP_ROOT)/constraints/top/func.sdc \
+	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_edits.tcl $(TOP_ECO_SETTINGS) \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(TOP_ECO_RESULTS)/5_route.odb
+	mkdir -p $(@D)
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/
+	cp $(TOP_ECO_RESULTS)/5_route.odb $@
+
+# Final database: the flow's final stage on the ECO's database, with the
+# partition's layout merged.
 top-final: $(TOP_BUILD)/final/6_final.odb
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/pre_final_report.tcl $(TOP_CHANNEL_GDS))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final.inputs
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl \
+	cp $(TOP_BUILD)/eco/5_route.odb $(TOP_BUILD)/eco/5_route.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl \
 	  ADDITIONAL_GDS=$(TOP_CHANNEL_GDS) do-finish do-gds
 	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(@D)/
-	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.spef $(@D)/
+	cp $(TOP_ECO_RESULTS)/6_final.odb $@
 
 # the project's own check of the placed floorplan
 top-check-floorplan: $(TOP_BUILD)/place/3_place.odb
@@ -127,7 +156,7 @@ top-check-floorplan: $(TOP_BUILD)/place/3_place.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)/orfs $(TOP_BUILD)/synth $(TOP_BUILD)/floorplan $(TOP_BUILD)/place $(TOP_BUILD)/cts \
-	  $(TOP_BUILD)/route $(TOP_BUILD)/final $(TOP_BUILD)/*.inputs
+	  $(TOP_BUILD)/route $(TOP_BUILD)/eco $(TOP_BUILD)/final $(TOP_BUILD)/*.inputs
 
 # layout picture of the placed top
 top-picture: $(TOP_BUILD)/place/3_3_place_gp.odb
