@@ -116,3 +116,21 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0 after 12 extra iterations
      - 0 router violations
      - 34,848 cells at synthesis (die 440.91 x 220.59 um)
+   * - channel-eco-1
+     - de43e96 flow (ECO round, slew repair only) on channel-final-4 (not kept)
+     - GDS (eco.rst)
+     - not read (two-corner session)
+     - not read
+     - not read
+     - not run
+     - 0 router violations; every net rerouted, views moved by up to 1 ps
+     - 7 buffers added
+   * - top-final-2
+     - de43e96 flow (ECO round) on top-final-1 (not kept)
+     - GDS (eco.rst); sign-off slack, clocks, electrical and ir only
+     - -3.5 (sign-off)
+     - not read
+     - -45.7 at FF (sign-off, ring into u_channel0)
+     - not read
+     - 1,020 router violations (96 shorts)
+     - 645 cells added; IR 1.33% (sign-off)

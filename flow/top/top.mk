@@ -113,8 +113,7 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 
 # ECO round on the routed top (flow/common/eco.tcl with the top's edits in
 # flow/top/eco_edits.tcl), timed on its own extraction, in the flow variant 'eco'.
-# Its database is saved as a stage of its own, so that a new layout of the
-# partition reruns only the final stage.
+# Its database is saved as a stage of its own.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
 TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_edits.tcl top/eco_reroute_pins.txt)
@@ -137,18 +136,19 @@ $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/
 	cp $(TOP_ECO_RESULTS)/5_route.odb $@
 
-# Final database: the flow's final stage on the ECO's database, with the
-# partition's layout merged.
+# Final database, as sign-off reads it: the flow's final stage on the routed top,
+# with the partition's layout merged. The ECO round above is not yet in this
+# chain: its first full run (top-final-2, runs/eco.rst) left 1,020 router
+# violations, 96 of them shorts.
 top-final: $(TOP_BUILD)/final/6_final.odb
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/eco/5_route.odb FORCE
+$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/pre_final_report.tcl $(TOP_CHANNEL_GDS))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final.inputs
-	cp $(TOP_BUILD)/eco/5_route.odb $(TOP_BUILD)/eco/5_route.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=eco PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl \
+	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl \
 	  ADDITIONAL_GDS=$(TOP_CHANNEL_GDS) do-finish do-gds
 	mkdir -p $(@D)
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.spef $(@D)/
-	cp $(TOP_ECO_RESULTS)/6_final.odb $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(@D)/
+	cp $(TOP_RESULTS)/6_final.odb $@
 
 # the project's own check of the placed floorplan
 top-check-floorplan: $(TOP_BUILD)/place/3_place.odb
