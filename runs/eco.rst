@@ -146,7 +146,9 @@ round did read and what it left:
   pins of nets the round had not touched.
 - The spacing misses against the rails are at the pins of clock nets, which carry
   the tree's non-default rule (``CTS_NDR_101``, ``_97`` and ``_9`` on the three
-  read); the first routing of the same nets ended clean. The
+  read), and sign-off's routing check holds such nets to the LEF's spacing, not to
+  the rule's (its note on top-final-1), so those may not be deck misses; the shorts
+  are, and the deck was not run on top-final-2; the first routing of the same nets ended clean. The
   shorts are where the round's 564 hold buffers went into the SRAM pin channels: the
   clock buffers of the round had raised the hold misses from 41 endpoints (sign-off)
   to 532 in its own timing.

@@ -143,3 +143,21 @@ The last own checks passed on the final netlists: standby standard-cell power is
 2.07 mW against 48.18 mW in the workload window, a ratio of 0.0429 (limit 0.15), and
 7.06% of cells are SLVT (limit 25%), with their broken twins failing as they should.
 ``make own-checks`` ended with 16 passed and 2 failed (flat timing, clock tree).
+
+Second whole sign-off run of top-final-1, with --record
+-------------------------------------------------------
+
+``signoff run signoff/scmp_top.toml -j7 --record`` on seven pinned cores, 02:36 to
+03:28, on the same database. Every figure repeats the first run's (setup -0.018013
+ns, hold -0.010593 ns, 39 slew pins, port skew and clock slew, IR 3.21%). 22 checks
+pass; equiv, rtl, ir, slack, clocks, electrical and levels are open under their
+pending rows. The verdict line read SIGNOFF FAIL for one item only:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row scmp_top:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+
+The run wrote the top's rows of runs/signoff.csv, and the row scmp_top:record is
+removed. No run has been made since, so no verdict without that row has been read.
