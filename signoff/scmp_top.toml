@@ -58,12 +58,13 @@ modes = ["func"]
 input_ns = [0.0, 3.333]
 output_ns = [0.0, 3.333]
 
-# scan is stitched in the layout
+# scan is stitched in the layout; the partitions' scan inputs, which the top's
+# chains rewire, are read only while scan_en is high, so they are held as well
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_channel*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis"
+reason = "scan flops are swapped in and chains stitched after synthesis; the top's chains rewire the partitions' scan inputs, which the partitions read only in shift mode (scan_en high)"
 
 # power at the workload's full four-channel load
 [power]

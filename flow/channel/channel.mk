@@ -41,13 +41,15 @@ channel_floorplan_inputs = $(CHANNEL_ROOT)/flow/channel/floorplan.py \
 channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROOT)/flow/common/scan_chains.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
 channel_cts_inputs = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl $(CHANNEL_ROOT)/flow/common/scan_reorder.tcl $(CHANNEL_ROOT)/flow/channel/lane_match.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
 channel_route_inputs = $(CHANNEL_ROOT)/flow/common/pre_global_route.tcl
+channel_eco_inputs = $(CHANNEL_ROOT)/flow/common/eco.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl \
+  $(CHANNEL_ROOT)/constraints/channel/func.sdc
 channel_final_inputs =
 channel_abstract_inputs = $(CHANNEL_ROOT)/flow/channel/abstract.tcl $(CHANNEL_ROOT)/flow/channel/clock_arc.py $(channel_abstract_odb)
 
 define channel_key
 $(CHANNEL_KEYS)/$(1).sha: FORCE $(if $(2),$(CHANNEL_KEYS)/$(2).sha)
 	@mkdir -p $$(@D)
-	@{ $(if $(2),cat $(CHANNEL_KEYS)/$(2).sha;) echo '$$(CHANNEL_SETTINGS)'; \
+	@{ $(if $(2),cat $(CHANNEL_KEYS)/$(2).sha;) echo '$$(CHANNEL_SETTINGS)$$(if $$(channel_$(1)_settings), $$(channel_$(1)_settings))'; \
 	  sha256sum $$(channel_$(1)_inputs) /dev/null; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "channel: $(1) inputs changed"; fi
 endef
@@ -56,11 +58,12 @@ $(eval $(call channel_key,floorplan,synth))
 $(eval $(call channel_key,place,floorplan))
 $(eval $(call channel_key,cts,place))
 $(eval $(call channel_key,route,cts))
-$(eval $(call channel_key,final,route))
+$(eval $(call channel_key,eco,route))
+$(eval $(call channel_key,final,eco))
 $(eval $(call channel_key,abstract,final))
 
 .PHONY: FORCE channel-synth channel-floorplan channel-place channel-cts channel-route \
-  channel-final channel-abstract channel-check-floorplan
+  channel-eco channel-final channel-abstract channel-check-floorplan
 FORCE:
 
 channel-synth: $(CHANNEL_BUILD)/synth/1_synth.odb
@@ -68,6 +71,7 @@ channel-floorplan: $(CHANNEL_BUILD)/floorplan.odb
 channel-place: $(CHANNEL_BUILD)/placed.odb
 channel-cts: $(CHANNEL_BUILD)/cts.odb
 channel-route: $(CHANNEL_BUILD)/routed.odb
+channel-eco: $(CHANNEL_BUILD)/eco/5_route.odb
 channel-final: $(CHANNEL_BUILD)/final/6_final.odb
 channel-abstract: $(CHANNEL_BUILD)/abstract/scmp_channel.lef
 
@@ -119,12 +123,34 @@ $(CHANNEL_BUILD)/routed.odb: $(CHANNEL_KEYS)/route.sha | $(CHANNEL_BUILD)/cts.od
 	$(CHANNEL_ORFS) PRE_GLOBAL_ROUTE_TCL=$(CHANNEL_ROOT)/flow/common/pre_global_route.tcl do-route
 	cp $(CHANNEL_RESULTS)/5_route.odb $@
 
-$(CHANNEL_BUILD)/final/6_final.odb: $(CHANNEL_KEYS)/final.sha | $(CHANNEL_BUILD)/routed.odb
-	$(CHANNEL_ORFS) do-finish do-gds
+# ECO round on the routed partition (flow/common/eco.tcl, flow variant 'eco'):
+# both corners timed on the database's own extraction, written in a session of
+# its own, and slew and capacitance repaired with a tenth of margin. The
+# estimate that the repair after global routing reads let one net of 32 loads
+# reach 0.325 ns at SS on routed wire (channel-final-4).
+CHANNEL_ECO_RESULTS = $(CHANNEL_BUILD)/orfs/results/asap7/scmp_channel/eco
+CHANNEL_ECO_SETTINGS = ECO_REPAIR=design ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
+channel_eco_settings = $(CHANNEL_ECO_SETTINGS)
+$(CHANNEL_BUILD)/eco/5_route.odb: $(CHANNEL_KEYS)/eco.sha | $(CHANNEL_BUILD)/routed.odb
+	mkdir -p $(CHANNEL_ECO_RESULTS)
+	rm -f $(CHANNEL_ECO_RESULTS)/5_route.odb $(CHANNEL_ECO_RESULTS)/eco_before.spef
+	$(CHANNEL_ORFS) FLOW_VARIANT=eco ECO_EXTRACT=$(CHANNEL_BUILD)/routed.odb ECO_SPEF=$(CHANNEL_ECO_RESULTS)/eco_before.spef \
+	  RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	$(CHANNEL_ORFS) FLOW_VARIANT=eco ECO_ROOT=$(CHANNEL_ROOT) ECO_SPEF=$(CHANNEL_ECO_RESULTS)/eco_before.spef \
+	  ECO_ODB=$(CHANNEL_BUILD)/routed.odb ECO_SDC=$(CHANNEL_ROOT)/constraints/channel/func.sdc $(CHANNEL_ECO_SETTINGS) \
+	  RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(CHANNEL_ECO_RESULTS)/5_route.odb
 	mkdir -p $(@D)
-	cp $(CHANNEL_RESULTS)/6_final.gds $(CHANNEL_RESULTS)/6_final.v $(CHANNEL_RESULTS)/6_final.sdc \
-	  $(CHANNEL_RESULTS)/6_final.spef $(@D)/
-	cp $(CHANNEL_RESULTS)/6_final.odb $@
+	cp $(CHANNEL_ECO_RESULTS)/5_route.odb $@
+
+# final database from the ECO round's routed partition
+$(CHANNEL_BUILD)/final/6_final.odb: $(CHANNEL_KEYS)/final.sha | $(CHANNEL_BUILD)/eco/5_route.odb
+	rm -f $(CHANNEL_ECO_RESULTS)/6_*
+	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-finish do-gds
+	mkdir -p $(@D)
+	cp $(CHANNEL_ECO_RESULTS)/6_final.gds $(CHANNEL_ECO_RESULTS)/6_final.v $(CHANNEL_ECO_RESULTS)/6_final.sdc \
+	  $(CHANNEL_ECO_RESULTS)/6_final.spef $(@D)/
+	cp $(CHANNEL_ECO_RESULTS)/6_final.odb $@
 
 # floorplan and scan targets of the placed partition
 channel-check-floorplan: $(CHANNEL_BUILD)/placed.odb

@@ -28,8 +28,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs, whose supply pins are M4 stripes across the macro
+# The halo is 0.8 um above and below: rows start 1.0 um from an SRAM, and with a
+# halo of 1.0 the first rail's via stack (down to 86.08 above an SRAM top at 85.10)
+# fell into it, so that rail was fed only beyond the SRAM's span and the first row
+# dropped 3.21% at the core tree's buffers (top-final-1). At 0.8 the stack is placed.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeram_256x128 fakeram_256x64} \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {1.0 0.8 1.0 0.8}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

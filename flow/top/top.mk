@@ -31,7 +31,7 @@ TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_SOURCES)/*.sv))
 TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/top/*.sdc))
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py keepouts.tcl pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl $(wildcard $(TOP_ROOT)/build/channel/abstract/scmp_channel.lef)
-TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl common/scan_reorder.tcl common/scan_chains.tcl \
+TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl top/clock_slew.tcl common/scan_reorder.tcl common/scan_chains.tcl \
   common/supply_connect.tcl)
 
 # Stage keys
@@ -116,7 +116,7 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 # Its database is saved as a stage of its own.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
-TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_edits.tcl top/eco_reroute_pins.txt)
+TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_edits.tcl top/clock_slew.tcl top/eco_reroute_pins.txt)
 TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 \
 	ECO_CLOCK_SLEW=55 ECO_BRANCH_SLEW=120 ECO_CLOCK_REACH=25 ECO_CLEAR_ROWS=2 \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt

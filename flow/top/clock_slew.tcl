@@ -1,0 +1,102 @@
+# Clock buffers at far clock loads, shared by the tree stage (post_cts.tcl) and
+# the ECO round (eco_edits.tcl).
+#
+# The tree builder ends some leaves and branches on long wires where their loads
+# lie far from the driver: in top-final-1, 199.8 ps at TT on the pixel reset
+# synchronizers' clock pins (limit 60), 231 ps at u_channel3/ring_clk, and
+# 170 ps at the leaf buffers under clkbuf_4_13__f_shared_clock_regs, 50 um north
+# of it. On every clock net, the loads whose slew at the slow corner exceeds
+# 'limit' ps are grouped by place ('reach' um) and each group gets a clock
+# buffer of its own at its centre. Buffers inside the tree count only over
+# 'branch_limit' ps, so that the trunk keeps its balance; a tree buffer whose
+# loads are all that slow moves to their centre instead. Nets held out of
+# repair (the lanes and forwarded clocks) are left. With 'dry' set, the groups
+# are only reported. Returns the number of buffers.
+proc clock_slew_buffers {limit branch_limit reach prefix dry} {
+  set block [ord::get_db_block]
+  set clock_buffer BUFx12f_ASAP7_75t_L
+  set reach [expr {$reach * 1000}]
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+      lappend clock_nets $net
+    }
+  }
+  set count 0
+  set moved_loads 0
+  foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set slow {}
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lappend loads $load
+      set pin [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      set in_tree [regexp {^(BUF|INV|CKINV)} [[[$load getInst] getMaster] getName]]
+      if {$slew > ($in_tree ? $branch_limit : $limit)} {
+        lassign [$load getAvgXY] found x y
+        lappend slow [list $load $x $y $slew]
+      }
+    }
+    # groups: each load joins the first group whose first load is within reach
+    set groups {}
+    foreach entry [lsort -real -index 1 $slow] {
+      lassign $entry load x y
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex [lindex $groups $i] 0] first fx fy
+        if {abs($x - $fx) + abs($y - $fy) <= $reach} {
+          lset groups $i [concat [lindex $groups $i] [list $entry]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $entry]
+      }
+    }
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      set pins {}
+      set worst 0
+      foreach entry $group {
+        lassign $entry load x y slew
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        set worst [expr {max($worst, $slew)}]
+        lappend pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
+      }
+      set cx [expr {$sx / [llength $group] / 1000.0}]
+      set cy [expr {$sy / [llength $group] / 1000.0}]
+      utl::info FLW 994 [format "Clock net %s: %d loads up to %.1f ps, buffer at %.1f %.1f." \
+        [$net getName] [llength $group] $worst $cx $cy]
+      incr count
+      incr moved_loads [llength $group]
+      if {$dry} continue
+      # A tree buffer whose loads all lie far from it moves to them: a buffer
+      # inserted below it would add its own delay to that branch, which then
+      # runs later than the rest (the ECO round's buffer under
+      # clkbuf_4_13__f_shared_clock_regs took its registers' skew only from
+      # 76 to 69 ps).
+      set driver_inst [$driver getInst]
+      if {[llength $group] == [llength $loads] && [regexp {^BUF} [[$driver_inst getMaster] getName]]
+          && ![$driver_inst isDoNotTouch]} {
+        set width [[$driver_inst getMaster] getWidth]
+        $driver_inst setLocation [expr {round($cx * 1000 - $width / 2)}] [expr {round($cy * 1000)}]
+        utl::info FLW 993 [format "Tree buffer %s moves to its loads at %.1f %.1f." [$driver_inst getName] $cx $cy]
+        continue
+      }
+      insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins [get_pins $pins] \
+        -buffer_cell $clock_buffer -location [list $cx $cy] -buffer_name ${prefix}buf_$count \
+        -net_name ${prefix}net_$count
+      # the tool may append a number to the names given, so the new net is found
+      # from a load
+      [[lindex [lindex $group 0] 0] getNet] setSigType CLOCK
+    }
+  }
+  utl::info FLW 995 "$count clock buffers for $moved_loads loads over $limit ps."
+  return $count
+}
