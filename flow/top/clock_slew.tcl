@@ -32,6 +32,12 @@ proc clock_slew_buffers {limit branch_limit reach prefix dry} {
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       lappend loads $load
+      # SRAM and partition clock pins are left: sign-off holds register clock pins
+      # to the clock-slew limit, and a buffer at a partition's clock pin delays
+      # that partition's whole tree (in top-final-3's first start, buffers at the
+      # ring_clk pins left the ring's data into u_channel0 162 ps short of hold
+      # at global routing)
+      if {[[[$load getInst] getMaster] isBlock]} continue
       set pin [get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]]
       set slew [get_property $pin slew_max]
       set in_tree [regexp {^(BUF|INV|CKINV)} [[[$load getInst] getMaster] getName]]
