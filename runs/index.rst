@@ -134,3 +134,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - not read
      - 1,020 router violations (96 shorts)
      - 645 cells added; IR 1.33% (sign-off)
+   * - channel-final-5
+     - 46d2ead flow (ECO stage in the chain) on channel-final-4's routing, 65522db RTL
+     - GDS, views and two whole sign-off runs (second_pass.rst): SIGNOFF PASS, 27 pass
+     - +1.4 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0 router violations, DRC deck clean (36 of 99 windows)
+     - 5,078 (die 100.17 x 83.43 um)

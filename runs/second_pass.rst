@@ -68,7 +68,7 @@ The slow net is gone: electrical's only failing item is the pending row that nam
 it, which is now removed. Setup went from +0.8 to +1.4 ps and hold from +2.4 to
 +2.5 ps against channel-final-4.
 
-The same whole run again without ``--record`` and without that row (05:10 to 05:37,
+The same whole run again without ``--record`` and without that row (05:12 to 05:37,
 ``-j 5``), so that the record check compares the figures just written:
 
 .. code-block:: text
@@ -78,3 +78,99 @@ The same whole run again without ``--record`` and without that row (05:10 to 05:
    SIGNOFF PASS scmp_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 The partition is signed off: channel-final-5, flow of 46d2ead, RTL of 65522db.
+
+Probes on top-final-1 that set the top's changes
+------------------------------------------------
+
+Each read top-final-1's databases in a session of its own (scratch scripts, not
+kept), with the slow corner's Liberty and the project's func constraints.
+
+- Grid: the first row above an SRAM (``ROW_315`` at y 86.13 over
+  ``g_channel[0].u_prefetch.u_sram.u_macro_high``, top edge 85.104) has its VSS rail
+  (86.40) fed by M5 straps, but the standard-cell straps for VDD start at 86.647: the
+  via stack to the VDD rail at 86.13 reaches below 86.104, into the SRAM grid's
+  halo of 1.0 um, and pdngen leaves it out. With the halo at 0.8 um above and below
+  (flow/top/pdn.tcl), the same read on the rebuilt floorplan shows VDD straps from
+  86.107 with their stacks (``VIA23``, ``VIA34``, ``VIA45``) on that rail.
+- Clock-net slew, the tree stage's estimate (``4_cts.odb``, M5 clock RC) against
+  sign-off's SS extraction of the routed database, worst load of each of 1,160
+  clock nets: median ratio 1.03, but 88 ps estimated where the extraction read 202 at
+  the pixel reset synchronizers. From this the tree stage buffers register loads
+  over 50 ps and tree buffers over 100 ps (flow/top/clock_slew.tcl, the ECO round's
+  step moved into a file both use).
+- Port-register skew, same estimate: 884 port registers on core_clk, mean arrival
+  586.0 ps, 64 outside 44.4 ps (sign-off: 66 of 897, 76 ps). The clock-slew step
+  alone left 18 outside, the latest still 48 ps after the mean. Two ways of moving
+  late port registers to earlier leaves of the same gate were tried and dropped:
+  with any clock net as a target, 74 registers moved and the mean itself moved by 58
+  ps (778 outside), because some targets were trunk nets; with true leaves only,
+  27 moved and the latest registers found no earlier leaf within 30 um. Port skew
+  goes into this pass without a fix of its own.
+
+top-final-3
+-----------
+
+RTL of 65522db, flow of 46d2ead and 540275b, views of channel-final-5. Synthesis and
+floorplan 04:09 to 04:12 and placement to 04:29 (ten threads on seven cores, while
+the partition's ECO held the other eight), the tree from 05:42 and routing from
+06:27 (ten threads on ten pinned cores). The flow's changes against top-final-1:
+
+- the SRAM grid's halo of 0.8 um in y (above);
+- clock-slew buffers and tree-buffer moves in the tree stage, ahead of repair;
+- repair margins: hold 15 ps (was 5), setup 15 ps (was 0), slew 35% (was 20).
+
+The tree stage's first start (04:43) also buffered the partitions' ``ring_clk`` pins
+(up to 246 ps of estimated slew there). At global routing the ring's data into
+u_channel0 then read -162.2 ps of hold (755 endpoints), and hold repair added seven
+cells in each pass of about eight minutes. That start was stopped at 05:41. Sign-off
+holds register clock pins to the clock-slew limit (its list of sinks in top-final-1's
+run holds no SRAM or partition pin), so the step now leaves SRAM and partition pins
+(540275b), and the tree stage ran again:
+
+.. code-block:: text
+
+   [INFO FLW-0993] Tree buffer clkbuf_2_1_0__28983_ moves to its loads at 63.3 77.7.
+   [INFO FLW-0993] Tree buffer clkbuf_2_3__f__28990_ moves to its loads at 376.3 78.0.
+   [INFO FLW-0993] Tree buffer clkbuf_1_0__f_pix_clk0_regs moves to its loads at 63.0 128.6.
+   [INFO FLW-0995] 34 clock buffers for 122 loads over 50 ps.
+   [INFO RSZ-0032] Inserted 7713 hold buffers.            (tree stage; 4,440 in top-final-1)
+   global route: 0 overflow on M2 to M7, 921,087 um
+   repair_design: 1,886 buffers in 789 nets
+   setup after repair: -56.1 ps at u_channel3/scan_in[0], 2 endpoints (flow's func, scan_en free)
+   [INFO RSZ-0032] Inserted 826 hold buffers.            (hold +15.0 ps with the margin)
+
+The final stage ended at 07:33 (flow: setup -8.71 ps, hold -6.97 ps on the ring,
+design area 66,241 um2 or 69% of the core, the flow's own drop 2.83%). The
+router went from 15,787 violations in its first pass to 0 in 60 minutes.
+
+.. image:: pictures/top_final_3.png
+   :width: 70%
+
+Its whole sign-off run with ``--record`` (from 07:39, ``-j 8`` on eight pinned
+cores) and the own checks beside it were cut off before 07:57, when the machine was
+stopped; the machine that followed holds no build folder, so top-final-3 is gone
+and no figure of it is in ``runs/signoff.csv``. What its run had printed by then:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, parasitics, crossings, corners,
+         coverage, lvs, bench (20 of 20)
+   PASS  equiv        6 of 6 (the partitions' scan inputs held in func mode, [[inserted]])
+   FAIL  electrical   slew/func/SS: 27 pins over; worst wire17795/A 0.4028 ns, _43162_/A1 0.3397 ns
+                      slew/func/TT and FF: 1 pin over (wire17795/A, 0.39 ns at TT)
+   FAIL  slack        setup/func/SS: -8.71 ps, read_slot[1] to reference_response_crc[22]; 6 of 20,544
+                      hold/func/FF and shift/FF: -3.26 ps, u_ring_station.u_node.write_data[28]
+                      to base0_register[2][16]; 3 endpoints
+
+Not read before the stop: clocks, ir, drc, rtl, gatesim, power, mutants and the
+rest. Of the own checks, the scan flush of every chain at both levels (and its
+broken input), the four-state run and both levels' floorplan checks passed; flat
+timing had printed a hold miss of -7.9 ps at FF in the func mode inside
+u_channel3 when it stopped. The clock-tree check, started beside the flat timing,
+failed with "extraction ... failed": both extract into the same cache folder
+(build/checks/timing/parasitics), so the own timing checks must run one after the
+other. That weakness of the own checks stands in the README.
+
+Against top-final-1: setup from -18.0 to -8.7 ps, hold from -10.6 to -3.3 ps
+(41 endpoints to 3), slew misses at SS from 39 pins to 27, equiv from a tool row to
+a pass.

@@ -44,7 +44,10 @@ export SCAN_CLOCKS = core_clk pix_clk ring_clk
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl
-export HOLD_SLACK_MARGIN = 5
+# Hold inside the partition read about 10 ps worse in flat timing across both
+# levels than in the partition's own sign-off (top-final-3: -7.9 ps at FF in
+# u_channel3 against +2.5), so the flow repairs hold to 12 ps.
+export HOLD_SLACK_MARGIN = 12
 # Repair aims a fifth under the slew limit: routed wire took scan_en's leaves from
 # the estimate to 0.342 ns against 0.32 in the first full run.
 export SLEW_MARGIN = 20
