@@ -154,6 +154,13 @@ foreach inst [$block getInsts] {
 utl::info FLW 992 "ECO: $added cells added, $changed nets to route again."
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# With no cell added or changed, the routing stands as it was: the detailed
+# router would otherwise take every net again (channel-eco-1, runs/eco.rst).
+set route_again [expr {$added > 0 || $changed > 0}]
+if {!$route_again} {
+  utl::info FLW 989 "ECO: nothing changed, the routing is kept."
+}
+
 # The router can stop with DRT-1231, a pin without an access point, on a net that
 # the round did not touch; the net's wires are then taken off too and the router
 # runs again. ECO_REROUTE_PINS names a file of such pins known from an earlier
@@ -187,24 +194,26 @@ proc route_with_retries {route_args} {
     reroute_pin_net $pin
   }
 }
-if {[env_var_exists_and_non_empty ECO_REROUTE_PINS]} {
-  set pins [open $::env(ECO_REROUTE_PINS)]
-  foreach line [split [read $pins] \n] {
-    set pin [string trim $line]
-    if {$pin ne "" && ![string match #* $pin]} {
-      reroute_pin_net $pin
+if {$route_again} {
+  if {[env_var_exists_and_non_empty ECO_REROUTE_PINS]} {
+    set pins [open $::env(ECO_REROUTE_PINS)]
+    foreach line [split [read $pins] \n] {
+      set pin [string trim $line]
+      if {$pin ne "" && ![string match #* $pin]} {
+        reroute_pin_net $pin
+      }
     }
+    close $pins
   }
-  close $pins
-}
 
-set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
-route_with_retries $route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1 -drc_report_iter_step 5]
   route_with_retries $route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    route_with_retries $route_args
+    incr rounds
+  }
 }
 check_antennas -report_file $reports/eco_antennas.log
 if {![design_is_routed]} {

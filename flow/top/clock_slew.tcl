@@ -1,5 +1,5 @@
-# Clock buffers at far clock loads, shared by the tree stage (post_cts.tcl) and
-# the ECO round (eco_edits.tcl).
+# Clock buffers at far clock loads, for the tree stage (post_cts.tcl); the first
+# ECO round (top-final-2) ran the same step on the routed top.
 #
 # The tree builder ends some leaves and branches on long wires where their loads
 # lie far from the driver: in top-final-1, 199.8 ps at TT on the pixel reset

@@ -111,14 +111,16 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# ECO round on the routed top (flow/common/eco.tcl with the top's edits in
-# flow/top/eco_edits.tcl), timed on its own extraction, in the flow variant 'eco'.
-# Its database is saved as a stage of its own.
+# ECO round on the routed top (flow/common/eco.tcl), timed on its own extraction,
+# in the flow variant 'eco', and saved as a stage of its own. The first round
+# (top-final-2, runs/eco.rst) also moved clock cells; the tree stage now buffers
+# slow clock loads itself (flow/top/clock_slew.tcl) and the grid feeds the first
+# row above each SRAM (flow/top/pdn.tcl), so this round only repairs: slew with a
+# tenth of margin, then setup and hold with 5 ps.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
-TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_edits.tcl top/clock_slew.tcl top/eco_reroute_pins.txt)
-TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8 \
-	ECO_CLOCK_SLEW=55 ECO_BRANCH_SLEW=120 ECO_CLOCK_REACH=25 ECO_CLEAR_ROWS=2 \
+TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute_pins.txt)
+TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_CHANNEL_VIEWS),$(TOP_ECO_SETTINGS))
@@ -129,26 +131,31 @@ $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROOT=$(TOP_ROOT) ECO_SPEF=$(TOP_ECO_RESULTS)/eco_before.spef \
 	  ECO_ODB=$(TOP_BUILD)/route/5_route.odb ECO_SDC=$(TOP_ROOT)/constraints/top/func.sdc \
-	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_edits.tcl $(TOP_ECO_SETTINGS) \
+	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl $(TOP_ECO_SETTINGS) \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_ECO_RESULTS)/5_route.odb
 	mkdir -p $(@D)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/
 	cp $(TOP_ECO_RESULTS)/5_route.odb $@
 
-# Final database, as sign-off reads it: the flow's final stage on the routed top,
-# with the partition's layout merged. The ECO round above is not yet in this
-# chain: its first full run (top-final-2, runs/eco.rst) left 1,020 router
-# violations, 96 of them shorts.
+# Final database, as sign-off reads it: the flow's final stage with the
+# partition's layout merged, on the routed top (TOP_FINAL_SOURCE = route) or on
+# the ECO round's database (eco).
+TOP_FINAL_SOURCE ?= route
+top_final_odb = $(if $(filter eco,$(TOP_FINAL_SOURCE)),$(TOP_BUILD)/eco/5_route.odb,$(TOP_BUILD)/route/5_route.odb)
+top_final_variant = $(if $(filter eco,$(TOP_FINAL_SOURCE)),eco,base)
+top_final_results = $(TOP_BUILD)/orfs/results/asap7/scmp_top/$(top_final_variant)
 top-final: $(TOP_BUILD)/final/6_final.odb
-$(TOP_BUILD)/final.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/pre_final_report.tcl $(TOP_CHANNEL_GDS))
+$(TOP_BUILD)/final.inputs: $(top_final_odb) FORCE
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/top/pre_final_report.tcl $(TOP_CHANNEL_GDS),$(TOP_FINAL_SOURCE))
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final.inputs
-	$(TOP_ORFS) PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl \
+	rm -f $(top_final_results)/6_*
+	$(TOP_ORFS) FLOW_VARIANT=$(top_final_variant) PRE_FINAL_REPORT_TCL=$(TOP_ROOT)/flow/top/pre_final_report.tcl \
 	  ADDITIONAL_GDS=$(TOP_CHANNEL_GDS) do-finish do-gds
 	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(@D)/
-	cp $(TOP_RESULTS)/6_final.odb $@
+	cp $(top_final_results)/6_final.gds $(top_final_results)/6_final.v $(top_final_results)/6_final.sdc \
+	  $(top_final_results)/6_final.spef $(@D)/
+	cp $(top_final_results)/6_final.odb $@
 
 # the project's own check of the placed floorplan
 top-check-floorplan: $(TOP_BUILD)/place/3_place.odb
