@@ -174,3 +174,81 @@ other. That weakness of the own checks stands in the README.
 Against top-final-1: setup from -18.0 to -8.7 ps, hold from -10.6 to -3.3 ps
 (41 endpoints to 3), slew misses at SS from 39 pins to 27, equiv from a tool row to
 a pass.
+
+Third build: both levels again from synthesis on a new machine
+===============================================================
+
+The machine of the second pass was replaced, and its build folder with it, so both
+levels were built again from committed files (2026-12-23, from 08:03). One change
+went in ahead of the build: the partition's hold repair margin from 5 to 12 ps
+(26f139e), because flat timing across both levels had read hold about 10 ps worse
+inside u_channel3 than the partition's own sign-off (top-final-3 above). 975b204
+followed while the partition was routed: the ECO round keeps the routing when it
+changes nothing, and the top's ECO round only repairs (it is not in the top's chain
+in this build).
+
+channel-final-6
+---------------
+
+``make channel-abstract CHANNEL_CPUS=0-7`` (eight threads on eight pinned cores),
+RTL of 65522db, flow of 26f139e and, for the ECO round, 975b204. Synthesis to
+placement 08:03 to 08:12 (28,763 cells, HPWL 95,942.8 um after detailed placement),
+the tree to 08:16, global routing to 08:42, detailed routing to 10:04, ECO round
+10:05 to 10:52, final stage and views (one session a corner) to 10:56.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1696 hold buffers.            (tree stage, 12 ps margin; 1,317 at 5 ps)
+   [INFO FLW-0963] fwd_clk delay cells HB4xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL, worst lane slack 14.1 ps over both corners.
+   [INFO RSZ-0038] Inserted 505 buffers in 271 nets.      (after global routing)
+   [INFO RSZ-0032] Inserted 86 hold buffers.
+   detailed routing: 11,558, 1,412, 975, 26, 14, 8, 0 violations (82 minutes)
+   [INFO FLW-0991] ECO before: 0 slew and 0 capacitance violations
+   [INFO RSZ-0034] Found 4 slew violations.               (with the round's tenth of margin)
+   [INFO RSZ-0038] Inserted 9 buffers in 4 nets.
+   [INFO FLW-0992] ECO: 9 cells added, 13 nets to route again.
+   ECO routing: 636, 530, 527, 12, 0 violations; 0 antenna violations
+
+.. image:: pictures/channel_final_6.png
+   :width: 50%
+
+The whole ``signoff run signoff/scmp_channel.toml -j 5 --record`` (11:42 to 12:28,
+five pinned cores, while the top was placed):
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/SS: -0.00197 ns, g_layer[1].u_layer.column_first[0][1]$_DFF_P_/QN to
+              g_layer[1].u_layer.colour[7]$_SDFF_PN0_/D; 1 of 13416 endpoints miss
+   FAIL  rtl          4 of 5 items passed
+         fail registers: 308 of 6698 registers' next states differ from the RTL:
+              g_layer[0].u_layer.back_row[0], ...
+         note: 4 registers of the final netlist have no partner: g_layer[0].u_layer.load_state[2],
+              g_layer[0].u_layer.load_state[3], g_layer[1].u_layer.load_state[2], g_layer[1].u_layer.load_state[3]
+   PASS  electrical, clocks, drc, lvs, ir, power, gatesim (24 of 24), equiv, crossings, mutants, ...
+   figures: synth_cells=28763 cell_area_um2=5112.7 wire_length_um=1.7957e+05 power_mw=8.0207
+            setup_slack_ns=-0.00197 hold_slack_ns=0.003566
+   SIGNOFF FAIL scmp_channel (not signed off): 24 passed; failed: rtl, slack
+
+Diagnosis:
+
+- Setup: the path ends through ``fanout4104``, a BUFx2 (SLVT) that fanout repair
+  gave 32 loads, at 156 ps of slew. The capture flop's leaf
+  (clkbuf_leaf_42) also arrives 35 ps before the launch flop's (clkbuf_leaf_68),
+  with 20.5 ps given back as clock reconvergence pessimism. The ECO round of the chain repairs only slew and capacitance, so
+  nothing after global routing resizes that buffer. Next: setup repair with a few
+  ps of margin in the partition's ECO round.
+- rtl: synthesis wrote each layer's two-bit ``load_state`` machine as four one-hot
+  bits (``load_state[0]`` to ``[3]`` in build/channel/synth/1_synth.v), and the
+  check then cannot pair the back-buffer rows that it decodes. equiv, gatesim and
+  the bench pass on the same netlist. channel-final-4's run passed this check with
+  the same RTL and synthesis script; why the encoding differs is not yet read.
+- Hold rose from +2.5 to +3.6 ps only: the worst hold items are the lane window's,
+  which the lane match sets, not hold repair.
+
+The own checks of the partition alone on channel-final-6 (12:30): the scan flush of
+its three chains passes (6,211 shift cycles) and the floorplan check passes (17 of
+17).
+
+The partition's signed-off result of the second pass (channel-final-5) is gone with
+the old machine; channel-final-6, which replaces it, is not signed off.
