@@ -243,8 +243,12 @@ Diagnosis:
   check then cannot pair the back-buffer rows that it decodes. equiv, gatesim and
   the bench pass on the same netlist. channel-final-4's run passed this check with
   the same RTL and synthesis script; why the encoding differs is not yet read.
-- Hold rose from +2.5 to +3.6 ps only: the worst hold items are the lane window's,
-  which the lane match sets, not hold repair.
+- Hold rose from +2.5 to +3.6 ps only: the worst hold is a scan hop at FF
+  (u_pixel_fifo.entries[6][15] to entries[0][28]/SI), which the flow's session of
+  both corners had repaired to its 12 ps margin; why sign-off reads 8 ps less there
+  is not yet read. The lane window's output hold is +11.5 ps at SS and +20.8 ps at FF;
+  core_clk's port-register skew 23.1 ps (limit 44.4), clock-pin slew 24.1 ps at TT
+  (limit 60), drop 0.45% on VDD and 0.41% on VSS (limit 0.5%).
 
 The own checks of the partition alone on channel-final-6 (12:30): the scan flush of
 its three chains passes (6,211 shift cycles) and the floorplan check passes (17 of
