@@ -147,7 +147,7 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 26f139e flow (hold margin 12 ps) with the ECO round of 975b204, 65522db RTL, from synthesis on a new machine
      - GDS, views and a whole sign-off run (second_pass.rst): SIGNOFF FAIL, 24 pass
      - -1.97 (sign-off, 1 endpoint)
-     - -0.002
+     - -2.0
      - +3.6 (sign-off)
      - 0
      - 0 router violations, DRC deck clean (36 of 99 windows)

@@ -256,3 +256,30 @@ its three chains passes (6,211 shift cycles) and the floorplan check passes (17 
 
 The partition's signed-off result of the second pass (channel-final-5) is gone with
 the old machine; channel-final-6, which replaces it, is not signed off.
+
+top-final-4 (not finished)
+--------------------------
+
+``make top-final TOP_CPUS=0-9`` (ten threads on ten pinned cores) on channel-final-6's
+views, with the top's flow of 46d2ead and 540275b (the same as top-final-3's) and RTL
+of 65522db; the top's synthesis (08:04) was kept. Floorplan and placement 11:42 to
+11:54, the tree to 12:04, global routing to 13:25, detailed routing from 13:25.
+
+.. code-block:: text
+
+   [INFO FLW-0995] 27 clock buffers for 91 loads over 50 ps.    (top-final-3: 34 for 122)
+   [INFO RSZ-0032] Inserted 7859 hold buffers.                  (tree stage; 7,713)
+   global route: 15 extra iterations, then 0 overflow on M2 to M7, 943,627 um (921,087)
+   [INFO RSZ-0038] Inserted 2162 buffers in 904 nets.           (after global routing; 1,886 in 789)
+   setup after repair: -78.5 ps at u_channel3/scan_in[0], 4 endpoints (-56.1 ps, 2)
+   [INFO RSZ-0032] Inserted 1027 hold buffers.                  (826)
+   detailed routing: 16,231 then 2,067 violations in its first two passes (13:25 to 14:37)
+
+Global routing took 81 minutes (top-final-3: 40) and the router's first two passes 72
+(top-final-3 had reached 0 violations in 60). The router had not finished when
+this record was written near the session's end (14:40), and the session's end stops
+every run: top-final-4 has no final database, GDS or sign-off run. The top's last complete whole sign-off run stays top-final-1's. Why
+this build routes slower than top-final-3 on nearly the same inputs (the partition's
+views and LEF are channel-final-6's, the rest is unchanged) is not yet read; the
+longer wire and the extra global-route iterations point at the placement, which was
+not compared.
