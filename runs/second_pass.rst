@@ -273,11 +273,11 @@ of 65522db; the top's synthesis (08:04) was kept. Floorplan and placement 11:42 
    [INFO RSZ-0038] Inserted 2162 buffers in 904 nets.           (after global routing; 1,886 in 789)
    setup after repair: -78.5 ps at u_channel3/scan_in[0], 4 endpoints (-56.1 ps, 2)
    [INFO RSZ-0032] Inserted 1027 hold buffers.                  (826)
-   detailed routing: 16,231 then 2,067 violations in its first two passes (13:25 to 14:37)
+   detailed routing: 16,231, 2,067 and 1,194 violations in its first three passes (13:25 to 15:00)
 
-Global routing took 81 minutes (top-final-3: 40) and the router's first two passes 72
-(top-final-3 had reached 0 violations in 60). The router had not finished when
-this record was written near the session's end (14:40), and the session's end stops
+Global routing took 81 minutes (top-final-3: 40) and the router's first three passes
+95 (top-final-3 had reached 0 violations in 60). The router had not finished when
+this record was written near the session's end (15:00), and the session's end stops
 every run: top-final-4 has no final database, GDS or sign-off run. The top's last complete whole sign-off run stays top-final-1's. Why
 this build routes slower than top-final-3 on nearly the same inputs (the partition's
 views and LEF are channel-final-6's, the rest is unchanged) is not yet read; the
