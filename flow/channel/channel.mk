@@ -128,8 +128,11 @@ $(CHANNEL_BUILD)/routed.odb: $(CHANNEL_KEYS)/route.sha | $(CHANNEL_BUILD)/cts.od
 # its own, and slew and capacitance repaired with a tenth of margin. The
 # estimate that the repair after global routing reads let one net of 32 loads
 # reach 0.325 ns at SS on routed wire (channel-final-4).
+# Setup is repaired to 5 ps and hold to 10 ps on the routed wire as well:
+# channel-final-6 missed setup by 1.97 ps on one endpoint behind a BUFx2 of 32
+# loads, and its hold, repaired to 12 ps before routing, read +3.6 ps routed.
 CHANNEL_ECO_RESULTS = $(CHANNEL_BUILD)/orfs/results/asap7/scmp_channel/eco
-CHANNEL_ECO_SETTINGS = ECO_REPAIR=design ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0
+CHANNEL_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
 channel_eco_settings = $(CHANNEL_ECO_SETTINGS)
 $(CHANNEL_BUILD)/eco/5_route.odb: $(CHANNEL_KEYS)/eco.sha | $(CHANNEL_BUILD)/routed.odb
 	mkdir -p $(CHANNEL_ECO_RESULTS)

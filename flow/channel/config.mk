@@ -10,7 +10,10 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(CHANNEL_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(CHANNEL_ROOT)/flow/common/synth.tcl
-export SYNTH_ARGS = -noabc
+# -nofsm keeps each state machine's encoding as the RTL writes it: channel-final-6's
+# synthesis recoded the layers' two-bit load_state as four one-hot bits, and the
+# sign-off's rtl check could then not pair those registers with the RTL's.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 888

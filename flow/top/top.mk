@@ -72,8 +72,21 @@ $(TOP_BUILD)/synth/1_synth.odb: $(TOP_BUILD)/synth.inputs
 top-floorplan: $(TOP_BUILD)/floorplan/2_floorplan.odb
 $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth/1_synth.odb FORCE
 	$(call top_hash,$@,$< $(TOP_FLOORPLAN_HOOKS) $(TOP_SDC) $(TOP_CONFIG))
+
+# The flow's floorplan takes its masters from the synthesis database, which holds
+# the partition as it was read at synthesis: the stand-in when the partition had
+# no abstract yet. top-final-4 was so laid out on the stand-in (83.70 um high
+# against the abstract's 83.43, pins 0.144 um off) and failed lvs and macros. So
+# the database is written again here from the netlist with the partition's
+# abstract, and the floorplan stops when there is no abstract, unless
+# TOP_ALLOW_STANDIN=1 asks for a trial on the stand-in.
+TOP_ALLOW_STANDIN ?=
 $(TOP_BUILD)/floorplan/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
-	$(TOP_PIN) openroad -python -exit $(TOP_ROOT)/flow/top/floorplan.py plan $(TOP_BUILD)/synth/1_synth.odb $(TOP_BUILD)
+	@test -f $(TOP_ROOT)/build/channel/abstract/scmp_channel.lef -o -n "$(TOP_ALLOW_STANDIN)" || \
+	  { echo "top floorplan: no partition abstract in build/channel/abstract (make channel-abstract first, or TOP_ALLOW_STANDIN=1)"; exit 1; }
+	rm -f $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) do-1_synth
+	$(TOP_PIN) openroad -python -exit $(TOP_ROOT)/flow/top/floorplan.py plan $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)
 	$(TOP_ORFS) do-floorplan
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
