@@ -42,7 +42,7 @@ channel_place_inputs = $(CHANNEL_ROOT)/flow/common/scan_stitch.tcl $(CHANNEL_ROO
 channel_cts_inputs = $(CHANNEL_ROOT)/flow/channel/post_cts.tcl $(CHANNEL_ROOT)/flow/common/scan_reorder.tcl $(CHANNEL_ROOT)/flow/channel/lane_match.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl
 channel_route_inputs = $(CHANNEL_ROOT)/flow/common/pre_global_route.tcl
 channel_eco_inputs = $(CHANNEL_ROOT)/flow/common/eco.tcl $(CHANNEL_ROOT)/flow/common/supply_connect.tcl \
-  $(CHANNEL_ROOT)/constraints/channel/func.sdc
+  $(CHANNEL_ROOT)/constraints/channel/func.sdc $(CHANNEL_ROOT)/flow/channel/eco_pre.tcl
 channel_final_inputs =
 channel_abstract_inputs = $(CHANNEL_ROOT)/flow/channel/abstract.tcl $(CHANNEL_ROOT)/flow/channel/clock_arc.py $(channel_abstract_odb)
 
@@ -140,7 +140,8 @@ $(CHANNEL_BUILD)/eco/5_route.odb: $(CHANNEL_KEYS)/eco.sha | $(CHANNEL_BUILD)/rou
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco ECO_EXTRACT=$(CHANNEL_BUILD)/routed.odb ECO_SPEF=$(CHANNEL_ECO_RESULTS)/eco_before.spef \
 	  RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco ECO_ROOT=$(CHANNEL_ROOT) ECO_SPEF=$(CHANNEL_ECO_RESULTS)/eco_before.spef \
-	  ECO_ODB=$(CHANNEL_BUILD)/routed.odb ECO_SDC=$(CHANNEL_ROOT)/constraints/channel/func.sdc $(CHANNEL_ECO_SETTINGS) \
+	  ECO_ODB=$(CHANNEL_BUILD)/routed.odb ECO_SDC=$(CHANNEL_ROOT)/constraints/channel/func.sdc \
+	  ECO_PRE_TCL=$(CHANNEL_ROOT)/flow/channel/eco_pre.tcl $(CHANNEL_ECO_SETTINGS) \
 	  RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(CHANNEL_ECO_RESULTS)/5_route.odb
 	mkdir -p $(@D)
