@@ -152,3 +152,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations, DRC deck clean (36 of 99 windows)
      - 5,112.7 (die 100.17 x 83.43 um)
+   * - top-final-4
+     - 46d2ead and 540275b flow, 65522db RTL, on channel-final-6's views, but laid out on the partition's stand-in abstract (second_pass.rst)
+     - GDS and a whole sign-off run: SIGNOFF FAIL, 21 pass (macros, lvs, drc from the stand-in)
+     - -68.0 (sign-off, 4 endpoints)
+     - -162.8
+     - +0.5 (sign-off)
+     - 0
+     - 0 router violations; DRC deck: 50 markers on the partitions' south edge (207 of 1,035 windows)
+     - 7,288.3 (die 440.91 x 220.59 um)

@@ -257,13 +257,15 @@ its three chains passes (6,211 shift cycles) and the floorplan check passes (17 
 The partition's signed-off result of the second pass (channel-final-5) is gone with
 the old machine; channel-final-6, which replaces it, is not signed off.
 
-top-final-4 (not finished)
---------------------------
+top-final-4 (laid out on the stand-in)
+--------------------------------------
 
 ``make top-final TOP_CPUS=0-9`` (ten threads on ten pinned cores) on channel-final-6's
 views, with the top's flow of 46d2ead and 540275b (the same as top-final-3's) and RTL
-of 65522db; the top's synthesis (08:04) was kept. Floorplan and placement 11:42 to
-11:54, the tree to 12:04, global routing to 13:25, detailed routing from 13:25.
+of 65522db; the top's synthesis ran first (08:04), while the partition was built.
+Floorplan and placement 11:42 to 11:54, the tree to 12:04, global routing to 13:25,
+detailed routing 13:25 to 15:06, final stage and GDS to 15:17. The previous session's
+record had ended at the router's third pass; the run went on to its end.
 
 .. code-block:: text
 
@@ -273,13 +275,76 @@ of 65522db; the top's synthesis (08:04) was kept. Floorplan and placement 11:42 
    [INFO RSZ-0038] Inserted 2162 buffers in 904 nets.           (after global routing; 1,886 in 789)
    setup after repair: -78.5 ps at u_channel3/scan_in[0], 4 endpoints (-56.1 ps, 2)
    [INFO RSZ-0032] Inserted 1027 hold buffers.                  (826)
-   detailed routing: 16,231, 2,067 and 1,194 violations in its first three passes (13:25 to 15:00)
+   detailed routing: 16,231, 2,067, 1,194, 15, 2, 1, 1, 0 violations (101 minutes)
+   [INFO ANT-0002] Found 0 net violations.
 
-Global routing took 81 minutes (top-final-3: 40) and the router's first three passes
-95 (top-final-3 had reached 0 violations in 60). The router had not finished when
-this record was written near the session's end (15:00), and the session's end stops
-every run: top-final-4 has no final database, GDS or sign-off run. The top's last complete whole sign-off run stays top-final-1's. Why
-this build routes slower than top-final-3 on nearly the same inputs (the partition's
-views and LEF are channel-final-6's, the rest is unchanged) is not yet read; the
-longer wire and the extra global-route iterations point at the placement, which was
-not compared.
+.. image:: pictures/top_final_4.png
+   :width: 90%
+
+The whole ``signoff run signoff/scmp_top.toml -j 8 --record`` (16:25 to 17:45, eight
+pinned cores):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+         note: compared only with scan_en = 0, u_channel*/scan_in* = 0
+         note: nothing fails under the pending row scmp_top:equiv in signoff 1.6d: remove the row if its fault is mended
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 24 pins over; worst hold10905/A 0.4017 ns (at most 0.32), hold10575/A 0.3847 ns
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.068036 ns, cmp_data[95] to u_memory_path.u_intake.beat_data[95]$_DFFE_PP_/D;
+              4 of 20544 endpoints miss, by 0.1628 ns in all
+   FAIL  lvs          5 of 7 items passed
+         fail shorts: 37 shorts: VDD to VSS, g_channel[1].u_link.link_bg_data[157] to ... and 32 more
+         fail opens: 376 of 52108 nets open: station_out_valid (u_channel0/ring_in_valid with no placed
+              shape does not reach _29085_/Y), ... and 371 more
+   OPEN  clocks       39 of 40 items passed
+         fail port_skew/func/SS/core_clk: 0.046524 ns (at most 0.0444),
+              u_memory_path.u_refetch.u_reader.queue_channel[6]$_DFFE_PP_/CLK at 0.5874, mean 0.5409; 1 of 897
+         pass slew/func/TT: 48.465 ps (at most 60)
+   FAIL  macros       18 of 19 items passed
+         fail lef/scmp_channel: 118 differences from the LEF that the layout was made with: the size,
+              the obstructions on M1, ... and 113 more
+   FAIL  ir           2 of 3 items passed
+         pass drop/VSS: 1.3923 % (at most 2.5); pass drop/VDD: 1.0003 %
+         fail pending/*: nothing fails under the pending row scmp_top:ir: remove the row
+   PASS  rtl          7 of 7 items passed
+         note: nothing fails under the pending row scmp_top:rtl in signoff 1.6d: remove the row if its fault is mended
+   PASS  gatesim      24 of 24 items passed
+   FAIL  drc          3 of 6 items passed
+         fail rule/M6.AUX.3: 47 of 'M6 may not bend' at (176.71, 132.59) in scmp_top, ... ; stock blocks have none
+         fail rule/M6.S.2: 2 at (360.85, 132.58); fail rule/V4.S.1-2-3: 1 at (155.58, 132.13)
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       0 of 1 items passed (build/signoff/scmp_channel/report.json says FAIL)
+   figures: cell_area_um2=7288.3 wire_length_um=8.4925e+05 power_mw=162.76 setup_slack_ns=-0.068036
+            hold_slack_ns=0.000476
+   SIGNOFF FAIL scmp_top (not signed off): 21 passed; failed: macros, ir, drc, lvs, levels;
+                open: slack, clocks, electrical
+
+Diagnosis:
+
+- macros, lvs and drc have one cause: the top was laid out on the stand-in abstract
+  of the partition (build/top/partition, 100.17 x 83.70 um, pins 0.144 um off the
+  abstract's), not on channel-final-6's (100.17 x 83.43 um). The flow's floorplan
+  reads its masters from the synthesis database (1_synth.odb), which the flow writes
+  at synthesis with the LEFs it finds then. The top's synthesis ran before the
+  partition had an abstract, so the stand-in went into the database and on through
+  every stage, although the floorplan's key held the real abstract. The shorts and
+  bends sit on the partitions' south edge (y = 132.05 um up), and the opens at their
+  pins. Fix (5a72cc7): the top's floorplan stage writes the synthesis database
+  again from the netlist with the abstract, and stops when no abstract exists unless
+  TOP_ALLOW_STANDIN=1 is given.
+- ir passes (1.39% on VSS, 1.00% on VDD against 2.5%): the grid's feed of the first
+  row above each SRAM and the tree's own slew buffers took the drop from top-final-1's
+  3.21%. equiv and rtl pass in a whole run for the first time, so their tool rows go
+  once a run on a correct layout reads the same.
+- The four setup misses and 22 of the 24 slew pins are one structure: hold repair
+  put chains of BUFx2 hold buffers ahead of the input buffers of cmp_data[76], [85],
+  [95] and others; the first (hold16675) drives 38 fF of wire at 316 ps of slew, and
+  the next one then takes 197 ps. Hold itself is met (+0.5 ps). The ECO round
+  (top-eco, repair of slew, then setup) is the stage built for this.
+- The port-register skew on core_clk is 2.1 ps over, on one of 897 registers;
+  clock-pin slew at TT is 48.5 ps, within 60 (top-final-1: 199.8).
+
+The figures of this run stand in runs/signoff.csv (its --record). They rest on a
+layout made on the wrong partition abstract, and are kept only as this run's record.
