@@ -152,6 +152,15 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations, DRC deck clean (36 of 99 windows)
      - 5,112.7 (die 100.17 x 83.43 um)
+   * - channel-final-7
+     - 5a72cc7 and 6c5e847 flow (synthesis with -nofsm, setup and hold in the ECO round), 65522db RTL, in a second checkout
+     - GDS, views and two whole sign-off runs (second_pass.rst): SIGNOFF PASS, 26 pass
+     - +5.0 (sign-off)
+     - 0
+     - +3.1 (sign-off)
+     - 0
+     - 0 router violations, DRC deck clean
+     - 5,125.7 (die 100.17 x 83.70 um, one row over the frozen outline)
    * - top-final-4
      - 46d2ead and 540275b flow, 65522db RTL, on channel-final-6's views, but laid out on the partition's stand-in abstract (second_pass.rst)
      - GDS and a whole sign-off run: SIGNOFF FAIL, 21 pass (macros, lvs, drc from the stand-in)

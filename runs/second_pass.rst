@@ -348,3 +348,92 @@ Diagnosis:
 
 The figures of this run stand in runs/signoff.csv (its --record). They rest on a
 layout made on the wrong partition abstract, and are kept only as this run's record.
+
+channel-final-7
+---------------
+
+The partition rebuilt from synthesis with the flow of 5a72cc7 and 6c5e847 (RTL of
+65522db), in a second checkout with its own build folder, so that the top could go on
+at the same time on channel-final-6's views:
+``make channel-abstract CHANNEL_CPUS=8-14 CHANNEL_THREADS=7`` (seven threads on seven
+pinned cores), 16:26 to 19:48. Three changes against channel-final-6, each from its
+sign-off run:
+
+- synthesis with ``-nofsm``, so that the layers' two-bit ``load_state`` stays two
+  bits (the final netlist has ``load_state[0]`` and ``[1]`` only) and the rtl check
+  can pair it;
+- the ECO round repairs setup to 5 ps and hold to 10 ps as well as slew, for the
+  -1.97 ps endpoint behind a BUFx2 of 32 loads;
+- the ECO session leaves the lane out of its setup and hold repair
+  (flow/channel/eco_pre.tcl): the repair after global routing read -122 ps at
+  lane_pixel[10] in its session of both corners, a figure that mixes the corners in
+  the forwarded clock's latency. The make was restarted once, at 18:32, after
+  detailed routing, so that the ECO stage read this file; the stages before it kept
+  their keys and were not run again.
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 1752 hold buffers.            (tree stage, 12 ps margin; channel-final-6: 1,696)
+   [INFO FLW-0963] fwd_clk delay cells HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL, worst lane slack 7.8 ps over both corners.
+   [INFO RSZ-0038] Inserted 471 buffers in 270 nets.      (after global routing; 505 in 271)
+   [INFO RSZ-0032] Inserted 90 hold buffers.
+   [INFO GRT-0018] Total wirelength: 226182 um
+   detailed routing: 12,153, 1,435, 1,067, 23, 0 violations (89 minutes)
+   [INFO FLW-0990] ECO before slow: worst setup 3.648221 ps, worst hold 24.885038 ps
+   [INFO FLW-0990] ECO before fast: worst setup 67.191727 ps, worst hold 3.060968 ps
+   [INFO FLW-0991] ECO before: 0 slew and 0 capacitance violations
+   [INFO RSZ-0051] Resized 2 instances: 1 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0046] Found 31 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 6 hold buffers.
+   [INFO FLW-0992] ECO: 6 cells added, 14 nets to route again.
+   ECO routing: 502, 476, 476, 2, 0 violations
+
+.. image:: pictures/channel_final_7.png
+   :width: 50%
+
+The first whole ``signoff run signoff/scmp_channel.toml -j 7 --record`` (20:05 to
+20:53, seven pinned cores) ran with the pending rows of channel-final-6 still listed:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed
+         fail pending/*: nothing fails under the pending row scmp_channel:slack: remove the row
+   FAIL  rtl          6 of 7 items passed
+         fail pending/*: nothing fails under the pending row scmp_channel:rtl: remove the row
+         note: not a full proof: 29 of 20182 compare points rest on 20000 random cycles
+   PASS  lvs, drc, electrical, clocks, ir, power, gatesim (24 of 24), equiv, crossings, mutants, ...
+   figures: synth_cells=28919 cell_area_um2=5125.7 wire_length_um=1.7686e+05 power_mw=7.9454
+            setup_slack_ns=0.005009 hold_slack_ns=0.00312 clock_skew_ns=0.040061
+            port_skew_ns=0.02212 clock_slew_ps=28.58 ir_drop_pct=0.40486
+   SIGNOFF FAIL scmp_channel (not signed off): 24 passed; failed: rtl, slack
+
+Both checks failed only on their stale rows: setup is +5.0 ps at SS func (-1.97 ps
+before), and the rtl check pairs every register. Hold is +3.1 ps at FF: the ECO round
+could not lift the 31 endpoints under 10 ps to its margin and added only 6 buffers.
+The two rows were removed and the whole run started again (below).
+
+The second whole run, with the two rows removed (20:56 to 21:35, seven pinned cores):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       22 of 22 items passed
+   PASS  rtl          6 of 6 items passed
+         note: not a full proof: 29 of 20182 compare points rest on 20000 random cycles
+   PASS  lvs, drc, ir, power, gatesim, equiv, crossings, coverage, bench, mutants, ...
+   SIGNOFF PASS scmp_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+                levels, goals, faults, record
+
+Its figures stand in runs/signoff.csv: setup +5.0 ps at SS func, hold +3.1 ps at FF,
+core clock insertion 261.0 ps and skew 40.1 ps, port-register skew 22.1 ps, clock-pin
+slew 28.6 ps at TT, IR drop 0.40%, 7.95 mW, 5,125.7 um2 of cells, 176,860 um of wire.
+
+One side effect was read afterwards: the partition's floorplan takes its outline from
+the synthesized area at 58% (flow/channel/floorplan.py), and the 156 cells that
+``-nofsm`` adds (28,919 against 28,763) took the die one row taller, to
+100.17 x 83.70 um, against the 100.17 x 83.43 um declared at the RTL freeze. The
+top is built on channel-final-6's views (83.43 um), so channel-final-7 is not yet the
+partition of a top build. Next: hold the partition's outline at the frozen figure in
+the flow, rebuild it, and build the top on its views.
