@@ -14,8 +14,10 @@ CHANNEL_THREADS ?= 8
 CHANNEL_CPUS ?=
 CHANNEL_PIN = $(if $(CHANNEL_CPUS),taskset -c $(CHANNEL_CPUS))
 
-# floorplan target, in percent of the core
+# floorplan target, in percent of the core, and the frozen core height in rows
+# (die 100.17 x 83.43 um since the RTL freeze)
 CHANNEL_UTILIZATION := 58
+CHANNEL_CORE_ROWS := 301
 
 # The platform sets DONT_USE_CELLS itself, so it is given on make's command line.
 # DFFHQx4 has no scan twin.
@@ -30,7 +32,7 @@ CHANNEL_ORFS = $(CHANNEL_PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # of the stage before. It is rewritten only when its content changes, so a
 # stage runs again on changed content and never on a touched date.
 CHANNEL_KEYS = $(CHANNEL_BUILD)/keys
-CHANNEL_SETTINGS = $(CHANNEL_RTL) $(CHANNEL_DONT_USE) $(CHANNEL_UTILIZATION)
+CHANNEL_SETTINGS = $(CHANNEL_RTL) $(CHANNEL_DONT_USE) $(CHANNEL_UTILIZATION) $(CHANNEL_CORE_ROWS)
 
 channel_synth_inputs = $(CHANNEL_RTL) $(CHANNEL_CONFIG) \
   $(wildcard $(CHANNEL_ROOT)/constraints/channel/*.sdc) $(CHANNEL_ROOT)/flow/common/synth.tcl
@@ -83,13 +85,13 @@ $(CHANNEL_BUILD)/synth/1_synth.odb: $(CHANNEL_KEYS)/synth.sha
 	cp $(CHANNEL_RESULTS)/synchronizers.txt $(CHANNEL_REPORTS)/synth_stat.txt $(@D)/
 	cp $(CHANNEL_RESULTS)/1_synth.odb $@
 
-# Floorplan: the die follows the synthesized area and its scan flops.
+# Floorplan: the frozen outline, checked against the synthesized area and its scan flops.
 $(CHANNEL_BUILD)/floorplan.odb: $(CHANNEL_KEYS)/floorplan.sha | $(CHANNEL_BUILD)/synth/1_synth.odb
 	$(PYTHON_EXE) $(CHANNEL_ROOT)/flow/channel/floorplan.py \
 	  --stat $(CHANNEL_BUILD)/synth/synth_stat.txt \
 	  --synchronizers $(CHANNEL_BUILD)/synth/synchronizers.txt \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  --utilization $(CHANNEL_UTILIZATION) --out $(CHANNEL_BUILD)/floorplan.txt
+	  --utilization $(CHANNEL_UTILIZATION) --rows $(CHANNEL_CORE_ROWS) --out $(CHANNEL_BUILD)/floorplan.txt
 	$(CHANNEL_ORFS) do-floorplan "DIE_AREA=$$(sed -n 1p $(CHANNEL_BUILD)/floorplan.txt)" \
 	  "CORE_AREA=$$(sed -n 2p $(CHANNEL_BUILD)/floorplan.txt)"
 	cp $(CHANNEL_RESULTS)/2_floorplan.odb $@

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
-"""Die and core of the channel partition from its synthesized area."""
+"""Die and core of the channel partition: the frozen outline, checked against the
+synthesized area and its scan flops."""
 import argparse
 import math
 import re
 import sys
 
 # The partition's width is set by the SRAM group under it at the top (about
-# 107 um wide, with a channel of at most 12 um between partitions), so the
-# height follows the area.
+# 107 um wide, with a channel of at most 12 um between partitions). The height
+# was taken from the area at the RTL freeze (301 rows, 100.17 x 83.43 um) and is
+# held there since: the top and chip integration build on that outline, and a
+# synthesis that moves the area by a few cells (channel-final-7, one row more)
+# must not move it. --rows gives the frozen height; without it the height
+# follows the area at the target utilization.
 CORE_WIDTH = 98.0
 MARGIN = 1.08
 ROW_HEIGHT = 0.27
@@ -50,6 +55,9 @@ def main():
     parser.add_argument("--synchronizers", required=True, help="synchronizer registers, left unscanned")
     parser.add_argument("--lef", required=True, help="LVT cell LEF, for the scan flop sizes")
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
+    parser.add_argument("--rows", type=int, help="frozen core height in rows")
+    parser.add_argument("--max-utilization", type=float, default=60.0,
+                        help="highest utilization in percent that the frozen outline may take")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -75,7 +83,14 @@ def main():
     # core and die, on the row and site grid
     core_area = (area + growth) / (arguments.utilization / 100.0)
     width = math.ceil(CORE_WIDTH / SITE_WIDTH) * SITE_WIDTH
-    height = math.ceil(core_area / width / ROW_HEIGHT) * ROW_HEIGHT
+    if arguments.rows:
+        height = arguments.rows * ROW_HEIGHT
+        utilization = 100 * (area + growth) / (width * height)
+        if utilization > arguments.max_utilization:
+            sys.exit(f"floorplan: {area + growth:.1f} um2 fills the frozen core of {arguments.rows} rows "
+                     f"to {utilization:.1f}%, over {arguments.max_utilization}%")
+    else:
+        height = math.ceil(core_area / width / ROW_HEIGHT) * ROW_HEIGHT
     die = (0.0, 0.0, width + 2 * MARGIN, height + 2 * MARGIN)
     core = (MARGIN, MARGIN, MARGIN + width, MARGIN + height)
     with open(arguments.out, "w") as out:
