@@ -170,3 +170,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations; DRC deck: 50 markers on the partitions' south edge (207 of 1,035 windows)
      - 7,288.3 (die 440.91 x 220.59 um)
+   * - top-final-5
+     - 5a72cc7 flow (synthesis database written again with the abstract), 65522db RTL, on channel-final-6's views, eight threads
+     - GDS; whole sign-off run cut off by a machine stop (second_pass.rst): lvs 7 of 7 passed, slack and electrical open, the rest not printed
+     - -15.5 (sign-off, 2 endpoints)
+     - not printed
+     - not printed
+     - 0
+     - 0 router violations; DRC deck not printed
+     - not printed (die 440.91 x 220.59 um)

@@ -437,3 +437,49 @@ the synthesized area at 58% (flow/channel/floorplan.py), and the 156 cells that
 top is built on channel-final-6's views (83.43 um), so channel-final-7 is not yet the
 partition of a top build. Next: hold the partition's outline at the frozen figure in
 the flow, rebuild it, and build the top on its views.
+
+top-final-5
+-----------
+
+The top rebuilt from synthesis with the flow of 5a72cc7 (the floorplan writes the
+synthesis database again with the partition's abstract) on channel-final-6's views
+(100.17 x 83.43 um), with ``TOP_CPUS=0-7 TOP_THREADS=8``, while channel-final-7 was
+built in the second checkout. Figures as the flow's logs printed them:
+
+.. code-block:: text
+
+   tree stage: 25 clock buffers for 83 loads; 7,702 hold buffers
+   global route: 937,021 um; repair 2,086 buffers in 880 nets, 1,003 hold buffers
+   setup after repair: -19.3 ps at u_channel3/scan_in[0] (1 endpoint); hold +15.0 ps
+   detailed routing: 15,584, 1,975, 1,239, 26, 5, 4, 4, 0 violations (165 minutes)
+   final stage and GDS: 22:23
+
+.. image:: pictures/top_final_5.png
+   :width: 90%
+
+Its whole ``signoff run signoff/scmp_top.toml -j 11 --record`` started at 22:23. The
+machine was shut down at about 23:00, before the run had ended, and its report, the
+databases and the logs went with it; nothing of it reached runs/signoff.csv. What the
+run had printed by then:
+
+- lock, placement, size, structure, design, crossings, grid, equiv, parasitics,
+  corners and bench passed; **lvs passed 7 of 7** (top-final-4, laid out on the
+  stand-in: 37 shorts and 376 opens), so the floorplan's rewrite of the synthesis
+  database (5a72cc7) mends the layout's partition. macros and drc had not printed.
+- slack OPEN: setup -15.5 ps at SS func on 2 endpoints, from
+  ``g_channel[2].u_signature_table.read_phase`` to ``reference_response_crc[29]``.
+  top-final-4's four input misses behind hold-buffer chains (-68.0 ps) are gone.
+- electrical OPEN: 21 pins over the 0.32 ns slew limit at SS, worst ``place8593/A``
+  at 0.5547 ns, a placement repair buffer whose net drives the scan-enable pins of
+  channel 2's signature-table ``held_data`` flops.
+- clocks, ir, power, gatesim, rtl, drc, macros, mutants and levels had not printed.
+
+The own checks started on the same final netlists at 22:23 in three lanes. The scan
+lane ended before the stop: scan flush of the partition and of the top's chains
+(748 s), the broken chain, the four-state run and its closed-gates twin, and the top's
+floorplan check and its broken twin all passed. The timing lane (flat timing, clock
+tree, lane window and their broken twins) and the power lane (standby power, SLVT
+share and their broken twins) had not ended, and their results are lost.
+
+What follows: the partition's outline is now held at the frozen figure (84d5a33), so
+channel-final-8 is built from synthesis on a new machine, and the top on its views.
