@@ -23,6 +23,8 @@ SCAN_CLOCKS = ["core_clk", "pix_clk", "ring_clk"]
 TOP_LAYER = "M6"
 SUPPLY_LAYER = "M6"
 CORE_MARGIN_UM = 1.0
+# the outline declared at the RTL freeze, which the top and chip integration build on
+FROZEN_OUTLINE_UM = (100.17, 83.43)
 
 results = []
 
@@ -126,6 +128,15 @@ def check_utilization(block, target, tolerance):
     dbu = block.getDbUnitsPerMicron()
     report("utilization at the floorplan", abs(percent - target) <= tolerance,
            f"{percent:.1f}% of a {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um core, target {target}% +/- {tolerance}")
+
+
+def check_outline(block):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    width, height = die.dx() / dbu, die.dy() / dbu
+    wanted = FROZEN_OUTLINE_UM
+    report("outline", abs(width - wanted[0]) < 0.001 and abs(height - wanted[1]) < 0.001,
+           f"{width:.3f} x {height:.3f} um, frozen {wanted[0]} x {wanted[1]} um")
 
 
 def check_keepouts(block):
@@ -318,6 +329,7 @@ def main():
     _, floorplan = load(arguments.floorplan)
     check_utilization(floorplan, arguments.utilization, arguments.tolerance)
     _, placed = load(arguments.placed)
+    check_outline(placed)
     check_keepouts(placed)
     check_pins(placed)
     check_layers(placed)

@@ -15,7 +15,7 @@ for target in check-scan-flush-channel check-scan-flush-top check-scan-flush-bro
   check-flat-timing check-flat-timing-broken check-clock-tree check-clock-tree-broken \
   check-lane-window check-lane-window-broken \
   check-standby-power check-standby-power-broken check-slvt-share check-slvt-share-broken \
-  channel-check-floorplan top-check-floorplan top-check-floorplan-broken; do
+  channel-check-floorplan channel-check-floorplan-broken top-check-floorplan top-check-floorplan-broken; do
   log=build/checks/$target.log
   start=$SECONDS
   if make --no-print-directory "$target" >"$log" 2>&1; then

@@ -65,7 +65,7 @@ $(eval $(call channel_key,final,eco))
 $(eval $(call channel_key,abstract,final))
 
 .PHONY: FORCE channel-synth channel-floorplan channel-place channel-cts channel-route \
-  channel-eco channel-final channel-abstract channel-check-floorplan
+  channel-eco channel-final channel-abstract channel-check-floorplan channel-check-floorplan-broken
 FORCE:
 
 channel-synth: $(CHANNEL_BUILD)/synth/1_synth.odb
@@ -161,6 +161,14 @@ $(CHANNEL_BUILD)/final/6_final.odb: $(CHANNEL_KEYS)/final.sha | $(CHANNEL_BUILD)
 # floorplan and scan targets of the placed partition
 channel-check-floorplan: $(CHANNEL_BUILD)/placed.odb
 	$(PYTHON_EXE) $(CHANNEL_ROOT)/scripts/check_floorplan.py --level channel
+
+# the same check on a partition one row taller, which must fail on its outline
+channel-check-floorplan-broken: $(CHANNEL_BUILD)/placed.odb
+	openroad -python -exit $(CHANNEL_ROOT)/tests/cases/channel_floorplan_broken.py $< $(CHANNEL_BUILD)/broken_placed.odb
+	! $(PYTHON_EXE) $(CHANNEL_ROOT)/scripts/check_floorplan.py --level channel \
+	  --placed $(CHANNEL_BUILD)/broken_placed.odb > $(CHANNEL_BUILD)/broken_floorplan.txt
+	cat $(CHANNEL_BUILD)/broken_floorplan.txt
+	grep -q '^FAIL outline' $(CHANNEL_BUILD)/broken_floorplan.txt
 
 # Partition views: LEF and one Liberty a corner, each corner in a session of its
 # own. CHANNEL_ABSTRACT_SOURCE picks the stage; the top is placed on views of the
