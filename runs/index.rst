@@ -179,3 +179,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations; DRC deck not printed
      - not printed (die 440.91 x 220.59 um)
+   * - channel-final-8
+     - 84d5a33 flow (the frozen outline held), 65522db RTL, from synthesis on a new machine, eleven threads
+     - GDS, views and a whole sign-off run (second_pass.rst): SIGNOFF PASS, 26 pass
+     - +8.5 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0 router violations, DRC deck clean
+     - 5,118.2 (die 100.17 x 83.43 um)

@@ -483,3 +483,60 @@ share and their broken twins) had not ended, and their results are lost.
 
 What follows: the partition's outline is now held at the frozen figure (84d5a33), so
 channel-final-8 is built from synthesis on a new machine, and the top on its views.
+
+channel-final-8
+---------------
+
+The partition rebuilt from synthesis on a new machine with the flow of 84d5a33, which
+holds its outline at the frozen 301 rows (100.17 x 83.43 um) instead of taking the
+height from the synthesized area (RTL of 65522db):
+``make channel-abstract CHANNEL_CPUS=0-10 CHANNEL_THREADS=11``, 23:19 to 00:35.
+Synthesis gave the 28,919 cells of channel-final-7; on the frozen outline they fill
+58.1% of the core (floorplan.py), against 58% on channel-final-7's taller one.
+
+.. code-block:: text
+
+   floorplan: core 98.010 x 81.270 um at 58.1%, die 100.170 x 83.430 um
+   [INFO RSZ-0032] Inserted 1653 hold buffers.            (tree stage; channel-final-7: 1,752)
+   [INFO FLW-0963] fwd_clk delay cells HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L, worst lane slack 14.0 ps over both corners.
+   [INFO GRT-0018] Total wirelength: 225921 um
+   [INFO RSZ-0038] Inserted 475 buffers in 262 nets.      (after global routing; 471 in 270)
+   [INFO RSZ-0032] Inserted 80 hold buffers.
+   detailed routing: 11,364, 1,393, 929, 23, 4, 4, 0 violations (40 minutes, eleven threads)
+   [INFO FLW-0990] ECO before slow: worst setup 1.07786 ps, worst hold 25.419792 ps
+   [INFO FLW-0990] ECO before fast: worst setup 68.304474 ps, worst hold 2.786438 ps
+   [INFO RSZ-0038] Inserted 2 buffers in 1 nets.
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0046] Found 19 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   [INFO FLW-0992] ECO: 12 cells added, 32 nets to route again.
+   ECO routing: 655, 541, 533, 5, 0 violations
+
+.. image:: pictures/channel_final_8.png
+   :width: 50%
+
+The whole ``signoff run signoff/scmp_channel.toml -j 3 --record`` (00:41 to 01:29,
+three pinned cores, while the top was built on the other twelve):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       22 of 22 items passed
+         port_skew/func/SS/core_clk: 0.022727 ns (at most 0.0444); slew/func/TT: 23.886 ps (at most 60)
+   PASS  ir           2 of 2 items passed
+         drop/VSS: 0.41543 % (at most 0.5); drop/VDD: 0.389 %
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs, drc, power, gatesim (24 of 24), equiv, crossings, coverage, bench, mutants, ...
+   figures: synth_cells=28919 die_area_um2=8357.2 cell_area_um2=5118.2 wire_length_um=1.7648e+05
+            power_mw=7.9807 setup_slack_ns=0.008463 hold_slack_ns=0.003907
+   SIGNOFF PASS scmp_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+                levels, goals, faults, record
+
+Setup +8.5 ps at SS and hold +3.9 ps at FF over every corner and mode; core clock
+arrival 250.8 ps at SS and skew 46.4 ps, port-register skew 22.7 ps, clock-pin slew
+23.9 ps at TT; IR drop 0.42%; 7.98 mW; 5,118.2 um2 of cells; 176,479 um of wire. Its
+rows stand in runs/signoff.csv. The own floorplan check passes on its placement with
+the outline read against the frozen figure (18 of 18), and its broken twin fails on
+the outline. This is the partition under top-final-6.
