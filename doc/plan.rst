@@ -460,6 +460,9 @@ The RTL is frozen at 65522db. Its last change packed the flag delay line's stage
 one array, because synthesis had written the unpacked array as a memory of two wide
 words and the equivalence with the RTL could not pair its registers. The outlines at
 the freeze are 100.17 x 83.43 um for the partition and 440.91 x 220.59 um for the top.
+The partition's flow holds its outline at these 301 rows since 84d5a33: its synthesis
+keeps state encodings since 5a72cc7 (28,919 cells, 58.1% of the frozen core), which
+had taken channel-final-7 one row taller when the height followed the area.
 A later RTL change needs a reason from a report, a design review row or a failing test,
 and is listed here with it.
 
