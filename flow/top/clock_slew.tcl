@@ -106,3 +106,62 @@ proc clock_slew_buffers {limit branch_limit reach prefix dry} {
   utl::info FLW 995 "$count clock buffers for $moved_loads loads over $limit ps."
   return $count
 }
+
+# A clock buffer at the south mouth of the gap beside each partition clock pin on
+# a west or east edge whose driver stands in another gap of the partition row.
+#
+# The partitions block M1 to M6 and M7 runs north-south, so no wire crosses a
+# partition from one gap to the next: it goes down its gap, along the rows south
+# of the partitions and up the other gap. The tree builder and the placement
+# estimate take the straight line. In top-final-6's first start the ring_clk
+# leaf clkbuf_leaf_0_ring_clk stood in the gap between u_channel1 and
+# u_channel2 and drove the ring_clk pins of u_channel1 and u_channel3, 115 um
+# away on either side: at FF its wire to u_channel3/ring_clk read 88.7 ps and
+# 267 ps of slew at the placement estimate, and 254.7 ps and 767 ps with global
+# routing, so that the ring's data from u_channel2 into u_channel3 went from
+# +50.9 ps of hold to -107.7 ps, and hold repair after global routing stalled
+# on 1,080 endpoints. With the buffer at the gap's mouth the long wire runs where
+# the estimate assumes it does, and the repair after the tree sees the
+# partitions' clock arrivals as routing will give them. A driver below the
+# partition row, or in the pin's own gap, already reaches the pin that way.
+# Returns the number of buffers.
+proc partition_clock_buffers {prefix} {
+  set block [ord::get_db_block]
+  set clock_buffer BUFx12f_ASAP7_75t_L
+  set gap_half 4000
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] ne "scmp_channel"} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$iterm getAvgXY] found px py
+      if {$px - [$box xMin] < 1000} {
+        set gap_x [expr {[$box xMin] - $gap_half}]
+      } elseif {[$box xMax] - $px < 1000} {
+        set gap_x [expr {[$box xMax] + $gap_half}]
+      } else {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      if {$dy < [$box yMin] || abs($dx - $gap_x) <= 2 * $gap_half} continue
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set x [expr {$gap_x / 1000.0}]
+      set y [expr {([$box yMin] - 3000) / 1000.0}]
+      insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins [get_pins $pin_name] \
+        -buffer_cell $clock_buffer -location [list $x $y] -buffer_name ${prefix}buf_$count \
+        -net_name ${prefix}net_$count
+      [$iterm getNet] setSigType CLOCK
+      utl::info FLW 996 [format "Partition clock pin %s: driver %s at %.1f %.1f, buffer at the gap's mouth %.1f %.1f." \
+        $pin_name [[$driver getInst] getName] [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] $x $y]
+      incr count
+    }
+  }
+  utl::info FLW 997 "$count partition clock pins buffered at their gaps' mouths."
+  return $count
+}

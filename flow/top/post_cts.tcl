@@ -80,13 +80,15 @@ source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 # the reordered chains and moved pins need fresh estimates
 estimate_parasitics -placement
 
-# Clock buffers at far clock loads (flow/top/clock_slew.tcl), ahead of repair.
+# Clock buffers at partition clock pins across the partition row, and at far
+# clock loads (flow/top/clock_slew.tcl), ahead of repair.
 # Sign-off holds clock pins to 60 ps at TT. At this stage the estimate read the
 # clock nets' slew within 3% of sign-off's extraction at the median (top-final-1,
 # 1,160 clock nets), but 88 ps where the extraction read 202, so the loads get a
 # buffer from 50 ps at the slow corner, and tree buffers from 100 ps.
 source $::env(PROJECT_ROOT)/flow/top/clock_slew.tcl
-if {[clock_slew_buffers 50 100 25 clkslew_ 0] > 0} {
+set buffered [partition_clock_buffers clkgap_]
+if {[clock_slew_buffers 50 100 25 clkslew_ 0] + $buffered > 0} {
   estimate_parasitics -placement
 }
 repair_timing_helper
