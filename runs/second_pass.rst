@@ -540,3 +540,60 @@ arrival 250.8 ps at SS and skew 46.4 ps, port-register skew 22.7 ps, clock-pin s
 rows stand in runs/signoff.csv. The own floorplan check passes on its placement with
 the outline read against the frozen figure (18 of 18), and its broken twin fails on
 the outline. This is the partition under top-final-6.
+
+top-final-6
+-----------
+
+The top rebuilt from synthesis on channel-final-8's views (flow of 84d5a33, RTL of
+65522db), ``make top-final TOP_CPUS=0-11 TOP_THREADS=12``, from 00:41.
+
+First start, stopped in global routing. The tree stage took 28 clock buffers for
+118 loads and 5,163 hold buffers. After global routing, repair_design took
+1,390 s (2,174 buffers in 930 nets), and hold repair then found 1,080
+endpoints, the worst ``u_channel3/ring_in_sop`` at -105.9 ps, and moved it by
+0.4 ps in its first 20 rounds (22 buffers, about 15 minutes). The run was stopped
+at 01:49. A probe in a session of its own with only the fast corner loaded, on the
+tree stage's database (not committed; its reports were read):
+
+.. code-block:: text
+
+   placement estimate:  clkbuf_leaf_0_ring_clk/Y -> u_channel3/ring_clk  slew 267.4 ps, wire 88.7 ps;  hold +50.9 ps
+   global routing:      clkbuf_leaf_0_ring_clk/Y -> u_channel3/ring_clk  slew 766.8 ps, wire 254.7 ps; hold -107.7 ps
+   u_channel1/ring_clk net clknet_leaf_0_ring_clk driver clkbuf_leaf_0_ring_clk at 217.5 163.6, pin at 116.4 179.3
+   u_channel3/ring_clk net clknet_leaf_0_ring_clk driver clkbuf_leaf_0_ring_clk at 217.5 163.6, pin at 332.8 179.3
+
+Diagnosis: the tree builder put one ring_clk leaf in the gap between u_channel1 and
+u_channel2 and gave it the ring_clk pins of u_channel1 and u_channel3, which sit on
+the partitions' west edges, 115 um away on either side. The partitions block M1 to
+M6, and M7 runs north-south, so no wire can cross a partition: the route goes down
+the gap, along the rows south of the partition row and up the other gap, while the
+tree builder and the placement estimate take the straight line. u_channel3's clock
+then came 166 ps later than the tree had balanced it for, against u_channel2's,
+whose pin the same leaf reaches through two delay buffers in its own gap, and the
+ring's data from u_channel2 into u_channel3 missed hold by about 108 ps.
+
+Fix (2cdd0dd): the tree stage puts a clock buffer at the south mouth of the gap
+beside each partition clock pin whose driver stands in another gap
+(flow/top/clock_slew.tcl, partition_clock_buffers), ahead of the repair after the
+tree, so that the long wire runs where the estimate assumes it does. On the same
+database the probe then read the ring's hold at +110.8 ps into u_channel2 and
++41.2 ps into u_channel3 at the placement estimate.
+
+Second start, from the tree stage (01:50):
+
+.. code-block:: text
+
+   [INFO FLW-0996] Partition clock pin u_channel1/ring_clk: driver clkbuf_leaf_0_ring_clk at 218.7 163.8, buffer at the gap's mouth 112.2 129.3.
+   [INFO FLW-0996] Partition clock pin u_channel3/ring_clk: driver clkbuf_leaf_0_ring_clk at 218.7 163.8, buffer at the gap's mouth 328.6 129.3.
+   [INFO FLW-0995] 30 clock buffers for 120 loads over 50 ps.
+   [INFO RSZ-0032] Inserted 5163 hold buffers.
+   [INFO GRT-0018] Total wirelength: 938440 um
+   [INFO RSZ-0038] Inserted 2119 buffers in 899 nets.      (1,253 s)
+   [INFO RSZ-0046] Found 867 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 868 hold buffers.               (547 s for setup and hold)
+   global route: worst setup +6.85 ps (margin 15), hold +15.0 ps; 37 minutes
+
+Global routing took 37 minutes, against 80 in top-final-5, and its hold repair no
+longer stalls. The slew step also put a buffer ahead of each of the two new gap
+buffers, at the same place (two of its 30): harmless, but a buffer's delay that
+the next flow change can leave out.
