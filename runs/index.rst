@@ -188,3 +188,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations, DRC deck clean
      - 5,118.2 (die 100.17 x 83.43 um)
+   * - top-final-6
+     - 84d5a33 flow with the gap buffers at the partitions' clock pins (2cdd0dd), 65522db RTL, on channel-final-8's views, twelve threads
+     - GDS and a whole sign-off run (second_pass.rst): SIGNOFF FAIL, 25 pass (levels only on its stale row; slack, clocks, electrical open)
+     - +0.4 (sign-off)
+     - 0
+     - -6.2 (sign-off, 3 endpoints at FF)
+     - 0
+     - 0 router violations; DRC deck clean (207 of 1,035 windows)
+     - 7,250.9 (die 440.91 x 220.59 um)

@@ -597,3 +597,84 @@ Global routing took 37 minutes, against 80 in top-final-5, and its hold repair n
 longer stalls. The slew step also put a buffer ahead of each of the two new gap
 buffers, at the same place (two of its 30): harmless, but a buffer's delay that
 the next flow change can leave out.
+
+.. code-block:: text
+
+   detailed routing: 15,784, 1,921, 1,404, 37, 2, 2, 0 violations (52 minutes, twelve threads)
+   [INFO ANT-0002] Found 0 net violations.
+   final stage (flow's own report): worst setup +0.44 ps, 18 slew violations, worst place8252/A 547.55 ps
+   final stage and GDS: 03:30
+
+.. image:: pictures/top_final_6.png
+   :width: 90%
+
+The whole ``signoff run signoff/scmp_top.toml -j 10 --record`` (03:40 to 04:21, ten
+pinned cores), with the partition's report of channel-final-8 (SIGNOFF PASS):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed         (0 shorts, 0 of 51540 nets open)
+   PASS  drc          3 of 3 items passed         (258 rules on 207 of 1,035 windows)
+   PASS  macros       19 of 19 items passed       (lef/scmp_channel: 0 differences from the LEF that the layout was made with)
+   PASS  ir           2 of 2 items passed         (drop/VSS 1.5217 %, drop/VDD 1.2353 %, at most 2.5)
+   PASS  equiv, rtl, gatesim (24 of 24), power (162.6 mW), crossings, routing, grid, mutants, bench, ...
+   OPEN  slack        40 of 42 items passed
+         pass setup/func/SS: 0.000444 ns, u_memory_path.u_writer.check_pending[0] to u_memory_path.u_writer.axi_wdata[91]
+         fail hold/func/FF: -0.006221 ns, scan_in[4] to u_memory_path.u_intake.u_crc.data_term[18]$_DFF_P_/SI;
+              3 of 20160 endpoints miss, by 0.009051 ns in all (shift/FF the same)
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 18 pins over; worst place8252/A 0.5475 ns (at most 0.32),
+              g_channel[0].u_link.link_bg_data[7]$_DFFE_PP_/SE 0.3274 ns; TT and FF: 1 pin (place8252/A)
+   OPEN  clocks       35 of 40 items passed
+         fail port_skew/func/SS/core_clk: 0.088026 ns (at most 0.0444), u_memory_path.u_refetch.u_reader.beat_data[236]
+              at 0.6221, mean 0.5341; 68 of 897 port registers over (TT 67, FF 67)
+         fail slew/func/TT: 107.63 ps (at most 60), u_memory_path.g_channel[2].u_signature_table.pending_tile[1]/CLK;
+              16 of 8475 pins over
+   FAIL  levels       1 of 2 items passed
+         pass scmp_channel: build/signoff/scmp_channel/report.json says PASS
+         fail pending/*: nothing fails under the pending row scmp_top:levels: remove the row
+   figures: synth_cells=34828 cell_area_um2=7250.9 wire_length_um=8.5029e+05 power_mw=162.63
+            setup_slack_ns=0.000444 hold_slack_ns=-0.006221
+   SIGNOFF FAIL scmp_top (not signed off): 25 passed; failed: levels; open: slack, clocks, electrical
+
+It is the top's first whole run on a correct layout since top-final-1: lvs, drc and
+macros pass on the partition's real abstract, setup is met at every corner and mode
+(+0.4 ps; top-final-4: -68.0 ps, top-final-5: -15.5 ps), and levels fails only on its
+stale row, since the partition under it is signed off. Its figures stand in
+runs/signoff.csv. What stays open, each a pending row:
+
+- hold -6.2 ps at FF on the scan input of chain 4 into the intake's first CRC term
+  (an input port path) and two others;
+- 18 slew pins: place8252/A at 0.5475 ns, a BUFx3 whose net runs 241 um to the
+  write-data pin wd_in[67] of two prefetch SRAMs (g_channel[1] and [2]) and on to
+  place8252, at y = 59.6 um along the SRAMs' pin edge; and 17 scan-enable pins of
+  channel 0's link registers just over 0.32 ns;
+- the core clock's port-register skew (88 ps against 44.4, 68 registers, the
+  re-fetch reader's beat_data the latest) and 16 clock pins over 60 ps at TT (the
+  signature tables' registers): both worse than top-final-4's 46.5 ps and 48.5 ps.
+
+The top's ECO round (``make top-eco``) was started on this database at 03:48 on four
+cores: on its own extraction it read setup +0.44 ps (SS) and hold -1.50 ps (FF), 18
+slew pins, and added 43 buffers in 28 nets for slew, resized 3 cells for setup and
+put 3 hold buffers in (46 cells, 80 nets to route again). It was stopped in its
+routing at 04:15 with the machine's memory at 41 of 47 GB (the router at 26.7 GB
+beside the sign-off run and the own checks), so that the sign-off run could end;
+no database of it is kept.
+
+The own checks on top-final-6 and channel-final-8 (final netlists, started 03:40 in
+three lanes):
+
+- scan flush of the partition and of the top's chains, the broken chain, the
+  four-state run and its closed-gates twin, both floorplan checks and their broken
+  twins: pass;
+- flat timing: fails. Setup passes flat at every corner and mode (+0.4 ps at the
+  top, +5.4 to +8.5 ps in the partitions); hold at FF is -14.6 ps flat at the top
+  (scan_in[4] into the intake's data_term[18], as sign-off's -6.2 ps; -6.9 ps for
+  the top alone on the partition's views) and +3.9 ps in the partitions. Its broken
+  twin fails as it should;
+- flat clock tree: fails. Core clock 665.5 ps of insertion at SS (limit 600) and
+  158.0 ps of skew (limit 100; the re-fetch reader's decoder registers latest at
+  665.5 ps, u_channel1's tile CRC registers earliest at 507.5 ps), 112.0 ps of skew
+  at FF; pixel clocks 0 and 1 over the skew limit (108.4 and 124.6 ps at SS, the
+  pixel reset synchronizers latest at 353 and 369 ps against the lanes' 245 ps);
+  pixel clocks 2 and 3 pass.
