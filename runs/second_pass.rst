@@ -677,4 +677,9 @@ three lanes):
   665.5 ps, u_channel1's tile CRC registers earliest at 507.5 ps), 112.0 ps of skew
   at FF; pixel clocks 0 and 1 over the skew limit (108.4 and 124.6 ps at SS, the
   pixel reset synchronizers latest at 353 and 369 ps against the lanes' 245 ps);
-  pixel clocks 2 and 3 pass.
+  pixel clocks 2 and 3 pass. Its broken twin fails as it should;
+- flat lane window: passes, -43.0 to +39.3 ps at SS and -26.8 to +20.3 ps at FF
+  (limit 75);
+- standby power: passes, 2.0878 mW of standard-cell power in standby against
+  48.4943 mW in the workload, 0.0431 (limit 0.15); SLVT share: passes, 6.47% of
+  cells (limit 25%); both broken twins fail as they should.
