@@ -658,8 +658,15 @@ cores: on its own extraction it read setup +0.44 ps (SS) and hold -1.50 ps (FF),
 slew pins, and added 43 buffers in 28 nets for slew, resized 3 cells for setup and
 put 3 hold buffers in (46 cells, 80 nets to route again). It was stopped in its
 routing at 04:15 with the machine's memory at 41 of 47 GB (the router at 26.7 GB
-beside the sign-off run and the own checks), so that the sign-off run could end;
-no database of it is kept.
+beside the sign-off run and the own checks), so that the sign-off run could end.
+It was started again at 04:23 on eleven cores, with the same repair, and its
+detailed routing did not converge: 1,431, 890, 2,321 and 1,780 violations in its
+first four passes (about 20 minutes a pass), the last mostly metal spacing on M2
+(1,200) and M1 (496), with 6 shorts. It was stopped at 05:41, and no database of it
+is kept; top-final-6 stays the top's final database. top-final-2's ECO routing had
+also ended on spacing misses against the rails (703, at clock nets carrying the
+tree's non-default rule) and on shorts in the SRAM pin channels; which nets these
+are in this run is not yet read.
 
 The own checks on top-final-6 and channel-final-8 (final netlists, started 03:40 in
 three lanes):
