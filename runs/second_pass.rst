@@ -668,6 +668,17 @@ also ended on spacing misses against the rails (703, at clock nets carrying the
 tree's non-default rule) and on shorts in the SRAM pin channels; which nets these
 are in this run is not yet read.
 
+A read of the port-register skew on the final database (a probe session with the
+slow corner only and the flow's SPEF, not committed): the capture clock of
+``u_memory_path.u_refetch.u_reader.beat_data[236]`` runs from
+``clkbuf_4_13__f_shared_clock_regs`` through ``clkslew_buf_139800``, a BUFx12f that
+the tree stage's slew step put in for nine far leaf buffers, at 77.8 ps (23.1 fF),
+and then ``clkbuf_leaf_86_shared_clock_regs``; the register's clock arrives at
+578.8 ps at SS, against the port registers' mean of 534 ps. The slew step thus
+trades the clock-pin slew of that branch (top-final-1: 170 ps at those leaf
+buffers) for 78 ps of delay on it, and the port registers under it miss the skew
+limit. The tree stage's slew step is where the next pass starts on the clocks row.
+
 The own checks on top-final-6 and channel-final-8 (final netlists, started 03:40 in
 three lanes):
 
