@@ -1,5 +1,5 @@
 Second full pass: partition ECO in the chain, top rebuilt from its floorplan
-===========================================================================
+============================================================================
 
 This pass takes what the ECO trials of the first pass (runs/eco.rst) found into the
 flows of both levels: the partition's slew repair on its own extraction becomes a
