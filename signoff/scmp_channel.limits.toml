@@ -68,3 +68,8 @@ name = ["ring_clk*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# outline frozen at RTL freeze, 100.17 x 83.43 um (58% utilization on M1-M6)
+[[goal]]
+figure = "die_area_um2"
+max = 8360

@@ -118,7 +118,12 @@ fakeram7_256x256 = 6.0
 fakeram_256x128 = 3.5
 fakeram_256x64 = 2.0
 
-# compositor stream capacity, four 4K60 channels need 1,782
+# compositor stream capacity, four 4K60 channels need 1,769
 [[goal]]
 figure = "bench_stream_pixels_per_kcycle"
 min = 1900
+
+# outline frozen at RTL freeze, 440.91 x 220.59 um (about twice as wide as tall)
+[[goal]]
+figure = "die_area_um2"
+max = 97270
