@@ -30,6 +30,7 @@ BAND_DENSITY = 0.40     # top's own cells over the band
 PIN_CHANNEL_DENSITY = 0.50
 HOLD_BUFFERS_PER_INPUT = 5
 NORTH_STRIP_ROWS = 14   # lane and forwarded-clock buffers, pixel gates and resets
+CORE_GATE = "ICGx4_ASAP7_75t_L"   # root gates of the core clock
 PORTS_PER_UM = 4.0      # south edge, on M5 and M7 together
 
 SRAM_ROLES = {
@@ -368,13 +369,19 @@ def plan(odb_path, out_dir):
     # buffer when one of its pins is on a dont_touch cell. So the enable and the test
     # enable of each gate first get a buffer of their own, placed beside the gate with
     # it, and those two short nets are held as well.
+    # The core gates drive the trunks to the partitions, the latest branches of the
+    # core clock (top-final-6: ICGx2 at 47.7 ps with a 101 ps output slew at SS), so
+    # they are taken a size up to ICGx4.
     lines = ["# written by flow/top/floorplan.py from the synthesized netlist", "",
-             "proc hold_root_gate {name} {",
+             "proc hold_root_gate {name {master {}}} {",
+             "  set gate [[ord::get_db_block] findInst $name]",
+             "  if {$master ne {}} {",
+             "    $gate swapMaster [[ord::get_db] findMaster $master]",
+             "  }",
              "  foreach {pin kind} {ENA enable SE test_enable} {",
              "    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/$pin] \\",
              "      -buffer_name root_gate_${kind}_buffer -net_name root_gate_$kind",
              "  }",
-             "  set gate [[ord::get_db_block] findInst $name]",
              "  [[$gate findITerm ENA] getNet] setDoNotTouch 1",
              "  [[$gate findITerm SE] getNet] setDoNotTouch 1",
              "  $gate setDoNotTouch 1",
@@ -382,7 +389,8 @@ def plan(odb_path, out_dir):
              "# root clock gates stay LVT"]
     for port in sorted(root_gates):
         for inst in sorted(root_gates[port], key=lambda inst: inst.getName()):
-            lines.append(f"hold_root_gate {{{inst.getName()}}}")
+            size_up = f" {CORE_GATE}" if port == "core_clk" else ""
+            lines.append(f"hold_root_gate {{{inst.getName()}}}{size_up}")
     (out / "root_gates.tcl").write_text("\n".join(lines) + "\n")
 
     lines = ["# written by flow/top/floorplan.py from the synthesized netlist", "",
@@ -408,7 +416,7 @@ def plan(odb_path, out_dir):
              "  utl::error FLW 943 \"No row at y $y um for $name.\"",
              "}", "",
              "# core gates in the band's centre, north of the core_clk pin"]
-    gate_width = size(db.findMaster("ICGx2_ASAP7_75t_L"))[0]
+    gate_width = size(db.findMaster(CORE_GATE))[0]
     gates = sorted(root_gates["core_clk"], key=lambda inst: inst.getName())
     x = CORE_MARGIN + snap_down(die_width / 2 - len(gates) * (gate_width + 1.0) / 2 - CORE_MARGIN, SITE)
     y = CORE_MARGIN + snap_up(sram_height + ROWS_HALO + 2 * ROW, ROW)
@@ -416,6 +424,7 @@ def plan(odb_path, out_dir):
         lines.append(f"place_on_row {{{inst.getName()}}} {x:.3f} {y:.3f}")
         x = CORE_MARGIN + snap_up(x + gate_width + 1.0 - CORE_MARGIN, SITE)
     lines += ["", "# pixel gates in the strip, under their pix_clk pins"]
+    gate_width = size(db.findMaster("ICGx2_ASAP7_75t_L"))[0]
     for channel in range(4):
         for inst in root_gates.get(f"pix_clk{channel}", []):
             x = CORE_MARGIN + snap_down(part_x[channel] + term_x("pix_clk") - gate_width / 2 - CORE_MARGIN, SITE)

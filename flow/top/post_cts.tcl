@@ -45,9 +45,6 @@ dict for {name root} $::sram_clock_nets {
 }
 utl::info FLW 972 "[dict size $::sram_clock_nets] SRAM clock pins on register leaves."
 
-foreach name $::held_gates {
-  [$block findInst $name] setDoNotTouch 1
-}
 
 # Port budgets count from the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -85,12 +82,36 @@ estimate_parasitics -placement
 # Sign-off holds clock pins to 60 ps at TT. At this stage the estimate read the
 # clock nets' slew within 3% of sign-off's extraction at the median (top-final-1,
 # 1,160 clock nets), but 88 ps where the extraction read 202, so the loads get a
-# buffer from 50 ps at the slow corner, and tree buffers from 100 ps.
+# buffer from 50 ps at the slow corner. Tree buffers are left to the tree's own
+# levels (a limit of 1 ns): on top-final-6 one added below
+# clkbuf_4_13__f_shared_clock_regs put 77.8 ps on that branch alone.
 source $::env(PROJECT_ROOT)/flow/top/clock_slew.tcl
 set buffered [partition_clock_buffers clkgap_]
-if {[clock_slew_buffers 50 100 25 clkslew_ 0] + $buffered > 0} {
+if {[clock_slew_buffers 50 1000 25 clkslew_ 0] + $buffered > 0} {
   estimate_parasitics -placement
 }
+
+# core clock balanced over the flat sinks (flow/top/clock_balance.tcl)
+source $::env(PROJECT_ROOT)/flow/top/clock_balance.tcl
+foreach path $::env(SLOW_LIB_FILES) {
+  if {[string match *scmp_channel_slow.lib $path]} {
+    clock_balance::read_partition_view $path
+  }
+}
+set heads [clock_balance::remove_chains delaybuf_*_core_clk]
+clock_balance::balance $heads BUFx24_ASAP7_75t_L 25 12
+foreach name $::held_gates {
+  [$block findInst $name] setDoNotTouch 1
+}
+
+# Long data wires are buffered here, ahead of routing. On top-final-6 a BUFx3
+# drove 241 um along the pin edge of two prefetch SRAMs (wd_in[67], 0.5475 ns at
+# SS, limit 0.32), and channel 0's link registers got scan_en at up to 0.327 ns;
+# repair at global routing had left both on wires that routing then lengthened.
+# A wire of at most 100 um keeps a BUFx4's slew near 0.15 ns at SS, so the scan
+# enable becomes a tree by region and the SRAM data nets get a buffer near the
+# pin edge.
+repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 repair_timing_helper
 detailed_placement
 check_placement -verbose

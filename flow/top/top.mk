@@ -7,9 +7,9 @@ TOP_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/base
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
-# ten threads on ten pinned cores by default
-TOP_THREADS ?= 10
-TOP_CPUS ?= 0-9
+# twelve threads on twelve pinned cores by default; the stage keys hold the count
+TOP_THREADS ?= 12
+TOP_CPUS ?= 0-11
 TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 
 # The platform sets DONT_USE_CELLS itself, so it is given here on the command line.
@@ -31,7 +31,7 @@ TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_SOURCES)/*.sv))
 TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/top/*.sdc))
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py keepouts.tcl pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl $(wildcard $(TOP_ROOT)/build/channel/abstract/scmp_channel.lef)
-TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl top/clock_slew.tcl common/scan_reorder.tcl common/scan_chains.tcl \
+TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl top/clock_slew.tcl top/clock_balance.tcl common/scan_reorder.tcl common/scan_chains.tcl \
   common/supply_connect.tcl)
 
 # Stage keys
@@ -129,11 +129,12 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 # (top-final-2, runs/eco.rst) also moved clock cells; the tree stage now buffers
 # slow clock loads itself (flow/top/clock_slew.tcl) and the grid feeds the first
 # row above each SRAM (flow/top/pdn.tcl), so this round only repairs: slew with a
-# tenth of margin, then setup and hold with 5 ps.
+# tenth of margin, then setup and hold with 5 ps. It is a stage of the top's chain:
+# the final database comes from it unless TOP_FINAL_SOURCE=route.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
 TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute_pins.txt)
-TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HALO_UM=1.0 \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_CHANNEL_VIEWS),$(TOP_ECO_SETTINGS))
@@ -152,9 +153,9 @@ $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
 	cp $(TOP_ECO_RESULTS)/5_route.odb $@
 
 # Final database, as sign-off reads it: the flow's final stage with the
-# partition's layout merged, on the routed top (TOP_FINAL_SOURCE = route) or on
-# the ECO round's database (eco).
-TOP_FINAL_SOURCE ?= route
+# partition's layout merged, on the ECO round's database (TOP_FINAL_SOURCE = eco)
+# or on the routed top (route).
+TOP_FINAL_SOURCE ?= eco
 top_final_odb = $(if $(filter eco,$(TOP_FINAL_SOURCE)),$(TOP_BUILD)/eco/5_route.odb,$(TOP_BUILD)/route/5_route.odb)
 top_final_variant = $(if $(filter eco,$(TOP_FINAL_SOURCE)),eco,base)
 top_final_results = $(TOP_BUILD)/orfs/results/asap7/scmp_top/$(top_final_variant)
