@@ -134,7 +134,7 @@ $(CHANNEL_BUILD)/routed.odb: $(CHANNEL_KEYS)/route.sha | $(CHANNEL_BUILD)/cts.od
 # channel-final-6 missed setup by 1.97 ps on one endpoint behind a BUFx2 of 32
 # loads, and its hold, repaired to 12 ps before routing, read +3.6 ps routed.
 CHANNEL_ECO_RESULTS = $(CHANNEL_BUILD)/orfs/results/asap7/scmp_channel/eco
-CHANNEL_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10 ECO_HALO_UM=1.0
+CHANNEL_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=10
 channel_eco_settings = $(CHANNEL_ECO_SETTINGS)
 $(CHANNEL_BUILD)/eco/5_route.odb: $(CHANNEL_KEYS)/eco.sha | $(CHANNEL_BUILD)/routed.odb
 	mkdir -p $(CHANNEL_ECO_RESULTS)

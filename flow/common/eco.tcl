@@ -152,97 +152,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets around the new, resized and moved cells go too. On top-final-6 the round
-# routed only its 80 changed nets: the router stopped twice with DRT-1231 on
-# untouched neighbours whose pin access the new cells had taken, and each restart
-# began again at 1,431 to 2,321 violations, most of them M1 and M2 spacing between
-# the new cells' pins and wires that ran over the space where fill had been.
-# Every net with a pin on a cell within ECO_HALO_UM of a changed cell, or with a
-# wire or via on M1 to M3 over a changed cell, is routed again.
-set dbu [$block getDbUnitsPerMicron]
-set halo [expr {round($::env(ECO_HALO_UM) * $dbu)}]
-set bin [expr {5 * $dbu}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)]} {
-    lassign $before($name) master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-array set bins {}
-foreach box $changed_boxes {
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      lappend bins($bx,$by) $box
+# ECO_REROUTE = all takes the wires of every net off, so that the router starts
+# from the guides as the routing stage did. On top-final-6 the round routed only
+# its 80 changed nets: the router stopped twice with DRT-1231 on untouched
+# neighbours whose pin access the new cells had taken, and each restart began
+# again at 1,431 to 2,321 violations, most of them M1 and M2 spacing. A trial
+# that also took off the nets beside the changed cells (959 in the partition, 3,232
+# at the top) kept 166 M1 and 322 M2 spacing violations through its passes, as
+# the rest of the routing stood fixed around them.
+if {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
+  utl::info FLW 988 "ECO: the wires of $rerouted more nets are taken off; the router starts from the guides."
 }
-proc eco_overlaps {x0 y0 x1 y1} {
-  upvar bins bins bin bin
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![info exists bins($bx,$by)]} continue
-      foreach box $bins($bx,$by) {
-        lassign $box a0 b0 a1 b1
-        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set nearby {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![eco_overlaps [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nearby [$net getName] 1
-    }
-  }
-}
-set low_layers {M1 V1 M2 V2 M3}
-set paths [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $nearby [$net getName]]} continue
-  $paths begin $wire
-  set hit 0
-  while {!$hit && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set layer [$path_shape cget -layer]
-      if {$layer eq "NULL" || [$layer getName] ni $low_layers} continue
-      if {[eco_overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set hit 1
-        break
-      }
-    }
-  }
-  if {$hit} {
-    dict set nearby [$net getName] 1
-  }
-}
-set neighbours 0
-foreach name [dict keys $nearby] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr neighbours
-  }
-}
-utl::info FLW 988 "ECO: [llength $changed_boxes] cells changed; $neighbours more nets beside them to route again."
 utl::info FLW 992 "ECO: $added cells added, $changed nets to route again."
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
