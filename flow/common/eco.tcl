@@ -151,27 +151,6 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-
-# ECO_REROUTE = all takes the wires of every net off, so that the router starts
-# from the guides as the routing stage did. On top-final-6 the round routed only
-# its 80 changed nets: the router stopped twice with DRT-1231 on untouched
-# neighbours whose pin access the new cells had taken, and each restart began
-# again at 1,431 to 2,321 violations, most of them M1 and M2 spacing. A trial
-# that also took off the nets beside the changed cells (959 in the partition, 3,232
-# at the top) kept 166 M1 and 322 M2 spacing violations through its passes, as
-# the rest of the routing stood fixed around them.
-if {[env_var_exists_and_non_empty ECO_REROUTE] && $::env(ECO_REROUTE) eq "all"} {
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  utl::info FLW 988 "ECO: the wires of $rerouted more nets are taken off; the router starts from the guides."
-}
 utl::info FLW 992 "ECO: $added cells added, $changed nets to route again."
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 

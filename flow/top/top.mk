@@ -133,8 +133,9 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 # the final database comes from it unless TOP_FINAL_SOURCE=route.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
-TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute_pins.txt)
-TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_REROUTE=all \
+TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute.tcl top/eco_reroute_pins.txt)
+TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_reroute.tcl \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_CHANNEL_VIEWS),$(TOP_ECO_SETTINGS))
