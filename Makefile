@@ -9,6 +9,7 @@ all: views
 
 include flow/channel/channel.mk
 include flow/top/top.mk
+include flow/views.mk
 
 # the project's own checks of what sign-off does not measure
 include $(sort $(wildcard scripts/*.mk))
@@ -33,12 +34,14 @@ bench:
 ci test:
 	bash scripts/ci.sh
 
-# full sign-off of both levels, partition first, then the project's own checks
-signoff: signoff-channel signoff-top
-	$(MAKE) own-checks
+# Whole sign-off of both levels from the committed files (scripts/signoff_all.sh):
+# the partition's flow, its sign-off beside the top's flow, then the top's
+# sign-off beside the own checks; wall times in build/signoff_all/wall_times.txt.
+signoff:
+	bash scripts/signoff_all.sh
 
 own-checks:
-	bash scripts/own_checks.sh
+	bash scripts/own_checks.sh --lanes
 
 signoff-channel: channel-abstract
 	$(SIGNOFF) run signoff/scmp_channel.toml
