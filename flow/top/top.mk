@@ -129,12 +129,14 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 # (top-final-2, runs/eco.rst) also moved clock cells; the tree stage now buffers
 # slow clock loads itself (flow/top/clock_slew.tcl) and the grid feeds the first
 # row above each SRAM (flow/top/pdn.tcl), so this round only repairs: slew with a
-# tenth of margin, then setup and hold with 5 ps. It is a stage of the top's chain:
-# the final database comes from it unless TOP_FINAL_SOURCE=route.
+# tenth of margin, then setup and hold with 10 ps, since it routes every net again
+# (flow/top/eco_reroute.tcl) and the slack moves with the new wires. It is a
+# stage of the top's chain: the final database comes from it unless
+# TOP_FINAL_SOURCE=route.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
 TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute.tcl top/eco_reroute_pins.txt)
-TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
 	ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_reroute.tcl \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE

@@ -1,0 +1,125 @@
+Third pass: the top's clock tree over the flat sinks, and an ECO that reroutes
+=============================================================================
+
+This pass works on the top's misses of top-final-6 (runs/second_pass.rst) class by
+class: the core clock's flat insertion and skew and its port-register skew, the skew of
+pixel clocks 0 and 1, hold at the scan input of chain 4, slew on an SRAM data net and on
+channel 0's scan enable, and an ECO round whose routing did not converge. The partition
+stays channel-final-8. Times are of 2026-12-24, on this machine's fifteen cores.
+
+Core clock: where the insertion went
+------------------------------------
+
+A probe on top-final-6's final database (slow corner, the flow's SPEF, not committed)
+read the clock paths of the latest top register and of the partitions' clock pins:
+
+.. code-block:: text
+
+   core_clk (in)                                   20.9
+   clkbuf_0_core_clk, clkbuf_1_1__f_core_clk       104.0
+   delaybuf_72, _73, _71                           181.0   three delay buffers
+   u_shared_gate GCLK (ICGx2)                      227.1
+   delaybuf_68, _69, _70, clkbuf_regs_1            347.3   three more
+   H-tree, clkbuf_4_13__f_shared_clock_regs        526.8
+   clkslew_buf_139800 (BUFx12f, slew step)         618.2   +91.3
+   clkbuf_leaf_86 -> beat_data[236]/CLK            665.4
+
+   u_channel0/core_clk: gate GCLK 132.7, clkslew_buf_19790 +41.0, two tree buffers,
+   pin at 261.6 early, 299.2 late; the partition's own insertion is 195 to 255 ps
+   (its slow view's clock tree paths)
+
+The tree builder balances each clock gate's register tree against its macro tree
+with chains of delay buffers (``delaybuf_*``, 137 of them on the core clock), taking a
+partition's pin as a sink with its Liberty insertion. It overshot: the top's registers
+came 580 to 665 ps from core_clk, the partitions' 507 to 570 ps, and the flat skew
+(158 ps) was mostly that offset plus the slew step's buffer on one branch. The flat
+hold miss at the scan input has the same cause: the port budgets count from the mean
+clock arrival, which flat includes the partitions' earlier registers. The flat check's
+reference register for ``scan_in[4]`` stood at 299.9 ps at FF, the top-only run's at
+307.6 ps, and that 7.7 ps is the gap between the flat -14.6 ps and the top's -6.9 ps.
+
+The pixel reset synchronizers of channels 0 and 1 were latest on their pixel clocks
+because the pixel-domain registers of each channel stood on both sides of its
+partition: two in the north strip beside the pix_clk pin, eight south of the partition
+beside the core logic that feeds them (0 to 3 alike), so their tree ran round the
+partition (a 77.5 ps wire stage at clkbuf_regs_7_pix_clk1).
+
+Fix (6bd9ab9)
+-------------
+
+- ``flow/top/clock_balance.tcl``: after the tree, the delay-buffer chains of the core
+  clock come out, and every branch point above them is padded again from the flat
+  picture. A register or SRAM counts at its clock pin, a partition at its pin plus the
+  middle of its own insertion (195.1 to 254.8 ps in the slow view). Each child of a
+  branch point gets BUFx24 stages (about 25 ps each at SS) until the middle of its sinks'
+  range is within half a stage of the latest child's. Deepest branch points go first.
+- The slew step adds no tree buffers any more (limit 1 ns); leaf loads still get one
+  from 50 ps at SS.
+- ``flow/top/pre_cts.tcl``: the pixel-domain registers of each channel (ten a channel:
+  reset and restart synchronizers, the pixel gate's control registers) are moved into
+  the north strip's window beside the partition's pix_clk pin before the tree.
+- The five core root gates are ICGx4 instead of ICGx2 (``flow/top/floorplan.py``): the
+  partitions' trunks are the latest branches, and the gate stood at 47.7 ps with a
+  101 ps output slew at SS.
+- Data wires are buffered at 100 um before repair (``repair_design -max_wire_length``)
+  for the SRAM data net along the pin edge (241 um, 0.5475 ns) and the scan enables.
+
+Trials of the tree stage on top-final-6's placement (flow variant in a scratch work
+folder, eight threads; arrivals read with the placement estimate at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - top core registers and SRAMs
+     - partition pins (late)
+     - pixel registers
+     - repair after the tree
+   * - top-cts-trial-1
+     - balance only
+     - 519 to 600 ps over 7,687 sinks at the balance step
+     - 321 to 338 ps
+     - not moved
+     - 139 setup endpoints to the 15 ps margin, 6,262 hold buffers
+   * - top-cts-trial-2
+     - balance, pixel registers moved, wires at 100 um
+     - 521 to 601 ps (1% to 99%: 530 to 587)
+     - 321 to 338 ps
+     - 246.8 to 247.6 ps, partition pins 106.7 to 107.4 ps
+     - 27 setup endpoints (worst fault_underflow[3], -6.5 ps), 3,070 wire buffers, 6,381 hold buffers
+
+With the partitions' own insertion the estimate puts the flat core clock at about 521
+to 601 ps, the partitions latest. On top-final-6 the partition pins read 282 to 314 ps
+late at sign-off's extraction against 321 to 338 ps in this estimate, so the estimate
+runs pessimistic there. The pixel registers now sit within 1 ps of each other and
+about 140 ps after the partition's pin, inside the partition's own 115 to 141 ps.
+
+ECO routing
+-----------
+
+The failed round on top-final-6 (runs/second_pass.rst) routed only its 80 changed
+nets. Its log shows the cause of the restarts:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1431.       (M1 spacing 248, M2 spacing 609, 86 M2 shorts)
+   [INFO DRT-0199]   Number of violations = 890.
+   [ERROR DRT-1231] Pin u_memory_path.g_channel\[1\].u_signature_table.u_sram.held_data\[145\]$_DFF_P_/D does not have access point
+   ... the round reroutes that net and starts the router again at its first pass
+   [ERROR DRT-1231] Pin g_channel\[1\].u_link.link_side_data\[55\]$_SDFF_PN0_/D does not have access point
+
+Trial: the nets of every cell within 1 um of a changed cell, and every net with a
+shape on M1 to M3 over one, were taken off too (3,232 nets at the top for 49 changed
+cells, 959 in the partition for 15). In the partition the router went from 2,767 to
+598 and 519 violations in three passes, and 166 M1 and 322 M2 spacing violations stayed
+through them; at the top the first pass stood at 5,424 violations after 22 minutes on
+six threads. Both trials were stopped. With the rest of the routing held around them,
+the nets that are routed again meet pin-access shapes that the first routing had
+settled together.
+
+Fix (3d4f2c1): the top's round takes every wire off before its repair
+(``flow/top/eco_reroute.tcl``), so that the router starts from the guides as the
+routing stage did and converges as that did. The partition's round stays as it built
+channel-final-8. The round is a stage of the top's chain, and the top's final database
+now comes from it.
