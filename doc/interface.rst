@@ -604,6 +604,16 @@ Coordinates are in pixels from the top-left of the active area.
 The reset values give 3840 x 2160 at 60 Hz from a 297 MHz pixel clock (2200 x 2250
 cycles a frame).
 
+The stop's channel reset restarts the underflow count of STATUS at 0, but the field
+need not show it at once. Until the channel's first underflow after its next start,
+the field reads either the count before the stop or 0. From that underflow on it
+counts the underflows since that start.
+
+REGION_SIGNATURE reads 0 from a channel's start until its first complete region, and
+that region's signature from then on. A ring reset alone leaves it as it is. The
+stop's channel reset clears it, so once STATUS has shown the channel stopped it reads
+0 until the channel's next complete region.
+
 Layers and blending
 ~~~~~~~~~~~~~~~~~~~
 
@@ -681,3 +691,6 @@ Requests that meet
    * - AXI write and read ports
      - writes and reads of different channels
      - the order between the write and read channels is free; the buffer rules keep them on different buffers
+   * - write-back of a channel
+     - a write to ENABLE that clears the channel's bit and a tile of that channel
+     - A tile whose first beat was taken before the write is written whole. One whose first beat comes later is written whole or dropped, which is free. Nothing of the channel is written once STATUS shows it stopped, and the frame cut by the stop is never shown.

@@ -367,14 +367,17 @@ class ChannelWriteBack:
     A beat is offered with beat(). The bursts it completes are returned and their write
     responses must be given back in issue order with write_response(). With
     instant_stores a tile's CRC store completes at the tile's last beat, otherwise it
-    waits until store_done() is called. Re-fetch reads are counted with read_issue() and
+    waits until store_done() is called. A tile whose first beat comes while the channel
+    drains is dropped, or written whole with drain_takes_tile; the specification allows
+    both. Re-fetch reads are counted with read_issue() and
     read_return(), and blank_take() is the display's start of vertical blanking.
     """
 
-    def __init__(self, shape=FrameShape(), bases=(0, 0), instant_stores=True):
+    def __init__(self, shape=FrameShape(), bases=(0, 0), instant_stores=True, drain_takes_tile=False):
         self.shape = shape
         self.bases = list(bases)
         self.instant_stores = instant_stores
+        self.drain_takes_tile = drain_takes_tile
         self.enabled = False
         self.pixel_reset = False
         self.draining = False
@@ -530,7 +533,8 @@ class ChannelWriteBack:
         """Offer one stream beat of this channel and return the bursts it completes."""
         if self.stopped or self.waiting_for_blank:
             return []
-        if self.draining and self.beat_index == 0:
+        # A tile that starts after the disable is written whole or dropped whole; which is free.
+        if self.draining and self.beat_index == 0 and not (self.drain_takes_tile and self.in_frame):
             return []
         if sof:
             if self.beat_index != 0:
@@ -955,6 +959,10 @@ class RegisterModel:
         self.instant_drain = instant_drain
         self.read_only_values = {}
         self.icon_stores = [[0] * ICON_WORDS for _ in range(CHANNELS)]
+        self.underflows = [0] * CHANNELS
+        self.underflows_shown = [0] * CHANNELS
+        self.underflows_stale = [False] * CHANNELS
+        self.signatures = [[0, 0] for _ in range(CHANNELS)]
         self.ring_reset()
 
     def ring_reset(self):
@@ -972,7 +980,7 @@ class RegisterModel:
         self.pending_clear = set(range(CHANNELS))
         for channel in range(CHANNELS):
             if self.instant_drain:
-                self.stopped[channel] = True
+                self._stop(channel)
             if self.stopped[channel]:
                 self._clear_channel(channel)
 
@@ -988,9 +996,42 @@ class RegisterModel:
         return TOP_REGISTERS if station == STATION_TOP else CHANNEL_REGISTERS
 
     def set_stopped(self, channel, stopped=True):
-        self.stopped[channel] = stopped
+        if stopped:
+            self._stop(channel)
+        else:
+            self.stopped[channel] = False
         if stopped and channel in self.pending_clear:
             self._clear_channel(channel)
+
+    def _stop(self, channel):
+        # The stop's channel reset clears the underflow count at its source, and STATUS keeps the
+        # old count or reads 0 until the next underflow. It clears REGION_SIGNATURE, which a ring
+        # reset alone leaves as it was.
+        if not self.stopped[channel]:
+            self.underflows_shown[channel] = self.underflows[channel]
+            self.underflows[channel] = 0
+            self.underflows_stale[channel] = True
+            self.signatures[channel] = [0, 0]
+        self.stopped[channel] = True
+
+    def underflow(self, channel):
+        """An underflow of a running channel's lane."""
+        self.underflows[channel] = min(self.underflows[channel] + 1, 0xFFFF)
+        self.underflows_stale[channel] = False
+
+    def region_complete(self, channel, layer, signature):
+        """The last pixel of a layer's region has passed in a running channel."""
+        self.signatures[channel][layer] = signature & MASK32
+
+    def allowed_values(self, station, address):
+        """Every value that a read may return where the specification allows more than one."""
+        if station != STATION_TOP and address == 0x24:
+            channel = station - 1
+            fixed = self._live_value(station, address) & ~0xFFFF
+            if self.underflows_stale[channel]:
+                return {fixed | self.underflows_shown[channel], fixed}
+            return {fixed | self.underflows[channel]}
+        return {self._live_value(station, address)}
 
     def _live_value(self, station, address):
         if (station, address) in self.read_only_values:
@@ -1001,7 +1042,11 @@ class RegisterModel:
             stopped = sum(1 << channel for channel in range(CHANNELS) if self.stopped[channel])
             return stopped | running << 4
         if station != STATION_TOP and address == 0x24:
-            return int(self.stopped[station - 1]) << 19
+            channel = station - 1
+            count = self.underflows_shown[channel] if self.underflows_stale[channel] else self.underflows[channel]
+            return int(self.stopped[channel]) << 19 | count
+        if station != STATION_TOP and address in (0x0B, 0x1B):
+            return self.signatures[station - 1][address >> 4]
         return self.values[station][address]
 
     def _config_open(self, channel):
@@ -1028,7 +1073,7 @@ class RegisterModel:
                 if data >> channel & 1:
                     self.stopped[channel] = False
                 elif self.instant_drain:
-                    self.stopped[channel] = True
+                    self._stop(channel)
         return STATUS_TAKEN
 
     def transfer(self, packet):

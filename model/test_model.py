@@ -179,8 +179,8 @@ def test_refetch_corrects_and_detects():
 
 # Buffer handover
 
-def running_channel(shape, instant_stores=True):
-    channel = model.ChannelWriteBack(shape, BASES, instant_stores)
+def running_channel(shape, instant_stores=True, drain_takes_tile=False):
+    channel = model.ChannelWriteBack(shape, BASES, instant_stores, drain_takes_tile)
     channel.enable()
     channel.blank_take()
     return channel
@@ -416,6 +416,20 @@ def test_disable_drains_then_restarts():
     assert channel.stopped
     assert channel.states == [model.BUFFER_FREE, model.BUFFER_FREE]
     assert channel.beat(beats[0].data, True, False) == []
+
+
+def test_tile_started_in_drain_is_written_whole_or_dropped():
+    shape = model.FrameShape(2, 1)
+    beats = model.stream_beats(small_frame(shape), shape)
+    for takes, expected in ((False, 2), (True, 4)):
+        channel = running_channel(shape, drain_takes_tile=takes)
+        bursts = offer(channel, beats[:16])
+        channel.disable()
+        bursts += offer(channel, beats[16:])
+        assert len(bursts) == expected
+        respond_all(channel, bursts)
+        assert channel.stopped
+        assert offer(channel, beats) == []
 
 
 def test_drain_waits_for_crc_stores():
@@ -670,6 +684,37 @@ def test_ring_reset_clears_config_after_stop():
     registers.set_stopped(1)
     assert (registers.read(2, 0x20), registers.read(0, 0x18)) == (1920, 0)
     assert registers.icon_stores[1][7] == 0x77
+
+
+def test_underflow_count_after_stop():
+    registers = model.RegisterModel()
+    registers.write(0, 0x01, 0x2)
+    registers.underflow(1)
+    registers.underflow(1)
+    assert registers.read(2, 0x24) == 2
+    registers.write(0, 0x01, 0x0)
+    assert registers.allowed_values(2, 0x24) == {1 << 19 | 2, 1 << 19}
+    registers.write(0, 0x01, 0x2)
+    assert registers.allowed_values(2, 0x24) == {2, 0}
+    registers.underflow(1)
+    assert registers.allowed_values(2, 0x24) == {1}
+    assert registers.read(2, 0x24) == 1
+
+
+def test_region_signature_kept_by_ring_reset_and_cleared_by_stop():
+    registers = model.RegisterModel(instant_drain=False)
+    registers.write(0, 0x01, 0x1)
+    assert registers.read(1, 0x0B) == 0
+    registers.region_complete(0, 0, 0x1234ABCD)
+    registers.region_complete(0, 1, 0x0BADF00D)
+    registers.ring_reset()
+    assert (registers.read(1, 0x0B), registers.read(1, 0x1B)) == (0x1234ABCD, 0x0BADF00D)
+    registers.set_stopped(0)
+    assert (registers.read(1, 0x0B), registers.read(1, 0x1B)) == (0, 0)
+    assert registers.allowed_values(1, 0x0B) == {0}
+    registers.write(0, 0x01, 0x1)
+    registers.region_complete(0, 0, 0x55AA55AA)
+    assert registers.read(1, 0x0B) == 0x55AA55AA
 
 
 # Vectors

@@ -78,9 +78,10 @@ module scmp_noc_model (
   longint      words_flipped = 0;
   int          write_errors_delivered = 0;
   int          read_errors_delivered = 0;
-  logic [34:0] watch_beat = '1;
-  longint      watch_cycle = -1;
-  realtime     watch_time = 0;
+  logic [34:0] watch_beat [4] = '{default: '1};
+  realtime     watch_time [4] = '{default: 0};
+  logic [63:0] tile_lines_written [logic [31:0]];
+  int          open_burst_channel = -1;
 
   logic [255:0] memory [logic [34:0]];
 
@@ -277,6 +278,43 @@ module scmp_noc_model (
     end
   endfunction
 
+  // lines written of each tile since the write of its line 0, so that a stop can be seen to leave no tile part written
+  function automatic void note_tile_line(input int region, input logic [39:0] address, input logic [7:0] length);
+    longint offset;
+    logic [31:0] key;
+    int line;
+    offset = longint'(address - region_base[region]);
+    if (length != 8'd15 || offset % TILE_BYTES >= CHECK_OFFSET) begin
+      return;
+    end
+    key = {region[7:0], 24'(offset / TILE_BYTES)};
+    line = int'((offset % TILE_BYTES) / 512);
+    if (line == 0 || !tile_lines_written.exists(key)) begin
+      tile_lines_written[key] = '0;
+    end
+    tile_lines_written[key][line] = 1'b1;
+  endfunction
+
+  // tiles of a channel whose writes stopped before their last line
+  function automatic int partial_tiles(input int channel);
+    int count;
+    count = 0;
+    foreach (tile_lines_written[key]) begin
+      int region;
+      int tile;
+      int lines;
+      region = int'(key[31:24]);
+      tile = int'(key[23:0]);
+      if (region / 2 == channel) begin
+        lines = tile_lines(channel, tile / channel_config[channel].tiles_per_row);
+        if (tile_lines_written[key] != (64'(1) << lines) - 64'(1)) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
   function automatic void clear_state();
     aw_addr_q.delete();
     aw_len_q.delete();
@@ -328,6 +366,7 @@ module scmp_noc_model (
         aw_ps_q.push_back(longint'($realtime * 1000.0));
         if (region >= 0) begin
           region_writes_open[region]++;
+          note_tile_line(region, awaddr, awlen);
           if (lane[region / 2].mode == LANE_OFF) begin
             report($sformatf("write at %h of channel %0d, which is stopped", awaddr, region / 2));
           end
@@ -335,6 +374,7 @@ module scmp_noc_model (
       end
 
       if (wvalid && wready) begin
+        open_burst_channel = (aw_region_q.size() > 0 && aw_region_q[0] >= 0) ? aw_region_q[0] / 2 : -1;
         w_data_q.push_back(wdata);
         w_ps_q.push_back(longint'($realtime * 1000.0));
         write_beats_done++;
@@ -381,9 +421,10 @@ module scmp_noc_model (
       if (rvalid && rready) begin
         r_offered = 0;
         read_beats_done++;
-        if (ar_addr_q[0][39:5] + 35'(r_beat_index) == watch_beat) begin
-          watch_cycle = cycle;
-          watch_time = $realtime;
+        for (int channel = 0; channel < 4; channel++) begin
+          if (ar_addr_q[0][39:5] + 35'(r_beat_index) == watch_beat[channel]) begin
+            watch_time[channel] = $realtime;
+          end
         end
         if (r_beat_index == int'(ar_len_q[0])) begin
           if (ar_region_q[0] >= 0) begin

@@ -10,10 +10,11 @@ module scmp_tb_runs_check;
 
   logic [31:0] kept_reference = 0;
 
-  task automatic start_channel(input int channel, input int tiles_per_row, input int lines, input bit layers);
+  task automatic start_channel(input int channel, input int tiles_per_row, input int lines, input bit layers,
+                               input int layer_y = 10);
     scmp_tb.u_tasks.set_format(channel, tiles_per_row, lines);
     if (layers) begin
-      scmp_tb.u_tasks.set_layers(channel);
+      scmp_tb.u_tasks.set_layers(channel, 40, layer_y);
     end
     scmp_tb.u_tasks.program_channel(channel);
     if (layers) begin
@@ -123,13 +124,70 @@ module scmp_tb_runs_check;
     tall_done = 1;
   endtask
 
-  task automatic frame_rows();
+  // Fault latency of the tile CRC. The specification counts it from the tile's last pixel entering the
+  // partition's CRC, which no port shows. The pins bracket that point: the pixel enters the CRC after
+  // the AXI beat that carries it, and before it reaches the lane, since the CRC is taken on the core
+  // side ahead of the pixel FIFO. So the fault must rise after that beat and at most 5 core cycles
+  // after the pixel is on the lane.
+  localparam real CRC_FAULT_CYCLES = 5.0;
+  real worst_after_beat = -1.0e9;
+  real worst_after_lane = -1.0e9;
+  bit  last_pixel_done = 0;
+
+  // one pixel of tile 0 of the frame that the lane shows, changed with its check byte
+  task automatic corrupt_pixel(input int channel, input int x, input int y);
     logic [39:0] base;
     logic [39:0] word_address;
     logic [63:0] value;
     logic [31:0] seed;
-    real latency_axi;
-    real lead_lane;
+    base = shown_base(channel);
+    seed = frame_seed(channel, lane[channel].last_sequence);
+    word_address = base + 40'(y * 512 + (x / 2) * 8);
+    value = scmp_tb.u_noc.memory_word(word_address) ^ ((x % 2 == 1) ? 64'h00100401_00000000 : 64'h00000000_00100401);
+    scmp_tb.u_noc.corrupt_word(word_address, value);
+    background_override[override_key(seed, x, y)] = (x % 2 == 1) ? value[63:32] : value[31:0];
+    scmp_tb.u_noc.watch_beat[channel] = 35'((base + 40'(63 * 512 + 15 * 32)) >> 5);
+    lane[channel].watch_x = 127;
+    lane[channel].watch_y = 63;
+    scmp_tb.u_faults.allowed[CRC][channel] = 1;
+  endtask
+
+  // called once the lane is past the tile's last line in the frame that raised the fault
+  task automatic judge_crc_latency(input int channel, input string name);
+    real fault_ns;
+    real after_beat;
+    real after_lane;
+    fault_ns = scmp_tb.u_faults.rise_time[CRC][channel];
+    after_beat = (fault_ns - scmp_tb.u_noc.watch_time[channel]) / scmp_tb.core_period;
+    after_lane = (fault_ns - real'(lane[channel].watch_ps) / 1000.0) / scmp_tb.core_period;
+    $display("NOTE fault_crc[%0d] latency, %s of tile 0: rises %0.1f core cycles after the AXI beat with the tile's last pixel and %0.1f core cycles after that pixel is on the lane",
+             channel, name, after_beat, after_lane);
+    scmp_tb.u_tasks.expect_true(after_beat > 0.0,
+                                $sformatf("fault_crc[%0d] rises after the AXI beat that carries the tile's last pixel (%s)", channel, name));
+    scmp_tb.u_tasks.expect_true(after_lane <= CRC_FAULT_CYCLES,
+                                $sformatf("fault_crc[%0d] rises at most %0.0f core cycles after the tile's last pixel is on the lane (%s, %0.1f)",
+                                          channel, CRC_FAULT_CYCLES, name, after_lane));
+    if (after_beat > worst_after_beat) begin
+      worst_after_beat = after_beat;
+    end
+    if (after_lane > worst_after_lane) begin
+      worst_after_lane = after_lane;
+    end
+  endtask
+
+  // channel 3 shows its newest frame again and again, and tile 0's last pixel is changed
+  task automatic last_pixel_case();
+    settle(4'b1000);
+    scmp_tb.u_tasks.wait_line(3, 90);
+    corrupt_pixel(3, 127, 63);
+    scmp_tb.u_tasks.wait_shown(3, 1, 150);
+    scmp_tb.u_tasks.wait_line(3, 70);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC][3], "a changed last pixel of tile 0 raises fault_crc[3]");
+    judge_crc_latency(3, "last pixel");
+    last_pixel_done = 1;
+  endtask
+
+  task automatic frame_rows();
     scmp_tb.watchdog_ns = 620000;
     start_channel(0, 1, 112, 0);
     start_channel(3, 2, 112, 0);
@@ -140,6 +198,9 @@ module scmp_tb_runs_check;
     join_none
     scmp_tb.u_tasks.wait_all_shown(4'b1001, 2, 300);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC] == 4'd0, "tile CRCs of 112-line frames agree");
+    fork
+      last_pixel_case();
+    join_none
 
     // a bottom tile of 64 lines instead of 48
     scmp_tb.u_tasks.feed[0] = 0;
@@ -157,35 +218,20 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hFF, 32'h10, "FAULT shows the stream fault");
     cut_frame();
 
-    // a background word changed with its check byte, once this frame has read tile 0
+    // tile 0's first pixel changed with its check byte, once this frame has read tile 0
     scmp_tb.u_tasks.wait_line(0, 90);
-    base = shown_base(0);
-    seed = frame_seed(0, lane[0].last_sequence);
-    word_address = base + 40'(10 * 512 + 5 * 8);
-    value = scmp_tb.u_noc.memory_word(word_address) ^ 64'h00000400_00100001;
-    scmp_tb.u_noc.corrupt_word(word_address, value);
-    background_override[override_key(seed, 10, 10)] = value[31:0];
-    background_override[override_key(seed, 11, 10)] = value[63:32];
-    scmp_tb.u_noc.watch_beat = 35'((base + 40'(63 * 512 + 15 * 32)) >> 5);
-    lane[0].watch_x = 127;
-    lane[0].watch_y = 63;
-    scmp_tb.u_faults.allowed[CRC][0] = 1;
+    corrupt_pixel(0, 0, 0);
     scmp_tb.u_tasks.wait_shown(0, 1, 100);
     scmp_tb.u_tasks.wait_line(0, 70);
-    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC] == 4'b0001, "changed background word raises fault_crc[0]");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[CRC][0], "a changed first pixel of tile 0 raises fault_crc[0]");
+    judge_crc_latency(0, "first pixel");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'd0, "the changed words pass ECC");
 
-    // The specified latency counts from the pixel entering the partition's CRC, which no port shows.
-    // Only the causal bound is checked; both measured figures are printed for information.
-    latency_axi = (scmp_tb.u_faults.rise_time[CRC][0] - scmp_tb.u_noc.watch_time) / scmp_tb.core_period;
-    lead_lane = (real'(lane[0].watch_ps) / 1000.0 - scmp_tb.u_faults.rise_time[CRC][0]) / scmp_tb.core_period;
-    $display("NOTE fault_crc latency, for information only: %0.1f core cycles after the AXI beat with the tile's last pixel, %0.1f core cycles before that pixel is on the lane",
-             latency_axi, lead_lane);
-    scmp_tb.u_tasks.expect_true(latency_axi > 0.0, "fault_crc rises after the AXI beat that carries the tile's last pixel");
-    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'd0, "the changed word passes ECC");
-
-    while (!tall_done && $realtime < scmp_tb.watchdog_ns) begin
+    while (!(tall_done && last_pixel_done) && $realtime < scmp_tb.watchdog_ns) begin
       scmp_tb.u_tasks.core_cycles(64);
     end
+    $display("NOTE fault_crc latency at the pins, worst of the run: at most %0.1f core cycles after the tile's last pixel is on the lane, and %0.1f core cycles after the AXI beat that carries it",
+             worst_after_lane, worst_after_beat);
   endtask
 
   // A frame that stops after its first tile of two leaves its buffer writing, so the next frame start
@@ -221,6 +267,18 @@ module scmp_tb_runs_check;
                                     $sformatf("REGION_SIGNATURE of layer %0d %s", layer, name));
   endtask
 
+  // once STATUS has shown a channel stopped, both its REGION_SIGNATURE registers read 0
+  task automatic expect_signatures_cleared(input logic [3:0] mask, input string when);
+    for (int channel = 0; channel < 4; channel++) begin
+      if (mask[channel]) begin
+        for (int layer = 0; layer < 2; layer++) begin
+          scmp_tb.u_tasks.expect_register(channel + 1, 16 * layer + 8'h0B, 32'hFFFFFFFF, 32'd0,
+                                          $sformatf("REGION_SIGNATURE of channel %0d layer %0d %s", channel, layer, when));
+        end
+      end
+    end
+  endtask
+
   // restart the channel with a change that the kept reference does not match
   task automatic region_case(input string name);
     scmp_tb.u_tasks.expect_true(region_signature(0, 0) != kept_reference,
@@ -238,15 +296,20 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.wait_stopped(4'b0001);
     scmp_tb.u_tasks.expect_true(scmp_tb.fault_region == 4'b0001, "fault_region[0] stays set through the stop");
     scmp_tb.u_tasks.expect_register(1, 8'h24, 32'h00070000, 32'd0, "the stop's channel reset clears the fault bits of STATUS");
+    expect_signatures_cleared(4'b0001, $sformatf("after the stop (%s)", name));
     scmp_tb.u_faults.clear_seen();
     scmp_tb.u_driver.hold[0] = 0;
   endtask
+
+  // telltales across the edge between tile rows 0 and 1, so that both layers fetch their rows for
+  // line 64 while tile 0's last line passes the tile CRC
+  localparam int EDGE_LAYER_Y = 58;
 
   task automatic regions();
     logic [1:0] row [64];
     int column;
     scmp_tb.watchdog_ns = 450000;
-    start_channel(0, 1, 80, 1);
+    start_channel(0, 1, 80, 1, EDGE_LAYER_Y);
     run_channels(4'b0001);
     scmp_tb.u_tasks.wait_shown(0, 3, 200);
     scmp_tb.u_tasks.expect_true(lane[0].distinct_frames >= 2, "the background changes under the telltales");

@@ -98,6 +98,7 @@ module scmp_tb_runs_memory;
     int blanks;
     int vblanks;
     longint rise_before;
+    logic [15:0] count_before;
     scmp_tb.watchdog_ns = 420000;
     scmp_tb.u_runs_check.start_channel(1, 1, 80, 0);
     scmp_tb.u_runs_check.run_channels(4'b0010);
@@ -123,6 +124,7 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.read_register(2, 8'h24, data);
     scmp_tb.u_tasks.expect_true(data[15:0] >= 1 && data[18],
                                 $sformatf("STATUS of channel 1 counts the underflow (%h)", data));
+    count_before = data[15:0];
 
     // fault pin through a stop and the next enable
     scmp_tb.u_tasks.feed[1] = 0;
@@ -132,11 +134,21 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.wait_stopped(4'b0010);
     scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010, "fault_underflow[1] stays set through the stop");
     scmp_tb.u_tasks.expect_register(2, 8'h24, 32'h00070000, 32'd0, "the stop's channel reset clears the fault bits of STATUS");
+
+    // the underflow count reads its value before the stop or 0 until the next underflow
+    scmp_tb.u_tasks.read_register(2, 8'h24, data);
+    scmp_tb.u_tasks.expect_true(data[15:0] == count_before || data[15:0] == 16'd0,
+                                $sformatf("underflow count of channel 1 after the stop reads %0d, the %0d before it or 0",
+                                          data[15:0], count_before));
     scmp_tb.u_tasks.set_enables(4'b0010);
     scmp_tb.u_driver.hold[1] = 0;
     scmp_tb.u_tasks.feed[1] = 1;
     lane[1].every_frame = 1;
     scmp_tb.u_tasks.wait_shown(1, 1, 200);
+    scmp_tb.u_tasks.read_register(2, 8'h24, data);
+    scmp_tb.u_tasks.expect_true(data[15:0] == count_before || data[15:0] == 16'd0,
+                                $sformatf("underflow count of channel 1 after the enable reads %0d, the %0d before the stop or 0",
+                                          data[15:0], count_before));
 
     // Reads stall from line 10 until the lane is past the next start of vertical blanking, so the rest
     // of the frame reaches the partition only after that blanking, ahead of the next scan's first word.
@@ -163,6 +175,12 @@ module scmp_tb_runs_memory;
     scmp_tb.u_tasks.expect_true(lane[1].error_count == 0, "the frames after the late scan are shown aligned and clean");
     scmp_tb.u_tasks.expect_true(scmp_tb.fault_underflow == 4'b0010 && scmp_tb.u_faults.rise_cycle[UNDERFLOW][1] != rise_before,
                                 "fault_underflow[1] raised again after the enable cleared it");
+
+    // the count starts again from 0 at the stop, so it holds only the underflows since the enable
+    scmp_tb.u_tasks.read_register(2, 8'h24, data);
+    scmp_tb.u_tasks.expect_true(data[15:0] >= 1 && int'(data[15:0]) <= lane[1].underflow_blanks - blanks,
+                                $sformatf("underflow count of channel 1 reads %0d after %0d underflow blanks since the enable",
+                                          data[15:0], lane[1].underflow_blanks - blanks));
     pixel_reset_at_enable();
     underflow_others();
   endtask

@@ -205,12 +205,14 @@ module scmp_tb_runs_reset;
 
   task automatic ring_reset();
     logic [31:0] data;
+    int held;
     scmp_tb.watchdog_ns = 250000;
-    start_channels(4'b0011, 4'b0001);
+    start_channels(4'b0011, 4'b0011);
 
     // ring reset alone with a write burst half sent and reads outstanding
     scmp_tb.u_noc.write_hold_after_beats = 8;
     scmp_tb.u_noc.read_data_hold = 1;
+    scmp_tb.u_noc.write_response_hold = 1;
     wait_traffic(8);
     for (int channel = 0; channel < 2; channel++) begin
       lane_stop(channel);
@@ -228,7 +230,22 @@ module scmp_tb_runs_reset;
     scmp_tb.ring_rst_n = 1;
     scmp_tb.u_tasks.enable_mask = 4'd0;
     scmp_tb.u_tasks.ring_cycles(4);
+
+    // The channel whose burst was cut waits for its held write responses, so it cannot finish its
+    // drain. A ring reset alone leaves its REGION_SIGNATURE as it was, and the stop clears it.
+    held = scmp_tb.u_noc.open_burst_channel;
+    scmp_tb.u_tasks.expect_true(held == 0 || held == 1, $sformatf("the cut write burst is of channel %0d", held));
+    if (held == 0 || held == 1) begin
+      scmp_tb.u_tasks.read_register(TOP, 8'h02, data);
+      scmp_tb.u_tasks.expect_true(!data[held], $sformatf("channel %0d still drains after the ring reset (STATUS %h)", held, data));
+      check_signatures(4'b0001 << held, "after the ring reset, while the channel drains");
+    end
+    scmp_tb.u_noc.write_response_hold = 0;
     scmp_tb.u_tasks.wait_stopped(4'hF);
+    scmp_tb.u_runs_check.expect_signatures_cleared(4'b0011, "after the stop that follows the ring reset");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.partial_tiles(0) == 0 && scmp_tb.u_noc.partial_tiles(1) == 0,
+                                $sformatf("the drain leaves no tile part written (%0d of channel 0, %0d of channel 1)",
+                                          scmp_tb.u_noc.partial_tiles(0), scmp_tb.u_noc.partial_tiles(1)));
     scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'd0, "ENABLE after ring reset");
     scmp_tb.u_tasks.expect_register(TOP, 8'h10, 32'hFFFFFFFF, 32'd0, "BASE0_LO of channel 0 after ring reset");
     scmp_tb.u_tasks.expect_register(TOP, 8'h14, 32'hFFFFFFFF, 32'h0870001E, "FRAME of channel 0 after ring reset");
@@ -294,6 +311,8 @@ module scmp_tb_runs_reset;
     scmp_tb.u_noc.write_response_hold = 0;
     scmp_tb.u_tasks.wait_stopped(4'b0001);
     scmp_tb.u_tasks.expect_true(scmp_tb.u_axi_checker.idle(), "AXI idle after the drain");
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.partial_tiles(0) == 0,
+                                $sformatf("the drain leaves no tile part written (%0d)", scmp_tb.u_noc.partial_tiles(0)));
 
     // taken once stopped: a new porch, a moved icon and a changed icon row
     scmp_tb.u_tasks.set_format(0, 1, 80, 5, 4, 3);
