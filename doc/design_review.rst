@@ -3,9 +3,10 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and
 the plan, and who worked concrete cases through it. Each row gives the failing case,
-its severity, the fix that went into the plan, and the testbench run or sign-off item
-that covers it. Runs are the testbench's plusargs, described in the testbench document (Testbench). A second reading
-of the plan added the rows SR-01 to SR-06.
+its severity, the fix that went into the plan, and the testbench run, protocol model,
+sign-off check or own check that covers it, with what it leaves unchecked. Runs are
+the testbench's plusargs, described in the testbench document (Testbench). A second
+reading of the plan added the rows SR-01 to SR-06.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +24,9 @@ of the plan added the rows SR-01 to SR-06.
      - high
      - A frame that starts while the other buffer is ready and not yet shown is accepted
        and dropped, so a display gets at least every second frame.
-     - Murphi handover model (progress: a ready buffer is shown within two blankings);
-       ``test=handover``
+     - Murphi handover model, which fails on the old rule because a ready frame is
+       overwritten before it is shown (Protocol models, PM-08). ``test=handover``, with
+       each start of frame about 5% of a frame period before the display's blanking.
    * - DR-02
      - A signature over blended pixels changes every frame where a transparent palette
        entry lets a changing background through, so every frame faults.
@@ -39,30 +41,42 @@ of the plan added the rows SR-01 to SR-06.
      - Bottom tiles are 48 lines (768 beats), the write-back ends a tile on the last-beat
        flag and checks its count, the partition closes the bottom row at the frame's last
        line, and the load is 1,769 pixels per 1,000 cycles.
-     - ``test=frame_rows`` (a 112-line frame, so its bottom row is 48 lines; a padded
-       tile)
+     - In ``test=frame_rows``, 112-line frames (a bottom row of 48 lines) show no CRC
+       fault, a bottom tile padded to 64 lines and tiles cut short raise
+       ``fault_stream[0]``, and a 513-line frame is shown whole. No run changes a pixel of
+       a bottom tile row, so none shows that its CRC is compared, and no run has 2,160
+       lines.
    * - DR-04
      - Three blend lanes split a 3-pixel group across a tile boundary, and four lanes
        outrun a CRC loop of two pixels a cycle.
      - low
      - ``BLEND_LANES`` is 1, 2 or 4, and the tile CRC has its own two-pixel width
        converter.
-     - trial synthesis at 1, 2 and 4 lanes (``runs/``); every bench run
+     - Trial synthesis at 1, 2 and 4 lanes (Trial synthesis of the channel partition).
+       Every bench run checks the tile CRCs at the frozen value of one lane, so the width
+       converter is never simulated at 2 or 4 lanes, and nothing in the RTL rejects 3.
    * - DR-05
      - The signature table has no write mask, so one CRC store wipes the other seven CRCs of
        its word.
      - low
      - Read-modify-write in the wrapper, arbitrated against reference reads, and a buffer
        is ready only after its last CRC store has completed.
-     - Murphi pipeline model; ``test=workload`` (four channels interleaved)
+     - Murphi pipeline model, which checks that a settled buffer keeps every CRC of its
+       frame through each read-modify-write (Protocol models, Pipeline model).
+       ``test=workload``, with four channels interleaved and then a row of 30 tiles on
+       every channel, which fills four words of each table, with no CRC fault.
    * - DR-06
      - Enables reset to 0 close every gate through reset, so no flop behind them is reset
        and control outputs come out unknown, also after scan shift.
      - high
      - Every gate is open while its domain's reset is asserted, and a disabled channel is
        held in reset with its clocks running before its gates close.
-     - ``test=standby`` (no unknown control output after reset); the project's four-state
-       Icarus run (not yet written); ``test=disable``
+     - ``check-four-state`` (Icarus on the synthesized netlists, every channel disabled
+       through and after reset) passes, and fails with the top's gates closed through
+       reset (Second full pass, top-final-6). ``test=standby`` also runs in ``gatesim``
+       from random starts and all ones, and ``test=disable`` stops a channel and starts
+       it again. No run resets the design after a scan shift, since every run holds
+       ``scan_en`` at 0, and the testbench document does not list this gap.
    * - DR-07
      - Gates that close mid-transfer freeze ``wvalid``, ``awvalid``, ``rready`` and
        ``bready`` and the stream's ready.
@@ -70,7 +84,10 @@ of the plan added the rows SR-01 to SR-06.
      - A disable drains first, the shared gate closes only when every channel is stopped
        and AXI is idle, and ``cmp_ready`` comes from an ungated flop held at 1 while the
        shared gate is closed.
-     - ``test=disable``, ``test=ring_reset``, with the bench's AXI protocol checker
+     - ``test=disable`` and ``test=ring_reset``, each with a burst half sent, reads
+       outstanding and write responses held, under the bench's AXI checks, and a clean
+       frame once the channel runs again. ``test=standby`` holds ``cmp_ready`` at 1 with
+       every channel stopped.
    * - DR-08
      - A write error response left the buffer not ready for ever, unflagged.
      - medium
@@ -83,7 +100,10 @@ of the plan added the rows SR-01 to SR-06.
      - high
      - A channel is restarted whole, the core starts at the next blanking, and the lane is
        blank with underflow not counted until a shown frame begins.
-     - ``test=pixel_reset``, ``test=core_reset``
+     - ``test=pixel_reset`` (mid-line) and ``test=core_reset``, each with reads
+       outstanding and every pixel compared afterwards. The fresh enable is in every run
+       that enables a channel from reset, and any fault pin that the run does not expect
+       fails it.
    * - DR-10
      - After a ring reset a packet sent in the first edges is cut, and stations that leave
        reset apart can split a packet between them.
@@ -99,26 +119,39 @@ of the plan added the rows SR-01 to SR-06.
      - ``fwd_clk`` passes a delay matched to the flop's clock-to-output, every lane pin
        leaves through one buffer type at both levels, and ``fwd_clk`` carries 8 ps of
        uncertainty.
-     - sign-off timing of the ``lane`` ports at both levels (not yet run); the project's
-       flat lane-window script (not yet written)
+     - The ``slack`` items ``output_setup`` and ``output_hold`` pass at SS, TT and FF at
+       both levels (Second full pass, channel-final-8 and top-final-6).
+       ``check-lane-window`` passes flat, -43.0 to +39.3 ps at SS and -26.8 to +20.3 ps
+       at FF (Second full pass, top-final-6).
    * - DR-12
      - Gate-enable and synchronizer flops on the ungated root branch are clocked about
        430 ps before every other register.
      - medium
      - Those flops sit on an ungated leaf balanced with the other registers.
-     - the project's skew script (not yet written); gating checks in sign-off timing
+     - ``check-clock-tree`` (flat skew over every register and SRAM clock pin, at SS and
+       FF) fails on top-final-6, with 158.0 ps on the core clock and 108.4 and 124.6 ps on
+       pixel clocks 0 and 1 at SS, where the pixel reset synchronizers come latest (Second
+       full pass, top-final-6). The tree of the third pass has not been through it yet.
+       The root gates' enable pins are setup and hold endpoints of ``slack``, whose setup
+       passes on top-final-6.
    * - DR-13
      - An RVT clock tree gives 630 to 650 ps of flat insertion.
      - medium
      - LVT flops, clock buffers and gates, and M5 wire RC for the tree.
-     - the project's insertion script on the first trees (not yet run)
+     - ``check-clock-tree`` (flat insertion at SS and FF) fails on top-final-6, with
+       665.5 ps on the core clock at SS (Second full pass, top-final-6). The third pass
+       traces it to the tree builder's delay-buffer chains, and its new tree has not been
+       through the check yet (Third pass). ``top-check-floorplan`` holds the top's clock
+       gates to LVT, and no check holds flops or clock buffers to LVT.
    * - DR-14
      - A 1% / 2% split of the IR drop fails at the top, whose SRAM strip draws about
        1.6 W/mm2.
      - medium
      - 0.5% inside a partition and 2.5% at the top, with bumps modelled as pad-sized
        groups of source points.
-     - sign-off drop analysis at both levels (not yet run)
+     - ``ir`` passes at both levels on the workload's power with the SRAMs at the
+       specification's estimates, 0.42% on channel-final-8 against 0.5% and 1.52% on
+       top-final-6 against 2.5% (Second full pass). Both figures are estimates.
    * - SR-01
      - A telltale of one opaque colour signs 900 equal values, so a displaced or
        row-swapped icon keeps its signature.
@@ -133,7 +166,9 @@ of the plan added the rows SR-01 to SR-06.
      - Disabled means drained and stopped, that status is synchronized to the ring clock,
        configuration writes and icon loads are taken only then, and a ring reset clears
        the configuration only after the stop.
-     - ``test=ring_reset``, ``test=disable``
+     - ``test=disable``, in which a configuration write and an icon load are refused
+       while the channel drains, and ``test=ring_reset``, in which the drain makes no
+       access outside the buffers and leaves no tile part written.
    * - SR-03
      - A pixel reset alone reset the channel's memory control with reads outstanding,
        whose data then displaced the next frame or blocked the shared R channel.
@@ -148,7 +183,9 @@ of the plan added the rows SR-01 to SR-06.
      - high
      - A frame is also dropped when the other buffer is complete and waiting for responses
        or its last CRC store.
-     - Murphi handover model (back-to-back frames); ``test=handover``
+     - Murphi handover model, which fails when a complete buffer is restarted (Protocol
+       models, PM-07). ``test=handover``, with back-to-back frames while write responses
+       take 300 cycles.
    * - SR-05
      - One underflow left the picture shifted by two pixels in every later frame with no
        further fault.
