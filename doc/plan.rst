@@ -306,6 +306,21 @@ gate (about 450 ps). No flop sits on the root branch. The SRAMs' clock pins hang
 register tree. Flops, clock buffers and clock gates are LVT, because an RVT tree would
 exceed the insertion limit, and the clock tree's wire RC is taken as M5's.
 
+The insertion limit and the skew limit are flat, so the top's tree is balanced against
+the partitions' own registers and not against their clock pins. A partition's slow view
+gives its core clock insertion as 195 to 255 ps (channel-final-8), so its registers lie
+between its pin's arrival plus 195 and plus 255 ps. With 600 ps for the latest
+register, the pin may be reached at most 345 ps after core_clk, and with the plan's
+300 ps to the pin 45 ps of the budget is left. The trunks to the four pins are the
+longest branches of the core clock (from the root gates in the band's centre up to
+200 um away), so the partitions set the tree's insertion, and the top's own registers
+are delayed to meet the middle of the partitions' range. The tree stage takes the tree
+builder's delay-buffer chains out and pads every branch point above them again, with a
+partition counted at its pin plus the middle of its range (flow/top/clock_balance.tcl).
+The pixel clocks follow the same rule with the partition's 115 to 141 ps, and the
+top's pixel-domain registers of each channel stand in the north strip beside the
+partition's pix_clk pin, so that their leaves are a few microns from the pin.
+
 .. list-table::
    :header-rows: 1
 

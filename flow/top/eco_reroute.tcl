@@ -6,7 +6,8 @@
 # M2 spacing. A trial that also took off the nets beside the changed cells (959 in
 # the partition, 3,232 at the top) kept 166 M1 and 322 M2 spacing violations
 # through its passes, as the rest of the routing stood fixed around them. The
-# repair that follows times the wires by the extraction read before.
+# repair that follows times the wires by the extraction read before. A round that
+# then changes no cell leaves the design unrouted, and eco.tcl stops on that.
 set rerouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
