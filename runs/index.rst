@@ -197,3 +197,30 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations; DRC deck clean (207 of 1,035 windows)
      - 7,250.9 (die 440.91 x 220.59 um)
+   * - top-cts-trial-1
+     - 6bd9ab9 tree stage (balance only) on top-final-6's placement, eight threads, scratch work folder
+     - tree stage and its repair (third_pass.rst)
+     - -9.0 (repair's own, 139 endpoints to the 15 ps margin)
+     - not read
+     - repaired to 15 (6,262 hold buffers)
+     - not run
+     - not run
+     - not read
+   * - top-cts-trial-2
+     - as trial 1, with the pixel registers moved and wires buffered at 100 um
+     - tree stage and its repair (third_pass.rst)
+     - -6.5 (repair's own, fault_underflow[3])
+     - not read
+     - repaired to 15 (6,381 hold buffers)
+     - not run
+     - not run
+     - not read
+   * - top-cts-trial-3
+     - as top-final-7's tree stage, with every branch point of the core tree padded (not committed), eight threads
+     - tree stage and its repair (third_pass.rst)
+     - not read (11 endpoints to the margin)
+     - not read
+     - repaired to 15 (7,707 hold buffers)
+     - not run
+     - not run
+     - not read

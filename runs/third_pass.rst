@@ -123,3 +123,91 @@ Fix (3d4f2c1): the top's round takes every wire off before its repair
 routing stage did and converges as that did. The partition's round stays as it built
 channel-final-8. The round is a stage of the top's chain, and the top's final database
 now comes from it.
+
+top-final-7
+-----------
+
+The top rebuilt from its floorplan on channel-final-8's views with the flow of 41bbd83,
+twelve threads on cores 0-11: ``make top-final TOP_THREADS=12 TOP_CPUS=0-11`` from
+07:53 (floorplan) and 07:56 (placement on).
+The partition was not rebuilt: its ECO stage's inputs were put back to the content
+that built channel-final-8 after the trials above, and ``make channel-abstract`` found
+nothing to do.
+
+.. code-block:: text
+
+   tree stage (8 min)
+   [INFO FLW-0975] 10 pixel registers of channel 0 moved beside u_channel0/pix_clk.   (and 1 to 3)
+   [INFO FLW-0983] 132 delay buffers taken out of 30 chains.
+   [INFO FLW-0985] 183 balance buffers added.
+   [INFO RSZ-0037] Found 1865 long wires.
+   [INFO RSZ-0038] Inserted 3100 buffers in 1952 nets.
+   [INFO RSZ-0094] Found 8 endpoints with setup violations.      (top-final-6: 96)
+   [INFO RSZ-0032] Inserted 6995 hold buffers.                   (top-final-6: 5,163)
+
+   global routing (2 h 2 min; top-final-6: 37 min)
+   [INFO GRT-0018] Total wirelength: 984266 um                   (0 overflow)
+   [INFO RSZ-0038] Inserted 846 buffers in 562 nets.             (2,736 s; top-final-6: 2,119 in 1,253 s)
+   [INFO RSZ-0094] Found 433 endpoints with setup violations.
+   [INFO RSZ-0046] Found 1082 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.   (-4.1 ps against the 15 ps margin)
+   Took 3370 seconds: repair_timing -setup_margin 15 -hold_margin 15
+
+The balance estimate at the tree stage put the top's core registers and SRAMs at 491.9
+to 604.7 ps (1% to 99%: 517.0 to 593.0 ps) and the partition pins at 309.9 to 318.7 ps
+late, 10 to 20 ps earlier than with ICGx2 root gates. The early registers are the
+re-fetch reader's (405 of them near 518 ps): the balance pads only the branch points
+above the tree builder's delay chains, so a branch of the H-tree that comes out early
+stays early. Their inputs from ``axi_rdata`` then missed hold, and the repair after
+global routing spent 56 minutes on them (WNS held at -23.4 ps on
+``g_decoder[3].u_decoder.syndrome[3]`` for 1,000 passes before it moved). A trial of
+the tree stage that pads every branch point of the core tree (top-cts-trial-3, eight
+threads on the same placement, not committed) read 532.5 to 619.0 ps (1% to 99%:
+537.3 to 597.0 ps) with the partition pins at 335.2 to 344.2 ps: 87 ps of spread in the
+estimate instead of 113, for 15 ps more insertion, and 7,707 hold buffers.
+
+Detailed routing took 61 minutes and ended at 0 violations (19,007 after the first
+pass). The chain was stopped before its ECO round for time, and the final database
+was built from the route (``make top-final TOP_FINAL_SOURCE=route``, 11:21).
+
+Whole sign-off run of top-final-7 with ``--record`` (11:45 to 12:24, ``-j 10``):
+SIGNOFF OPEN, 26 passed; open slack, clocks, electrical. lvs, drc, macros, ir, equiv,
+rtl, gatesim, power (163.96 mW), routing, goals (die 97,260 um2) and levels pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-final-6
+     - top-final-7
+   * - flat core clock insertion / skew at SS
+     - 665.5 / 158.0 ps
+     - 699.6 / 226.5 ps
+   * - flat core clock skew at FF
+     - 112.0 ps
+     - 189.9 ps
+   * - flat pixel clock skew at SS (0, 1, 2, 3)
+     - 108.4, 124.6, 51.4, 30.9 ps
+     - 21.0, 20.9, 21.0, 21.1 ps
+   * - flat ring clock insertion / skew at SS
+     - 503.9 / 83.3 ps
+     - 580.3 / 160.1 ps
+   * - port-register skew at SS (limit 44.4)
+     - 88.0 ps
+     - 143.3 ps
+   * - setup / hold (sign-off)
+     - +0.4 / -6.2 ps
+     - -23.4 / -15.9 ps
+   * - slew pins over 0.32 ns at SS
+     - 18
+     - 62
+
+The pixel clocks are closed by the move of their registers. The core clock is worse:
+without the slew step's tree buffers, the shared tree's leaf buffers see up to 0.42 ns
+of input slew on the routed wires, which the estimate at the tree stage did not show,
+and the early H-tree branch of the re-fetch reader stays early. Not yet done: a tree
+stage that sizes and spaces its own levels for slew, the balance of every branch
+point (top-cts-trial-3), the ECO round on this database, and a whole ``make signoff``
+from a clean checkout. Own checks on top-final-7 and channel-final-8 (lanes, 11:45 to
+14:30): 17 pass, flat timing and flat clock tree fail; the lane window passes
+(-43.0 to +39.7 ps at SS).
