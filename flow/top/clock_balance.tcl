@@ -179,34 +179,93 @@ proc clock_balance::pad {load count buffer} {
   }
 }
 
-# Balance the children of every branch point, deepest first.
-proc clock_balance::balance {heads buffer step tolerance} {
+# Every net of a clock's tree below its port that drives a clock cell or a
+# partition and at least one other load, with its depth.
+proc clock_balance::tree_nets {port} {
+  set block [ord::get_db_block]
+  set nets {}
+  set queue [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    set loads 0
+    set cells 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      incr loads
+      set output [cell_output $load]
+      if {$output ne ""} {
+        incr cells
+        lappend queue [list [$output getNet] [expr {$depth + 1}]]
+      } elseif {[[[$load getInst] getMaster] isBlock]} {
+        incr cells
+      }
+    }
+    if {$cells > 0 && $loads > 1} {
+      dict set nets [$net getName] $depth
+    }
+  }
+  return [lsort -stride 2 -index 1 -integer -decreasing $nets]
+}
+
+# the output of a buffer, inverter or clock gate on the clock path, or ""
+proc clock_balance::cell_output {iterm} {
+  set inst [$iterm getInst]
+  set name [[$inst getMaster] getName]
+  if {[regexp {^(BUF|INV|CKINV)} $name]} {
+    set output [$inst findITerm Y]
+  } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set output [$inst findITerm GCLK]
+  } else {
+    return ""
+  }
+  if {[$output getNet] eq "NULL"} {
+    return ""
+  }
+  return $output
+}
+
+# Balance the children of every branch point, deepest first: the nets that
+# drove the delay chains and those above them, or with 'tree' set every branch
+# point of the port's tree. Only clock cells and partitions are padded; a
+# register or SRAM on a branch point counts towards its latest child.
+proc clock_balance::balance {heads buffer step tolerance {tree ""}} {
   set block [ord::get_db_block]
   set added 0
-  foreach {name depth} [branch_nets $heads] {
+  set branches [expr {$tree ne "" ? [tree_nets $tree] : [branch_nets $heads]}]
+  set estimated 0
+  foreach {name depth} $branches {
     set net [$block findNet $name]
-    estimate_parasitics -placement
+    if {!$estimated} {
+      estimate_parasitics -placement
+      set estimated 1
+    }
     set children {}
-    set latest -1
+    set latest -1e9
     foreach load [$net getITerms] {
       if {![$load isInputSignal]} continue
       lassign [range $load] low high count
       if {$count == 0} continue
       set middle [expr {($low + $high) / 2.0}]
-      lappend children [list $load $middle $low $high $count]
+      set movable [expr {[cell_output $load] ne "" || [[[$load getInst] getMaster] isBlock]}]
+      lappend children [list $load $middle $low $high $count $movable]
       set latest [expr {max($latest, $middle)}]
     }
     foreach child $children {
-      lassign $child load middle low high count
+      lassign $child load middle low high count movable
       set short [expr {$latest - $middle}]
       set buffers [expr {int(floor($short / $step + 0.5))}]
+      if {!$movable || $short <= $tolerance} {
+        set buffers 0
+      }
+      if {$buffers == 0 && $tree ne ""} continue
       set label [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
       utl::info FLW 984 [format "%s: %s, %d sinks %.1f to %.1f ps, %.1f ps short, %d buffers." \
-        $name $label $count $low $high $short \
-        [expr {$short > $tolerance ? $buffers : 0}]]
-      if {$short > $tolerance && $buffers > 0} {
+        $name $label $count $low $high $short $buffers]
+      if {$buffers > 0} {
         pad $load $buffers $buffer
         incr added $buffers
+        set estimated 0
       }
     }
   }

@@ -82,16 +82,30 @@ estimate_parasitics -placement
 # Sign-off holds clock pins to 60 ps at TT. At this stage the estimate read the
 # clock nets' slew within 3% of sign-off's extraction at the median (top-final-1,
 # 1,160 clock nets), but 88 ps where the extraction read 202, so the loads get a
-# buffer from 50 ps at the slow corner. Tree buffers are left to the tree's own
-# levels (a limit of 1 ns): on top-final-6 one added below
-# clkbuf_4_13__f_shared_clock_regs put 77.8 ps on that branch alone.
+# buffer from 50 ps at the slow corner.
+# Tree levels: on top-final-7 the tree builder's tap net
+# clknet_4_13__leaf_shared_clock_regs ran from its BUFx24 at (285, 33) to twelve
+# leaf buffers 50 to 60 um north, 212 um of routed wire. This stage's estimate
+# read 163 ps of slew at clkbuf_leaf_49's input, the routed database 0.393 ns
+# at SS (limit 0.32) and 0.417 ns at FF, so that the registers below those
+# leaves came up to 180 ps late: the top's worst hold miss (-15.9 ps at FF into
+# the intake's data_term[24]), its latest port registers (port skew 143.3 ps)
+# and its slowest clock pins (89.6 ps at TT) all sit there. Routed slew ran
+# 2.4 times this estimate on that net, so a tree level is split from 90 ps
+# (about 0.22 ns routed): its slow loads are grouped by place and each group
+# gets a buffer at its centre. The balance below then pads the other children
+# of every branch point to match, so such a buffer no longer runs one branch
+# late (top-final-6's +77.8 ps under clkbuf_4_13__f_shared_clock_regs, when
+# only the branch points above the delay chains were balanced).
 source $::env(PROJECT_ROOT)/flow/top/clock_slew.tcl
 set buffered [partition_clock_buffers clkgap_]
-if {[clock_slew_buffers 50 1000 25 clkslew_ 0] + $buffered > 0} {
+if {[clock_slew_buffers 50 90 25 clkslew_ 0] + $buffered > 0} {
   estimate_parasitics -placement
 }
 
-# core clock balanced over the flat sinks (flow/top/clock_balance.tcl)
+# core clock balanced over the flat sinks (flow/top/clock_balance.tcl), at every
+# branch point of the core tree: top-cts-trial-3 took the estimated spread of
+# the flat leaves from 113 to 87 ps that way
 source $::env(PROJECT_ROOT)/flow/top/clock_balance.tcl
 foreach path $::env(SLOW_LIB_FILES) {
   if {[string match *scmp_channel_slow.lib $path]} {
@@ -99,7 +113,7 @@ foreach path $::env(SLOW_LIB_FILES) {
   }
 }
 set heads [clock_balance::remove_chains delaybuf_*_core_clk]
-clock_balance::balance $heads BUFx24_ASAP7_75t_L 25 12
+clock_balance::balance $heads BUFx24_ASAP7_75t_L 25 12 core_clk
 foreach name $::held_gates {
   [$block findInst $name] setDoNotTouch 1
 }
