@@ -486,7 +486,7 @@ Verification
 
 The reference model (``model/``, Python) gives what the ports show for a configuration
 and a sequence of tiles. The self-checking top-level testbench (``tb/``) is written from
-this specification and the interface document, by a different author than the RTL,
+this specification and the interface document, apart from the RTL,
 and tests each partition where it stands. Its runs are listed in the testbench document (Testbench). The
 frame-buffer handover is model-checked in Murphi (``model/murphi``, ``make model``), and
 the protocol model document (Protocol models) records what the models

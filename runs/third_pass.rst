@@ -211,3 +211,34 @@ point (top-cts-trial-3), the ECO round on this database, and a whole ``make sign
 from a clean checkout. Own checks on top-final-7 and channel-final-8 (lanes, 11:45 to
 14:30): 17 pass, flat timing and flat clock tree fail; the lane window passes
 (-43.0 to +39.7 ps at SS).
+
+Tree levels and the tap net under clkbuf_4_13__f_shared_clock_regs
+------------------------------------------------------------------
+
+Every open class of top-final-7's sign-off ends at one tree net. The tree builder's tap
+net ``clknet_4_13__leaf_shared_clock_regs`` runs from its BUFx24 at (285, 33) to twelve
+leaf buffers 50 to 60 um north of it. Routed, it is 212 um long (85 um on M4, 95 um on
+M5, 27 um on M6) with 43 fF of wire, and at about 20 ohm/um on M4 and M5 its far end
+is slow (sign-off, SS unless noted):
+
+.. code-block:: text
+
+   max slew    clkbuf_leaf_49_shared_clock_regs/A   0.3931 ns   (limit 0.32)
+   hold, FF    clkbuf_4_13__f_shared_clock_regs/Y   12 loads  75.7 fF   0.3085
+               clkbuf_leaf_80_shared_clock_regs/Y   +0.1795 -> u_intake.u_crc.data_term[24]/CLK 0.4914
+               slack -0.0159 (VIOLATED)
+   setup       clkbuf_leaf_86_shared_clock_regs/Y   +0.1921 -> g_channel[2].u_signature_table.u_sram.read_last/CLK
+               slack -0.0234 (VIOLATED)
+
+The capture or launch register sits under that tap in each case: the worst hold miss,
+the worst setup miss, the latest port registers (port skew 143.3 ps) and the slowest
+clock pins (89.6 ps at TT). The tree stage's estimate of the same net read 163 ps of
+slew at ``clkbuf_leaf_49``'s input, 2.4 times less than the extraction, and the slew step
+then left tree loads alone up to 1 ns.
+
+Fix (4029542): the slew step splits a tree level from 90 ps of estimated slew at SS
+(about 0.22 ns once routed, at that ratio), grouping its slow loads by place with a
+buffer at each group's centre, and the balance pads every branch point of the core tree
+(top-cts-trial-3's code), so that such a buffer is matched on the other branches. On
+top-final-7's placement the step made three groups of the tap net (2, 7 and 3 leaf
+buffers).
