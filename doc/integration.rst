@@ -13,7 +13,9 @@ specified in the interface document (Saury-SCMP interface), and the reasons behi
 floorplan and the budgets are in the plan (Saury-SCMP plan).
 
 The block is not signed off yet. Every measured figure below comes from the current
-runs, top-final-6 for the top and channel-final-8 for the partition, and names its run.
+runs, top-final-8 for the top and channel-final-8 for the partition, and names its run
+where it was read. Rows that still name top-final-6 were read on that run and not
+again on top-final-8 (the floorplan and pins are the same).
 The clock, lane, power, standby and timing figures stand in tables with a ``run`` column,
 so that they can be brought up to date from the final sign-off run. Figures that rest on
 the kit's abstract SRAM models or on the partition's timing abstract are marked as
@@ -230,45 +232,45 @@ levels. The limit is 600 ps of insertion and 100 ps of skew for the core and pix
      - skew FF
      - run
    * - ``core_clk``
-     - 665.5 ps (miss)
-     - 158.0 ps (miss)
-     - 424.4 ps
-     - 112.0 ps (miss)
-     - flat clock check, top-final-6 and channel-final-8
+     - 629.9 ps (miss)
+     - 124.2 ps (miss)
+     - 419.2 ps
+     - 93.6 ps
+     - flat clock check, top-final-8 and channel-final-8
    * - ``pix_clk0``
-     - 353.4 ps
-     - 108.4 ps (miss)
-     - 243.6 ps
-     - 97.0 ps
+     - 265.3 ps
+     - 20.9 ps
+     - 156.6 ps
+     - 10.3 ps
      - same
    * - ``pix_clk1``
-     - 369.3 ps
-     - 124.6 ps (miss)
-     - 258.0 ps
-     - 111.5 ps (miss)
+     - 265.0 ps
+     - 20.9 ps
+     - 156.5 ps
+     - 10.3 ps
      - same
    * - ``pix_clk2``
-     - 274.5 ps
-     - 51.4 ps
-     - 181.3 ps
-     - 39.8 ps
+     - 265.1 ps
+     - 21.0 ps
+     - 156.6 ps
+     - 10.3 ps
      - same
    * - ``pix_clk3``
-     - 267.8 ps
-     - 30.9 ps
-     - 157.5 ps
-     - 10.7 ps
+     - 264.7 ps
+     - 21.1 ps
+     - 156.3 ps
+     - 10.3 ps
      - same
    * - ``ring_clk``
-     - 503.9 ps
-     - 83.3 ps
-     - 352.0 ps
-     - 95.4 ps
+     - 599.8 ps
+     - 183.1 ps
+     - 430.0 ps
+     - 161.6 ps
      - same (no limit)
 
 The port budgets count from the mean clock arrival at the block's registers, not from
-the clock pin (see Timing views). For ``core_clk`` that mean is 534 ps at SS at the top's
-registers (sign-off of top-final-6), and the partition's own core clock arrives at
+the clock pin (see Timing views). For ``core_clk`` that mean is 516.6 ps at SS at the top's
+port registers (sign-off of top-final-8), and the partition's own core clock arrives at
 its registers 250.8 ps after its pin at SS (sign-off of channel-final-8).
 
 Display lanes
@@ -301,20 +303,20 @@ before the clock edge.
      - window FF
      - run
    * - 0
-     - -43.0 to +39.5 ps
-     - -26.6 to +20.3 ps
-     - flat lane check, top-final-6 and channel-final-8
+     - -43.0 to +39.6 ps
+     - -26.7 to +20.4 ps
+     - flat lane check, top-final-8 and channel-final-8
    * - 1
-     - -43.0 to +39.1 ps
-     - -26.6 to +20.1 ps
+     - -43.1 to +38.4 ps
+     - -26.7 to +19.7 ps
      - same
    * - 2
-     - -43.3 to +38.7 ps
-     - -26.8 to +20.0 ps
+     - -43.2 to +38.6 ps
+     - -26.7 to +19.9 ps
      - same
    * - 3
-     - -43.3 to +39.3 ps
-     - -26.8 to +20.3 ps
+     - -43.3 to +39.2 ps
+     - -26.9 to +20.1 ps
      - same
 
 Sign-off of top-final-6 meets the lane's output checks at the top's pins (output setup
@@ -398,12 +400,12 @@ each rail. The ``VDD`` bumps sit at x = 25 + 50i and y = 25 + 50j um, and the ``
      - sign-off of channel-final-8
    * - static IR drop, top
      - 2.5%
-     - 1.52% on ``VSS``, 1.24% on ``VDD`` (estimate)
-     - sign-off of top-final-6
+     - 1.59% on ``VSS``, 1.30% on ``VDD`` (estimate)
+     - sign-off of top-final-8
    * - power of the top in the four-channel workload, as sign-off counts it
      -
-     - 162.6 mW (estimate)
-     - sign-off of top-final-6
+     - 165.1 mW (estimate)
+     - sign-off of top-final-8
    * - power in the workload, one partition
      -
      - 7.98 mW
@@ -537,19 +539,19 @@ with tiles offered at the 4K60 rate and dropped, and the higher of the two count
      - run
    * - standard-cell power, standby with tiles offered
      -
-     - 2.0878 mW
-     - standby check, top-final-6 and channel-final-8
+     - 2.1317 mW
+     - standby check, top-final-8 and channel-final-8
    * - standard-cell power, standby idle
      -
-     - 1.9786 mW
+     - 2.0242 mW
      - same
    * - standard-cell power, four-channel workload
      -
-     - 48.4943 mW
+     - 50.8865 mW
      - same
    * - ratio
      - 0.15
-     - 0.0431
+     - 0.0419
      - same
 
 Timing views
@@ -588,17 +590,17 @@ netlists with each copy's SPEF.
      - value
      - run
    * - setup, top (sign-off, partitions by their Liberty)
-     - +0.4 ps at SS (estimate)
-     - sign-off of top-final-6
+     - -6.7 ps at SS on 1 endpoint, ``axi_wready`` into a root clock gate's enable (estimate)
+     - sign-off of top-final-8
    * - hold, top (sign-off, partitions by their Liberty)
-     - -6.2 ps at FF on 3 endpoints, scan input of chain 4 (estimate)
-     - sign-off of top-final-6
+     - -10.6 ps at FF on 1 endpoint, ``axi_rdata[211]`` into the re-fetch reader (estimate)
+     - sign-off of top-final-8
    * - setup and hold, partition
      - +8.5 ps, +3.9 ps over every corner and mode
      - sign-off of channel-final-8
    * - setup and hold, flat over both levels
-     - setup met at every corner and mode, hold -14.6 ps at FF at the top
-     - flat timing, top-final-6 and channel-final-8
+     - setup -16.9 ps at SS at the top and -8.9 ps in ``u_channel3``, hold -3.8 ps at FF at the top
+     - flat timing, top-final-8 and channel-final-8
 
 Every path into or out of an SRAM rests on the kit's typical-only SRAM model, so its
 slack is an estimate, and so are the top's sign-off figures, which also rest on the

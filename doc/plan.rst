@@ -434,6 +434,20 @@ fault pins take 5 ns, the tester's 4.5 ns and 0.5 ns of the top's wiring.
      - a third of the chain's clock period
      - carry no data outside ``shift``
 
+Margins at sign-off
+-------------------
+
+The partition (channel-final-8) is signed off with +8.5 ps of setup and +3.9 ps of
+hold over every corner and mode, 0.42% of IR drop against its 0.5% share, and 2.8 um2
+of its die-area goal. The top (top-final-8) is not signed off. It misses setup by
+6.7 ps and hold by 10.6 ps on one input-port endpoint each, port-register skew by
+17.5 ps and the clock-pin slew limit on 22 pins, and it keeps 0.9% of its IR-drop
+share (1.59% against 2.5%). Flat, the core clock is 29.9 ps over its insertion limit
+and 24.2 ps over its skew limit at SS; the pixel clocks keep 79 ps of skew margin and
+the lanes 31.7 ps of their window at SS. Standby power is 4.19% of the workload
+against 15%, and 6.50% of cells are SLVT against 25%. The run records hold the
+details (third pass).
+
 Floorplan
 ---------
 

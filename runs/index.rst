@@ -224,3 +224,21 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - not run
      - not run
      - not read
+   * - top-final-7
+     - 41bbd83 flow (tree stage balancing the flat sinks), 65522db RTL, on channel-final-8's views, twelve threads
+     - GDS from the route (ECO not run) and a whole sign-off run (third_pass.rst): SIGNOFF OPEN, 26 pass
+     - -23.4 (sign-off, 23 endpoints)
+     - not read
+     - -15.9 (sign-off, 12 endpoints at FF)
+     - 0
+     - 0 router violations; DRC deck clean
+     - die 440.91 x 220.59 um
+   * - top-final-8
+     - 4029542 flow (tree levels split from 90 ps, every branch point balanced), 65522db RTL, on channel-final-8's views, twelve threads, with the chain's ECO round
+     - GDS and a whole sign-off run (third_pass.rst): SIGNOFF OPEN, 26 pass
+     - -6.7 (sign-off, 1 endpoint)
+     - -6.7
+     - -10.6 (sign-off, 1 endpoint at FF)
+     - 0
+     - 0 router violations; DRC deck clean
+     - 7,661.6 (die 440.91 x 220.59 um)

@@ -242,3 +242,90 @@ buffer at each group's centre, and the balance pads every branch point of the co
 (top-cts-trial-3's code), so that such a buffer is matched on the other branches. On
 top-final-7's placement the step made three groups of the tap net (2, 7 and 3 leaf
 buffers).
+
+top-final-8
+-----------
+
+The top rebuilt from its tree stage on top-final-7's placement with the flow of
+4029542, twelve threads on cores 0-11, through the chain's ECO round
+(``make top-cts`` from 15:04, ``make top-final`` from 15:24 to 19:29).
+
+.. code-block:: text
+
+   tree stage (10 min)
+   [INFO FLW-0995] 30 clock buffers for 87 loads over 50 ps.       (tree levels from 90 ps)
+   [INFO FLW-0983] 132 delay buffers taken out of 30 chains.
+   [INFO FLW-0985] 297 balance buffers added.                      (top-final-7: 183)
+   [INFO RSZ-0094] Found 7 endpoints with setup violations.
+   [INFO RSZ-0032] Inserted 7629 hold buffers.                     (top-final-7: 6,995)
+
+   global routing (1 h 34 min; top-final-7: 2 h 2 min)
+   [INFO RSZ-0038] Inserted 801 buffers in 532 nets.               (2,163 s, one thread)
+   [INFO RSZ-0094] Found 384 endpoints with setup violations.
+   [INFO RSZ-0046] Found 1131 endpoints with hold violations.      (worst -34.9 ps, the re-fetch reader)
+   [INFO RSZ-0032] Inserted 1392 hold buffers.                     (1,969 s, repaired to the 15 ps margin)
+
+   detailed routing (72 min): 18,202 violations after the first pass, 0 after the seventh
+
+   ECO round (extraction 18:11, round 18:11 to 19:17)
+   [INFO FLW-0990] ECO before slow: worst setup -123.887009 ps, worst hold 24.484137 ps
+   [INFO FLW-0990] ECO before fast: worst setup 135.318924 ps, worst hold -1.698669 ps
+   [INFO FLW-0991] ECO before: 50 slew and 0 capacitance violations
+   [INFO FLW-0987] ECO: the wires of 54047 nets are taken off; the router starts from the guides.
+   [INFO RSZ-0038] Inserted 47 buffers in 37 nets.
+   [INFO RSZ-0094] Found 23 endpoints with setup violations.       (all repaired to the 10 ps margin)
+   [INFO RSZ-0032] Inserted 37 hold buffers.
+   [INFO FLW-0992] ECO: 85 cells added, 286 nets to route again.
+   detailed routing: 18,096 violations after the first pass, 0 at the end
+
+The ECO round converged: its full reroute ended at 0 violations in about an hour, as
+the routing stage did. The worst setup path before it (-123.9 ps into the re-fetch
+reader's ``beat_data[211]``) ran through ``place9112``, a BUFx2 63 um east of its BUFx6f
+driver in the SRAM row, whose net was routed over 360 um on M3 to M7 around the SRAMs.
+
+Whole sign-off run of top-final-8 with ``--record`` (19:31 to 20:20, ``-j 10``):
+SIGNOFF OPEN, 26 passed; open slack, clocks, electrical. lvs, drc, macros, ir (1.59% on
+VSS), equiv, rtl, gatesim, mutants (28 of 30), power (165.1 mW), routing, goals (die
+97,260 um2) and levels pass. Own checks (lanes, 19:31 on): flat timing and the flat
+clock tree fail, standby power (0.0419) and SLVT share (6.50%) pass, as do the scan
+flush, four-state and floorplan checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-final-7
+     - top-final-8
+   * - setup / hold (sign-off)
+     - -23.4 ps (23 endpoints) / -15.9 ps (12)
+     - -6.7 ps (1) / -10.6 ps (1)
+   * - slew pins over 0.32 ns at SS
+     - 62 (worst 0.5645 ns)
+     - 8 (worst 0.7611 ns, place9112/A)
+   * - port-register skew at SS (limit 44.4)
+     - 143.3 ps, 63 of 896 over
+     - 61.9 ps, 1 of 896 over
+   * - clock pins over 60 ps at TT
+     - 60 (worst 89.6 ps)
+     - 22 (worst 96.8 ps)
+   * - flat core clock insertion / skew at SS
+     - 699.6 / 226.5 ps
+     - 629.9 / 124.2 ps
+   * - flat core clock insertion / skew at FF
+     - 493.9 / 189.9 ps
+     - 419.2 / 93.6 ps
+   * - flat pixel clock skew at SS (0 to 3)
+     - 21.0 to 21.1 ps
+     - 20.9 to 21.1 ps
+   * - flat timing, top / partitions (setup at SS, hold at FF)
+     - -23.4 / +8.5 ps, -15.9 / +3.9 ps
+     - -16.9 / -8.9 ps (u_channel3), -3.8 / +3.9 ps
+
+Every class moved the right way, and the tap net under ``clkbuf_4_13__f`` no longer
+carries the worst paths. What is left: one setup and one hold endpoint, both on input
+ports (``axi_wready`` into a clock gate's enable, ``axi_rdata[211]`` into the re-fetch
+reader), one port register over the skew limit, 22 clock pins still over 60 ps at TT
+(the worst again in channel 2's signature table), two long nets over the SRAM row that
+the ECO's reroute took round the same way, and the flat core clock 30 ps over its
+insertion and 24 ps over its skew at SS. Not run on this database: a second ECO round
+and a whole ``make signoff`` from a clean checkout.
