@@ -329,3 +329,8 @@ reader), one port register over the skew limit, 22 clock pins still over 60 ps a
 the ECO's reroute took round the same way, and the flat core clock 30 ps over its
 insertion and 24 ps over its skew at SS. Not run on this database: a second ECO round
 and a whole ``make signoff`` from a clean checkout.
+
+The run with ``--release`` on the same database (20:23 to 21:07, ``-j 10``, beside a
+CI dry run on cores 10-14): SIGNOFF FAIL, 27 passed (record: 19 of 19 figures within
+the record); slack, clocks and electrical fail under the release bars with the figures
+above.
