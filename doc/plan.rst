@@ -303,7 +303,10 @@ The core tree has its five gates near the root, in the centre of the band above 
 south pins. Their enables come from flops on an ungated leaf that is balanced with
 every other register, so an enable has the cycle less the tree's insertion below the
 gate (about 450 ps). No flop sits on the root branch. The SRAMs' clock pins hang on the
-register tree. Flops, clock buffers and clock gates are LVT, because an RVT tree would
+register tree, each through a buffer of its own at the open end of its pin channel, and
+no clock buffer stands in an SRAM pin channel, nor a data buffer that only passes
+through one on its way to another (flow/top/sram_channels.tcl): routes into those
+channels leave them the long way round. Flops, clock buffers and clock gates are LVT, because an RVT tree would
 exceed the insertion limit, and the clock tree's wire RC is taken as M5's.
 
 The insertion limit and the skew limit are flat, so the top's tree is balanced against

@@ -127,7 +127,9 @@ proc clock_slew_buffers {limit branch_limit reach prefix dry} {
 # Returns the number of buffers.
 proc partition_clock_buffers {prefix} {
   set block [ord::get_db_block]
-  set clock_buffer BUFx12f_ASAP7_75t_L
+  # A BUFx12f there left u_channel1's and u_channel3's ring_clk pins at 75 and 64
+  # ps of slew at TT on top-final-8 (limit 60), over 50 um of wire up the gap.
+  set clock_buffer BUFx24_ASAP7_75t_L
   set gap_half 4000
   set count 0
   foreach inst [$block getInsts] {

@@ -18,3 +18,6 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 987 "ECO: the wires of $rerouted nets are taken off; the router starts from the guides."
+
+# drivers of the extraction's slew violators upsized (flow/top/eco_slew.tcl)
+source [file join [file dirname [info script]] eco_slew.tcl]

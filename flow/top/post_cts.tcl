@@ -77,6 +77,15 @@ source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 # the reordered chains and moved pins need fresh estimates
 estimate_parasitics -placement
 
+# Each SRAM clock pin gets a buffer of its own at its channel's open end, and the
+# clock buffers that the tree builder left in the SRAM pin channels move out to
+# their loads (flow/top/sram_channels.tcl), ahead of the slew step and the
+# balance, which then see them where they stand.
+source $::env(PROJECT_ROOT)/flow/top/sram_channels.tcl
+sram_channels::sram_clock_buffers BUFx12f_ASAP7_75t_L clksram_
+sram_channels::move_out clock
+estimate_parasitics -placement
+
 # Clock buffers at partition clock pins across the partition row, and at far
 # clock loads (flow/top/clock_slew.tcl), ahead of repair.
 # Sign-off holds clock pins to 60 ps at TT. At this stage the estimate read the
@@ -127,6 +136,11 @@ foreach name $::held_gates {
 # pin edge.
 repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
 repair_timing_helper
+# Data buffers that hop from one SRAM channel to another move to the open end of
+# their loads' channel (flow/top/sram_channels.tcl). This comes after the repair:
+# moved ahead of it, the icon load data's buffers were put back at (223, 21) by
+# the repair's own wire buffering (wire10733, a first start of top-final-9).
+sram_channels::move_out data
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,7 @@ TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_SOURCES)/*.sv))
 TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/top/*.sdc))
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py keepouts.tcl pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl $(wildcard $(TOP_ROOT)/build/channel/abstract/scmp_channel.lef)
-TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl top/clock_slew.tcl top/clock_balance.tcl common/scan_reorder.tcl common/scan_chains.tcl \
+TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl top/clock_slew.tcl top/clock_balance.tcl top/sram_channels.tcl common/scan_reorder.tcl common/scan_chains.tcl \
   common/supply_connect.tcl)
 
 # Stage keys
@@ -128,15 +128,18 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 # in the flow variant 'eco', and saved as a stage of its own. The first round
 # (top-final-2, runs/eco.rst) also moved clock cells; the tree stage now buffers
 # slow clock loads itself (flow/top/clock_slew.tcl) and the grid feeds the first
-# row above each SRAM (flow/top/pdn.tcl), so this round only repairs: slew with a
-# tenth of margin, then setup and hold with 10 ps, since it routes every net again
-# (flow/top/eco_reroute.tcl) and the slack moves with the new wires. It is a
-# stage of the top's chain: the final database comes from it unless
-# TOP_FINAL_SOURCE=route.
+# row above each SRAM (flow/top/pdn.tcl), so this round only repairs: the drivers
+# of the extraction's slew violators are upsized (flow/top/eco_slew.tcl), then
+# slew is repaired with a tenth of margin, setup with 20 ps and hold with 25 ps,
+# since it routes every net again (flow/top/eco_reroute.tcl) and the slack moves
+# with the new wires: on top-final-8 the round left every endpoint 10 ps clear
+# and sign-off then read setup -6.7 ps (a shift of at least 17 ps) and hold
+# -10.6 ps at FF (at least 21 ps). It is a stage of the top's chain: the final
+# database comes from it unless TOP_FINAL_SOURCE=route.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
-TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute.tcl top/eco_reroute_pins.txt)
-TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 \
+TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt)
+TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=25 \
 	ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_reroute.tcl \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE

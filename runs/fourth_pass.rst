@@ -1,0 +1,88 @@
+Fourth pass: cells out of the SRAM pin channels
+===============================================
+
+This pass works on the top's misses of top-final-8 (runs/third_pass.rst): setup
+-6.7 ps and hold -10.6 ps on one endpoint each, 8 pins over the slew limit, the
+port-register skew (61.9 ps, limit 44.4) and 22 clock pins over 60 ps at TT, and flat,
+the core clock's insertion (629.9 ps, limit 600) and skew (124.2 ps, limit 100) at SS.
+The partition stays channel-final-8. Times are of 2026-12-24, on this machine's
+fifteen cores.
+
+Where the misses were
+---------------------
+
+The SRAM row stands along the south edge: sixteen macros from y 1.1 to 85.1 um (the
+icon SRAMs to 43.1 um), and between neighbours with pins a channel 7.0 to 9.6 um
+wide. Probes of top-final-8's routed and final databases (OpenDB and OpenSTA on the
+round's extraction, not committed) put every open class of the top in or across
+those channels.
+
+.. code-block:: text
+
+   slew (0.7611 ns at place9112/A, SS)
+     _29523_ (132.2, 91.3) -> place9114 (115.6, 21.3) -> place9113 (155.7, 21.3)
+       -> wire10694 BUFx6f (223.1, 21.6) -> place9112 (285.9, 20.8) -> icon SRAM wd_in[4]
+     net10687: 362.9 um routed (M2 28, M3 90, M4 57, M5 50, M6 56, M7 83) for 63 um
+     the route climbs the channel at x 218 to 220 to y 84, runs east above the row,
+     comes down over the signature SRAM at x 300 to 320 to y 1.0, and enters the
+     icon/signature channel from the south
+     place9117, place9047, place9092, place9102: four more bits of the same data,
+     287 to 312 um, 0.585 to 0.739 ns
+
+   hold (-10.6 ps at FF, axi_rdata[211] into beat_data[211])
+   port-register skew (beat_data[197] at 578.5 ps, mean 516.6)
+     capture clock: clkbuf_4_13__f_shared_clock_regs, a BUFx24 at (283.5, 32.4) in
+     the channel between channel 2's icon and signature SRAMs; its loads 50 to 60 um
+     north; clkslew_buf_129854 +73.5 ps at FF on the wire from it
+
+   clock slew at TT (22 pins over 60 ps)
+     16 signature-table registers of channels 2 and 3 (73 to 97 ps): their tree
+     buffers clkbuf_2_3__f__28988_ at (246.2, 67.5) and clkbuf_2_2__f__28990_ at
+     (330.6, 77.2), each in a channel between two prefetch SRAMs, with the registers
+     25 to 46 um east above an icon SRAM (105 and 76 um of wire)
+     4 icon-SRAM registers (61 to 67 ps): their leaf also drives the icon SRAM's clock
+     pin down a 54 um stub in the channel
+     u_channel1/ring_clk, u_channel3/ring_clk (75, 64 ps): a BUFx12f at the gap's mouth,
+     50 um of M3 up the gap between partitions
+
+   other slew misses
+     hold15764/A 0.4097 ns: a hold buffer above the icon SRAM fed from the channel
+       below over 206 um
+     wire13179/A, wire13173/A 0.3553, 0.3323 ns: BUFx3 at the north edge driving
+       184 um of M7 over a partition
+
+A probe that moved clkbuf_4_13__f_shared_clock_regs to its loads and estimated every
+net from global routing read beat_data[197]'s clock at 551.6 ps, from 617.7 ps on
+the extraction. A cell moved after the extraction is read keeps its old wires in the
+timer, so the move belongs to the tree stage, where the balance sees it, and not to
+the ECO round.
+
+A probe of the ECO step below on top-final-8's extraction read, with the drivers
+upsized to BUFx16f: place9112/A 0.7645 -> 0.7245 ns (BUFx24: 0.7181), place9047/A
+0.5919 -> 0.5559 ns, hold15764/A 0.3977 -> 0.2399 ns, wire13179/A 0.3547 -> 0.2993 ns,
+wire13173/A 0.3323 -> 0.2806 ns. The icon data nets are set by their wire, not their
+driver.
+
+Fix
+---
+
+- ``flow/top/sram_channels.tcl``, in the tree stage:
+
+  - every SRAM clock pin gets a BUFx12f of its own at its channel's open end, driven
+    from the register leaf it had, ahead of the balance (16 buffers);
+  - clock buffers in a channel move to the middle of their loads, or north to the
+    first row clear of the SRAMs where that point is on one, ahead of the slew step
+    and the balance (20 cells on top-final-9);
+  - data buffers in a channel that touch no SRAM pin and whose loads' middle lies in
+    another channel move to the open end of that channel, after the tree stage's
+    repair (a first start moved them ahead of it, and the repair put a new wire
+    buffer back at (223.1, 21.6)).
+
+- ``flow/top/clock_slew.tcl``: the buffers at the partitions' clock pins are BUFx24.
+- ``flow/top/eco_slew.tcl``, in the ECO round: the driver of every pin that the
+  extraction puts over the slew limit is swapped to BUFx16f of its threshold voltage
+  before the repair. On top-final-8's extraction it upsized 14 drivers for 50 pins.
+  A report line it cannot read stops the round (seen once on a bad line).
+- ECO margins 20 ps for setup and 25 ps for hold (were 10 and 10): on top-final-8 the
+  round left every endpoint 10 ps clear, and sign-off read -6.7 ps of setup and
+  -10.6 ps of hold after the full reroute.
