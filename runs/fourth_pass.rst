@@ -86,3 +86,9 @@ Fix
 - ECO margins 20 ps for setup and 25 ps for hold (were 10 and 10): on top-final-8 the
   round left every endpoint 10 ps clear, and sign-off read -6.7 ps of setup and
   -10.6 ps of hold after the full reroute.
+- ``flow/top/fastroute.tcl``: global routing of the routing stage and the ECO round
+  takes 22% of each layer's capacity off instead of the platform's 25%. The first
+  global route of top-final-9 ended with 3 overflows (M4 2, M5 1) in one cell at
+  (279.3, 42.2) um, the north-east corner of channel 2's icon SRAM, where the moved
+  icon data buffers drop into the channel beside it; the router's own message asked
+  for 22%. Layer use stood at 11 to 32% a layer.

@@ -116,11 +116,13 @@ $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts.inputs
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
+# global routing's layer capacity, for routing and the ECO round (flow/top/fastroute.tcl)
+TOP_FASTROUTE = $(TOP_ROOT)/flow/top/fastroute.tcl
 top-route: $(TOP_BUILD)/route/5_route.odb
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts/4_cts.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/pre_global_route.tcl)
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/pre_global_route.tcl $(TOP_FASTROUTE))
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
-	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_ROOT)/flow/common/pre_global_route.tcl do-route
+	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_ROOT)/flow/common/pre_global_route.tcl FASTROUTE_TCL=$(TOP_FASTROUTE) do-route
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
@@ -138,7 +140,7 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 # database comes from it unless TOP_FINAL_SOURCE=route.
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
-TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt)
+TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt top/fastroute.tcl)
 TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=25 \
 	ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_reroute.tcl \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
@@ -151,7 +153,7 @@ $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
 	$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROOT=$(TOP_ROOT) ECO_SPEF=$(TOP_ECO_RESULTS)/eco_before.spef \
 	  ECO_ODB=$(TOP_BUILD)/route/5_route.odb ECO_SDC=$(TOP_ROOT)/constraints/top/func.sdc \
-	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl $(TOP_ECO_SETTINGS) \
+	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl FASTROUTE_TCL=$(TOP_FASTROUTE) $(TOP_ECO_SETTINGS) \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_ECO_RESULTS)/5_route.odb
 	mkdir -p $(@D)
