@@ -91,4 +91,95 @@ Fix
   global route of top-final-9 ended with 3 overflows (M4 2, M5 1) in one cell at
   (279.3, 42.2) um, the north-east corner of channel 2's icon SRAM, where the moved
   icon data buffers drop into the channel beside it; the router's own message asked
-  for 22%. Layer use stood at 11 to 32% a layer.
+  for 22%. Layer use stood at 11 to 32% a layer. Given to the routing step alone,
+  it did not reach that step's global route (next section).
+
+top-final-9: the first whole ``make signoff``
+---------------------------------------------
+
+The machine was replaced between sessions, and its build folder came back empty. So
+``make signoff`` (scripts/signoff_all.sh) ran from a clean checkout of 7c6f701 with
+an empty build folder, from 2026-12-24 23:50. The new machine's cores run at 2.0 GHz,
+and the partition's detailed routing took 96 minutes against channel-final-8's 40 at
+the same eleven threads. The top's synthesis ran ahead beside the partition's flow
+(``make top-synth`` on cores 11 to 14, same settings key), and a CI dry run of
+``.ci/run`` in a clean clone on those cores passed 13 of 13 (4 threads, not the CI's
+own count).
+
+.. code-block:: text
+
+   build/signoff_all/wall_times.txt
+   channel-flow                  12692 s  pass
+   channel-signoff                4943 s  pass
+   top-flow                       5639 s  FAIL
+
+   partition stages (eleven threads): detailed routing 1 h 36 min (11,364, 1,393,
+   929, 23, 4, 4, 0 violations, as channel-final-8), ECO round about 74 min
+   (12 cells, 32 nets, router 655 -> 0), views in three sessions
+   top stages (twelve threads): floorplan 3 min, placement 13 min, tree stage
+   23 min 40 s, global routing stopped after 51 min 41 s
+
+The partition came out as channel-final-8 did: the same router violations pass by
+pass, setup +8.5 ps at SS and hold +3.9 ps at FF at sign-off, 28,919 cells at
+synthesis, 5,118.2 um2 of cells, SIGNOFF PASS with 28 checks (record 19 of 19).
+
+The top's tree stage repeated the first start of top-final-9: 16 SRAM clock buffers,
+20 clock and 51 data cells moved out of the SRAM channels, 132 delay buffers taken out
+of 30 chains and 316 balance buffers added; the core root's estimate 1,180 sinks at
+513.2 to 563.5 ps (top-final-8: 535.6 to 578.1).
+
+Global routing stopped again:
+
+.. code-block:: text
+
+   5_1_grt.log
+   M4   1019343  244901  24.03%   1 / 0 / 2
+   M5   1220002  294367  24.13%   0 / 1 / 1
+   Total                          1 / 1 / 3
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 22%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The router still took 25% off. The flow sources ``FASTROUTE_TCL`` in its floorplan
+step only, and its global-routing step keeps what was set there, so the 22% of
+``flow/top/fastroute.tcl`` given to the routing step alone (7c6f701) was never applied;
+the fix above was not tried by that run. Fix: the routing stage's own
+pre-global-route hook, ``flow/top/pre_global_route.tcl``, sources
+``flow/top/fastroute.tcl`` and then the fanout limit that it shares with the
+partition. The ECO round already sourced it itself. The routing stage was started
+again at 05:01 from the saved tree stage.
+
+Flat core clock on the tree stage's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A probe (OpenSTA on the tree stage's database with placement estimates, slow corner,
+each partition at its clock pin plus its slow view's 195.1 to 254.8 ps; not committed)
+read the top's 7,683 register and SRAM clock pins and the four partitions from
+507.9 to 596.0 ps: the latest are channel 0's and channel 2's partition leaves (pins at
+341.2 and 339.7 ps), and the top's latest registers are channel 3's link registers
+(594.4 ps). On top-final-8 the flat check read 52 ps more at sign-off
+than the tree stage's estimate of the top's registers, so this tree leaves the flat
+insertion over 600 ps unless routing adds less. The clock path to ``u_channel0/core_clk``:
+
+.. code-block:: text
+
+   core_clk port (south edge, in the SRAM channel at x 218 um)
+   wire9837 BUFx12f (217.8, 87.8)                      73.7 ps
+   clkbuf_0_core_clk BUFx24                           104.8
+   clkbal_buf10186 BUFx24 (balance)                   130.9
+   clkbuf_1_0__f_core_clk BUFx24                      157.6
+   g_channel_gate[0] ICGx4 (215.1, 86.7)              196.5
+   wire9838 BUFx12f (148.1, 96.9)                     236.1
+   clkbuf_0_g_channel[0].u_control.clock BUFx24       289.6
+   clkbuf_1_0__f_g_channel[0].u_control.clock BUFx24  320.9
+   u_channel0/core_clk                                341.2
+
+The first 74 ps, to the output of the port's first buffer, are mostly the port's own
+wire: the plan puts ``core_clk`` at the south edge's
+centre and the five root gates in the band's centre above it, and the tree stage's
+channel step (``sram_channels::move_out clock``) moved ``wire9837``, the buffer that
+repair had put half-way up the channel at (220.0, 50.6), to its loads at the root, so
+that the port now drives 87 um alone. From the root, each partition's branch runs 70
+to 150 um west or east through a channel gate and three more buffers, one of them a
+balance buffer. Not yet tried: keeping the port's first buffer in the channel (or
+sizing it for the whole wire), and each channel's branch buffers nearer its
+partition.

@@ -242,3 +242,21 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations; DRC deck clean
      - 7,661.6 (die 440.91 x 220.59 um)
+   * - channel-final-9
+     - 7c6f701, the partition's part of the first whole ``make signoff`` (clean checkout, empty build folder, new machine), eleven threads
+     - GDS, views and a whole sign-off run (fourth_pass.rst): SIGNOFF PASS, 28 pass; the same router passes and figures as channel-final-8
+     - +8.5 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0 router violations, DRC deck clean
+     - 5,118.2 (die 100.17 x 83.43 um)
+   * - top-final-9
+     - 7c6f701 flow (cells out of the SRAM pin channels), 65522db RTL, on channel-final-9's views, twelve threads, in the same ``make signoff``
+     - tree stage; global routing stopped with GRT-0116 (fourth_pass.rst), the layer adjustment of 7c6f701 not applied; routing stage started again with flow/top/pre_global_route.tcl
+     - not read
+     - not read
+     - not read
+     - 3 (M4 2, M5 1, one cell)
+     - not run
+     - not read

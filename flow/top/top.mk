@@ -116,13 +116,15 @@ $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts.inputs
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-# global routing's layer capacity, for routing and the ECO round (flow/top/fastroute.tcl)
+# global routing's layer capacity, for routing and the ECO round (flow/top/fastroute.tcl):
+# the flow reads FASTROUTE_TCL only at its floorplan, so the routing stage sources it
+# in its own pre-global-route hook (flow/top/pre_global_route.tcl)
 TOP_FASTROUTE = $(TOP_ROOT)/flow/top/fastroute.tcl
 top-route: $(TOP_BUILD)/route/5_route.odb
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts/4_cts.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/pre_global_route.tcl $(TOP_FASTROUTE))
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/pre_global_route.tcl $(TOP_ROOT)/flow/top/pre_global_route.tcl $(TOP_FASTROUTE))
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
-	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_ROOT)/flow/common/pre_global_route.tcl FASTROUTE_TCL=$(TOP_FASTROUTE) do-route
+	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_ROOT)/flow/top/pre_global_route.tcl FASTROUTE_TCL=$(TOP_FASTROUTE) do-route
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
