@@ -112,6 +112,7 @@ own count).
    channel-flow                  12692 s  pass
    channel-signoff                4943 s  pass
    top-flow                       5639 s  FAIL
+   own-checks                      463 s  FAIL
 
    partition stages (eleven threads): detailed routing 1 h 36 min (11,364, 1,393,
    929, 23, 4, 4, 0 violations, as channel-final-8), ECO round about 74 min
@@ -146,7 +147,13 @@ the fix above was not tried by that run. Fix: the routing stage's own
 pre-global-route hook, ``flow/top/pre_global_route.tcl``, sources
 ``flow/top/fastroute.tcl`` and then the fanout limit that it shares with the
 partition. The ECO round already sourced it itself. The routing stage was started
-again at 05:01 from the saved tree stage.
+again at 04:59 from the saved tree stage (``make top-final`` on the same twelve cores).
+
+``make signoff`` itself went on after the failed top flow: its top sign-off started on
+cores 0 to 9 with no final database, beside the restarted routing stage, and its own
+checks failed 11 of 19 for the missing top netlist (own-checks 463 s, FAIL). The
+sign-off was stopped at 05:06, before it gave a verdict. ``scripts/signoff_all.sh``
+now writes both down as failed and not run when the top's flow fails.
 
 Flat core clock on the tree stage's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

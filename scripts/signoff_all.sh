@@ -47,11 +47,19 @@ channel_signoff=$!
 stage top-flow make --no-print-directory top-final TOP_THREADS=12 TOP_CPUS=0-11
 wait $channel_signoff || true
 
-# top sign-off beside the own checks, in three lanes
-stage top-signoff signoff_level signoff/scmp_top.toml 0-9 10 &
-top_signoff=$!
-stage own-checks bash scripts/own_checks.sh --lanes
-wait $top_signoff || true
+# top sign-off beside the own checks, in three lanes; without the top's final
+# database neither can run, and each is written down as failed and not run (the
+# first run went on to both after its top flow had stopped, and the sign-off's
+# benches took cores that a restarted top flow was using)
+if grep -q '^top-flow .* pass$' "$times"; then
+  stage top-signoff signoff_level signoff/scmp_top.toml 0-9 10 &
+  top_signoff=$!
+  stage own-checks bash scripts/own_checks.sh --lanes
+  wait $top_signoff || true
+else
+  stamp top-signoff 0 "FAIL (not run: the top's flow failed)"
+  stamp own-checks 0 "FAIL (not run: the top's flow failed)"
+fi
 
 # every stage, in the background or not, leaves its verdict in the times file
 if grep -q FAIL "$times"; then
