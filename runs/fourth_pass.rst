@@ -180,13 +180,23 @@ insertion over 600 ps unless routing adds less. The clock path to ``u_channel0/c
    clkbuf_1_0__f_g_channel[0].u_control.clock BUFx24  320.9
    u_channel0/core_clk                                341.2
 
-The first 74 ps, to the output of the port's first buffer, are mostly the port's own
-wire: the plan puts ``core_clk`` at the south edge's
-centre and the five root gates in the band's centre above it, and the tree stage's
-channel step (``sram_channels::move_out clock``) moved ``wire9837``, the buffer that
-repair had put half-way up the channel at (220.0, 50.6), to its loads at the root, so
-that the port now drives 87 um alone. From the root, each partition's branch runs 70
-to 150 um west or east through a channel gate and three more buffers, one of them a
-balance buffer. Not yet tried: keeping the port's first buffer in the channel (or
-sizing it for the whole wire), and each channel's branch buffers nearer its
-partition.
+A trial tree stage (same placement and twelve threads, on cores 12 to 14, in a scratch
+work folder; not committed) took the port's first buffer, ``wire9837``, which the
+channel step had moved from half-way up the SRAM channel (220.0, 50.6) to the root,
+down to the port as a BUFx24 (LVT). Every sink came 13 ps later: the core root's
+1,180 sinks at 526.3 to 576.6 ps. A probe of the same cell on the tree stage's
+database (placement estimates, slow corner) read the root buffer's output at:
+
+.. code-block:: text
+
+   wire9837                at the root   at the port   half-way up the channel
+   BUFx12f SLVT (as built)   104.8 ps      107.2 ps      101.6 ps
+   BUFx16f SLVT              107.5         107.8         103.5
+   BUFx24 SLVT               113.9         110.8         108.4
+   BUFx24 LVT                122.4         115.6         115.0
+
+So the 87 um from the port to the root costs about 100 ps wherever its buffer
+stands, and the channel step's move of that buffer cost 3 ps; the trial is not kept.
+The rest of the path to a partition's pin, 236 ps from the root's output through
+a balance buffer, the channel gate and three more buffers over 70 to 150 um, is where
+the flat insertion can still come down.
