@@ -200,3 +200,13 @@ stands, and the channel step's move of that buffer cost 3 ps; the trial is not k
 The rest of the path to a partition's pin, 236 ps from the root's output through
 a balance buffer, the channel gate and three more buffers over 70 to 150 um, is where
 the flat insertion can still come down.
+
+Two more probes on the same database: with every clock net estimated at M6's
+resistance and capacitance instead of M5's, the flat latest sink came 7 ps earlier
+(589.0 ps), and at M7's 19 ps earlier (577.0 ps; partition pins 282.4 to 322.2 ps).
+The path to a partition's pin is eight cell stages of 20 to 55 ps each, so a higher
+clock layer alone does not bring it under 600 ps with routing's share on top; fewer
+stages between the root and the partitions' pins (the balance buffer above the
+channel gates of channels 0 and 1, the repair's wire buffer after each gate) are the
+next thing to try. Not run: a tree stage with either change.
+
