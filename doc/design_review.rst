@@ -73,7 +73,7 @@ reading of the plan added the rows SR-01 to SR-06.
        held in reset with its clocks running before its gates close.
      - ``check-four-state`` (Icarus on the synthesized netlists, every channel disabled
        through and after reset) passes, and fails with the top's gates closed through
-       reset (Second full pass, top-final-6). ``test=standby`` also runs in ``gatesim``
+       reset (own checks on top-final-8 and channel-final-8, Third pass). ``test=standby`` also runs in ``gatesim``
        from random starts and all ones, and ``test=disable`` stops a channel and starts
        it again. No run resets the design after a scan shift, since every run holds
        ``scan_en`` at 0, and the testbench document does not list this gap.
@@ -121,27 +121,29 @@ reading of the plan added the rows SR-01 to SR-06.
        uncertainty.
      - The ``slack`` items ``output_setup`` and ``output_hold`` pass at SS, TT and FF at
        both levels (Second full pass, channel-final-8 and top-final-6).
-       ``check-lane-window`` passes flat, -43.0 to +39.3 ps at SS and -26.8 to +20.3 ps
-       at FF (Second full pass, top-final-6).
+       ``check-lane-window`` passes flat, -43.3 to +39.6 ps at SS and -26.9 to +20.4 ps
+       at FF (own checks on top-final-8 and channel-final-8, Third pass).
    * - DR-12
      - Gate-enable and synchronizer flops on the ungated root branch are clocked about
        430 ps before every other register.
      - medium
      - Those flops sit on an ungated leaf balanced with the other registers.
      - ``check-clock-tree`` (flat skew over every register and SRAM clock pin, at SS and
-       FF) fails on top-final-6, with 158.0 ps on the core clock and 108.4 and 124.6 ps on
-       pixel clocks 0 and 1 at SS, where the pixel reset synchronizers come latest (Second
-       full pass, top-final-6). The tree of the third pass has not been through it yet.
-       The root gates' enable pins are setup and hold endpoints of ``slack``, whose setup
-       passes on top-final-6.
+       FF) fails on top-final-8 with 124.2 ps of core clock skew at SS (93.6 ps at FF);
+       pixel clocks 0 to 3 pass at 20.9 to 21.1 ps at SS (own checks on top-final-8 and
+       channel-final-8, Third pass). The root gates' enable pins are setup and hold
+       endpoints of ``slack``; on top-final-8 its one setup miss (-6.7 ps) is
+       ``axi_wready`` into the enable of ``_55244_``, a gate that synthesis inferred,
+       not a root gate.
    * - DR-13
      - An RVT clock tree gives 630 to 650 ps of flat insertion.
      - medium
      - LVT flops, clock buffers and gates, and M5 wire RC for the tree.
-     - ``check-clock-tree`` (flat insertion at SS and FF) fails on top-final-6, with
-       665.5 ps on the core clock at SS (Second full pass, top-final-6). The third pass
-       traces it to the tree builder's delay-buffer chains, and its new tree has not been
-       through the check yet (Third pass). ``top-check-floorplan`` holds the top's clock
+     - ``check-clock-tree`` (flat insertion at SS and FF) fails on top-final-8, with
+       629.9 ps on the core clock at SS and 419.2 ps at FF (own checks on top-final-8
+       and channel-final-8, Third pass). top-final-9's tree stage reads 596.0 ps on
+       placement estimates, with the latest sinks in the partitions, eight cell stages
+       from the port (Fourth pass); it has not been through the check. ``top-check-floorplan`` holds the top's clock
        gates to LVT, and no check holds flops or clock buffers to LVT.
    * - DR-14
      - A 1% / 2% split of the IR drop fails at the top, whose SRAM strip draws about
@@ -150,8 +152,9 @@ reading of the plan added the rows SR-01 to SR-06.
      - 0.5% inside a partition and 2.5% at the top, with bumps modelled as pad-sized
        groups of source points.
      - ``ir`` passes at both levels on the workload's power with the SRAMs at the
-       specification's estimates, 0.42% on channel-final-8 against 0.5% and 1.52% on
-       top-final-6 against 2.5% (Second full pass). Both figures are estimates.
+       specification's estimates, 0.42% on channel-final-8 against 0.5% (0.42% again on
+       channel-final-9, Fourth pass) and 1.59% on VSS on top-final-8 against 2.5% (Third pass). Both
+       figures are estimates.
    * - SR-01
      - A telltale of one opaque colour signs 900 equal values, so a displaced or
        row-swapped icon keeps its signature.
