@@ -117,7 +117,7 @@ own count).
    partition stages (eleven threads): detailed routing 1 h 36 min (11,364, 1,393,
    929, 23, 4, 4, 0 violations, as channel-final-8), ECO round about 74 min
    (12 cells, 32 nets, router 655 -> 0), views in three sessions
-   top stages (twelve threads): floorplan 3 min, placement 13 min, tree stage
+   top stages (twelve threads): floorplan 3 min, placement 15 min, tree stage
    23 min 40 s, global routing stopped after 51 min 41 s
 
 The partition came out as channel-final-8 did: the same router violations pass by
