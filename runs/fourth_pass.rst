@@ -149,6 +149,22 @@ pre-global-route hook, ``flow/top/pre_global_route.tcl``, sources
 partition. The ECO round already sourced it itself. The routing stage was started
 again at 04:59 from the saved tree stage (``make top-final`` on the same twelve cores).
 
+The restarted stage (5_1_grt.log, 1 h 26 min on twelve threads):
+
+.. code-block:: text
+
+   global route, 22% off each layer: 0 overflow, 943,911 um, 644 s
+   repair_design -slew_margin 35: 186 slew and 313 fanout violations,
+     700 buffers in 474 nets, 50 resized, 2,257 s
+   repair_timing: setup from -218.8 ps (427 endpoints, the signature tables'
+     reference registers) to +15.0 ps with 99 resized and 21 inserted;
+     hold from -40.2 ps (937 endpoints) to +15.0 ps with 898 hold buffers; 1,629 s
+   after the incremental route: setup +12.5 ps, hold +13.6 ps on global-route
+     estimates, 953,256 um, 63,833 cells
+   detailed routing started at 06:25
+
+Its detailed routing had not ended when this record was written.
+
 ``make signoff`` itself went on after the failed top flow: its top sign-off started on
 cores 0 to 9 with no final database, beside the restarted routing stage, and its own
 checks failed 11 of 19 for the missing top netlist (own-checks 463 s, FAIL). The

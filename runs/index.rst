@@ -253,10 +253,10 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 5,118.2 (die 100.17 x 83.43 um)
    * - top-final-9
      - 7c6f701 flow (cells out of the SRAM pin channels), 65522db RTL, on channel-final-9's views, twelve threads, in the same ``make signoff``
-     - tree stage; global routing stopped with GRT-0116 (fourth_pass.rst), the layer adjustment of 7c6f701 not applied; routing stage started again with flow/top/pre_global_route.tcl
-     - not read
-     - not read
-     - not read
-     - 3 (M4 2, M5 1, one cell)
+     - tree stage; global routing stopped with GRT-0116 (fourth_pass.rst), the layer adjustment of 7c6f701 not applied; started again with flow/top/pre_global_route.tcl (d492ce8): global routing and its repair, detailed routing not ended
+     - +12.5 (global route estimate)
+     - 0
+     - +13.6 (global route estimate)
+     - 3 in the first start, 0 in the second
      - not run
      - not read
