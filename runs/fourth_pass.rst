@@ -165,6 +165,14 @@ The restarted stage (5_1_grt.log, 1 h 26 min on twelve threads):
 
 Its detailed routing had not ended when this record was written.
 
+.. image:: pictures/top_final_9_grt.png
+   :width: 80%
+
+top-final-9 after the routing stage's global routing and repair (5_1_grt.odb, drawn by
+``flow/top/picture.py``): partitions green, SRAMs blue, registers red and other cells
+yellow. The pin channels between SRAMs still hold cells; which of them are repair's
+buffers on SRAM pins and which the legalizer put there was not read.
+
 ``make signoff`` itself went on after the failed top flow: its top sign-off started on
 cores 0 to 9 with no final database, beside the restarted routing stage, and its own
 checks failed 11 of 19 for the missing top netlist (own-checks 463 s, FAIL). The
