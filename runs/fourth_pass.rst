@@ -234,3 +234,69 @@ stages between the root and the partitions' pins (the balance buffer above the
 channel gates of channels 0 and 1, the repair's wire buffer after each gate) are the
 next thing to try. Not run: a tree stage with either change.
 
+
+Two further probes on the same database (2026-12-25; OpenSTA with placement
+estimates at the slow corner, not committed):
+
+- A chain of its own from each channel gate's output to its partition's
+  ``core_clk`` pin, taking the pin off the tree builder's net, with one, two or
+  three BUFx24 (LVT) spread along the path:
+
+  .. code-block:: text
+
+     gate output to partition pin, ps   ch0    ch1    ch2    ch3
+     as built (tree builder)           144.7   99.2   94.1  147.7
+     one BUFx24 half-way               122.7   81.3   83.2  120.6   pin slew 141 ps (ch0)
+     two BUFx24, evenly spaced         131.3  100.4  102.8  128.2
+     two BUFx24, the first at the gate 149.6  100.7   96.0  141.8
+     three BUFx24, the first at gate   159.1  121.6  117.3  150.4
+
+  A BUFx24 stage costs 30 to 50 ps at the slow corner whatever the wire, so a
+  chain of its own gains at most 22 to 27 ps on the two far partitions and 11 to
+  18 ps on the near ones, and only with a single buffer, which leaves 138 and
+  141 ps of slew at the far partitions' pins; with two buffers the far ones gain
+  13 to 20 ps and the near ones lose 1 to 9.
+- The partition's own tree on channel-final-9's extraction (its own constraints,
+  slow corner): 5,717 core clock sinks at 249.3 to 299.9 ps from its port, through
+  seven cells on the latest path (three tree buffers, a delay buffer of the tree
+  builder, an ICGx1 inferred by synthesis, two buffers below the gate).
+
+The balance at the top aligns middles: the root's two halves and each gate's
+children are padded to the latest middle, and the flat latest then lies half a
+partition's own spread (30 ps) above it. So neither probe changes the tree stage;
+what would is fewer stages inside the partition (its gated branches) or at the
+top's root, both with a new partition or tree run. Not run: either.
+
+top-final-9: routed, and its final stage from the routing stage
+----------------------------------------------------------------
+
+The build folder survived to the session of 2026-12-25, with the tree stage of
+top-final-9 in it. ``make top-final`` (twelve threads, cores 0 to 11, flow of b2fb807,
+which is d492ce8's for every stage file) ran the routing stage again from its key, from
+07:34. Stage logs (5_1_grt.log, 5_2_route.log, 6_report.json):
+
+.. code-block:: text
+
+   global routing and repair (1 h 20 min 44 s): the same figures as the restarted
+     stage of the first session, 943,911 um, 700 repair buffers, 898 hold buffers,
+     setup +12.5 ps and hold +13.6 ps on global-route estimates
+   detailed routing (2 h 6 min 25 s, peak 26.7 GB):
+     17,142, 2,169, 1,470, 42, 10, 10, 0 violations; 853,567 um, 575,391 vias
+   fill and final stage (9 min): 63,833 standard cells, 7,977.3 um2;
+     the flow's final report: setup +1.5 ps, hold -2.4 ps on 4 endpoints
+     (into the clock-3 signature SRAM's inputs, 50 ps library hold), 33 pins
+     over the slew limit at the flow's corners
+
+The chain goes on to its ECO round, which routes every net again: about two hours
+more on this machine, so that the round's final database and its sign-off would not
+have ended inside the session. The chain was stopped as the round began (11:02), and
+the final stage was run from the routed database (``make top-final
+TOP_FINAL_SOURCE=route``, 11:02 to 11:11), so that top-final-9 has a routed
+database and a sign-off run of its own. Without the round, no repair saw the routed
+wires' extraction.
+
+.. image:: pictures/top_final_9.png
+   :width: 80%
+
+top-final-9's final database (``flow/top/picture.py``): partitions green, SRAMs blue,
+registers red and other cells yellow.

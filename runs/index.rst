@@ -252,11 +252,11 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0 router violations, DRC deck clean
      - 5,118.2 (die 100.17 x 83.43 um)
    * - top-final-9
-     - 7c6f701 flow (cells out of the SRAM pin channels), 65522db RTL, on channel-final-9's views, twelve threads, in the same ``make signoff``
-     - tree stage; global routing stopped with GRT-0116 (fourth_pass.rst), the layer adjustment of 7c6f701 not applied; started again with flow/top/pre_global_route.tcl (d492ce8): global routing and its repair, detailed routing not ended
-     - +12.5 (global route estimate)
+     - 7c6f701 flow (cells out of the SRAM pin channels), 65522db RTL, on channel-final-9's views, twelve threads; routing stage with flow/top/pre_global_route.tcl (d492ce8), run again on 2026-12-25 at b2fb807, final stage from the routing stage (``TOP_FINAL_SOURCE=route``, no ECO round)
+     - GDS (fourth_pass.rst); global routing stopped with GRT-0116 in the first start (22% adjustment not applied); the flow's final report in the next columns; sign-off run under way
+     - +1.5 (flow's final report)
      - 0
-     - +13.6 (global route estimate)
-     - 3 in the first start, 0 in the second
-     - not run
-     - not read
+     - -2.4 (flow's final report, 4 endpoints)
+     - 3 in the first start, 0 since
+     - 0 router violations
+     - 7,977.3 (die 440.91 x 220.59 um)
