@@ -300,3 +300,94 @@ wires' extraction.
 
 top-final-9's final database (``flow/top/picture.py``): partitions green, SRAMs blue,
 registers red and other cells yellow.
+
+Whole sign-off run of top-final-9 with ``--record`` (11:11 to 12:17, ``-j 10`` on cores
+0 to 9): SIGNOFF FAIL, 26 passed; failed clocks, open slack and electrical.
+
+.. code-block:: text
+
+   FAIL  clocks       40 of 41 items passed
+         fail pending/*: nothing fails under the pending row scmp_top:clocks: remove the row
+         port_skew/func/SS/core_clk pass 0.025331 ns (at most 0.0444); 0 of 896 port registers over
+         slew/func/TT pass 53.317 ps (at most 60); 0 of 8475 pins over
+   OPEN  slack        hold/func/FF: -0.002658 ns, g_channel[3].u_link.reference_request_tile[7]
+                      to the channel-3 signature SRAM's addr_in[4]; 5 of 20160 endpoints miss,
+                      by 0.007178 ns in all (the same in shift); setup passes (+1.5 ps at SS)
+   OPEN  electrical   slew/func/SS: 33 pins over; worst wire13213/A 0.3646 ns (at most 0.32),
+                      wire11516/A 0.3345 ns; 1 pin at TT and at FF (wire13213/A)
+   PASS  ir           VSS 1.9119 %, VDD 1.4839 % (at most 2.5)
+   PASS  power        165.2 mW on the run test=workload at TT
+   PASS  mutants      28 of 30 caught; drc, lvs, routing, gatesim, rtl, equiv, goals pass
+
+Every clock item passes, so the ``scmp_top:clocks`` row of ``signoff/pending`` is taken
+out: the tree stage's SRAM clock buffers and the moves out of the SRAM channels took the
+port-register skew from 61.9 to 25.3 ps and the worst clock pin at TT from 96.8 to
+53.3 ps. The 33 slew pins at SS are the scan enable of channel 2's signature-table
+registers (fanout buffers BUFx2, 0.321 to 0.332 ns), the AND inputs that one fanout
+buffer drives (0.321 to 0.329 ns), and three loads in the gap between u_channel1 and
+u_channel2 (0.331 to 0.365 ns): BUFx3 wire buffers at the north edge, already SLVT,
+that drive 87 um down the gap to a buffer below the partitions.
+
+Own checks on top-final-9 (``scripts/own_checks.sh --lanes``, 11:11 on; stopped at
+12:34 before the lane-window pair, because the next final stage was about to
+overwrite the top's final files that they read): flat timing fails on the same hold
+(-2.7 ps at FF at the top; setup +1.5 ps at the top and +8.5 ps in every partition,
+hold +3.9 ps in the partitions) and the flat clock tree fails on the core clock at
+SS; scan flush, four-state, both floorplan checks, standby power (4.08%) and SLVT
+share (6.49%) pass, with their broken twins failing as they should.
+
+.. code-block:: text
+
+   build/checks/timing/flat/clock_tree/flat_func_slow/report.txt
+   clock core_clk: 30551 sinks, late arrivals 478.3 to 609.6
+     latest   609.6  u_memory_path.g_channel[3].u_signature_table.u_sram.held_data[4]
+              593.4  u_channel2/u_tile_crc.column_crc[8][28] (and its neighbours)
+     earliest 478.3  g_channel[3].u_link.side_credit_in, then channel 3's link_side_data
+   flat core clock at SS: insertion 609.6 ps, skew 131.3 ps (top-final-8: 629.9, 124.2)
+   flat core clock at FF: insertion 396.9 ps, skew 88.3 ps (top-final-8: 419.2, 93.6)
+   pixel clocks 0 to 3 at SS: 264.6 to 265.2 ps, skew 20.9 to 21.1 ps
+
+The flat insertion over 600 ps now comes from one top register, 16 ps after the
+partitions' latest leaves; the skew from channel 3's link registers, 115 ps before
+those leaves. Not yet read: the clock paths of those two groups.
+
+top-final-10: a metal-free ECO round
+------------------------------------
+
+The misses left by routing are of a size that a cell's threshold voltage covers, and
+the platform's LVT, RVT and SLVT twins of a cell have the same outline, pins and
+blockages (their LEF differs only in the implant layers; compared for BUFx3). So the
+top's ECO stage now swaps twins and nothing else (``flow/top/eco_swap.tcl``,
+``TOP_ECO_KIND = swap``, the default of ``make top-eco``): drivers of pins within 5% of
+the slew limit take a faster twin, and on paths within 5 ps of hold at FF the cell with
+the most setup slack takes a slower twin, undone if its pins then hold less than
+10 ps of setup. The round stops if a cell moved or a wire changed; its bad input
+(``tests/cases/eco_swap_broken.tcl``, ``make top-eco-broken``) moves one cell and must
+stop it. The round that routes every net again stays as ``TOP_ECO_KIND = reroute``.
+
+The first versions of the script stopped on their own faults, each seen in the log:
+a port among the slew violators (STA-0100), stale timing paths read after a swap or a
+slack query (a crash in the timer, so every path's cells are now read before any
+swap), and a wire check that compared pointers (FLW-0967 on every net; it now compares
+each wire's record and entry count).
+
+``make top-final`` from the routed top-final-9 (12:25 to 12:39, twelve threads):
+
+.. code-block:: text
+
+   5_4_eco.log (3 min 10 s)
+   ECO swap before slow: worst setup 1.471934 ps, worst hold 19.689751 ps
+   ECO swap before fast: worst setup 162.410751 ps, worst hold -2.658179 ps
+   ECO swap before: 33 slew violations
+   slew round 1, 21 drivers of pins over 304 ps, 18 swapped to a faster twin
+   slew round 2, 11 drivers, 4 swapped; round 3, 8 drivers, 0 swapped
+   hold round 1, 6 paths under 5 ps, 6 cells swapped to a slower twin
+   hold round 2, 3 paths, 3 swapped; round 3, 0 paths
+   22 cells to a faster twin, 9 to a slower one, 0 swaps undone;
+     no cell moved, no wire changed
+   ECO swap after fast: worst setup 162.410751 ps, worst hold 5.531464 ps
+   ECO swap after: 6 slew violations
+   final report: setup +1.5 ps, hold +3.1 ps, 6 slew pins (flow's corners)
+
+The 6 slew pins left are the three gap loads above and three output ports, whose
+drivers are SLVT already.

@@ -19,17 +19,17 @@ scmp_channel,wire_length_um,176479
 scmp_top,bench_stream_pixels_per_kcycle,1998
 scmp_top,bench_workload_load_from_ns,78066
 scmp_top,bench_workload_load_to_ns,227666
-scmp_top,cell_area_um2,7661.64
+scmp_top,cell_area_um2,7592.53
 scmp_top,core_area_um2,95836.2
 scmp_top,die_area_um2,97260.3
 scmp_top,excepted_endpoints,5768
 scmp_top,exceptions,18
-scmp_top,hold_slack_ns,-0.010627
+scmp_top,hold_slack_ns,-0.002658
 scmp_top,max_delays_ns,4.255
 scmp_top,multicycles,-1
 scmp_top,period_ns,0.888
-scmp_top,power_mw,165.114
-scmp_top,setup_slack_ns,-0.006694
+scmp_top,power_mw,165.245
+scmp_top,setup_slack_ns,0.001472
 scmp_top,synth_cells,34828
 scmp_top,timed_endpoints,42372
-scmp_top,wire_length_um,875458
+scmp_top,wire_length_um,853568

@@ -45,7 +45,7 @@ define top_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
 endef
 
-.PHONY: top-partition-views top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-final top-check-floorplan top-check-floorplan-broken top-picture top-place-report top-clean FORCE
+.PHONY: top-partition-views top-synth top-floorplan top-global-place top-place top-cts top-route top-eco top-eco-broken top-final top-check-floorplan top-check-floorplan-broken top-picture top-place-report top-clean FORCE
 FORCE:
 
 # The partition's ports for the top's synthesis, and a stand-in abstract until its
@@ -128,24 +128,35 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# ECO round on the routed top (flow/common/eco.tcl), timed on its own extraction,
-# in the flow variant 'eco', and saved as a stage of its own. The first round
-# (top-final-2, runs/eco.rst) also moved clock cells; the tree stage now buffers
-# slow clock loads itself (flow/top/clock_slew.tcl) and the grid feeds the first
-# row above each SRAM (flow/top/pdn.tcl), so this round only repairs: the drivers
-# of the extraction's slew violators are upsized (flow/top/eco_slew.tcl), then
-# slew is repaired with a tenth of margin, setup with 20 ps and hold with 25 ps,
-# since it routes every net again (flow/top/eco_reroute.tcl) and the slack moves
-# with the new wires: on top-final-8 the round left every endpoint 10 ps clear
-# and sign-off then read setup -6.7 ps (a shift of at least 17 ps) and hold
-# -10.6 ps at FF (at least 21 ps). It is a stage of the top's chain: the final
-# database comes from it unless TOP_FINAL_SOURCE=route.
+# ECO round on the routed top, timed on its own extraction (flow/common/eco.tcl
+# with ECO_EXTRACT), in the flow variant 'eco', and saved as a stage of its own:
+# the final database comes from it unless TOP_FINAL_SOURCE=route.
+#
+# TOP_ECO_KIND = swap (the default): threshold-voltage swaps only
+# (flow/top/eco_swap.tcl), which move no cell and change no wire: drivers of pins
+# within 5% of the slew limit take a faster twin, and cells on paths within 5 ps
+# of hold at FF a slower one where 10 ps of setup stays. top-final-9's routed
+# database missed sign-off by hold -2.7 ps on 5 endpoints and 33 slew pins (worst
+# 0.3646 ns), and a round that reroutes costs more than two hours on this machine.
+#
+# TOP_ECO_KIND = reroute: the earlier round (flow/common/eco.tcl). The drivers of
+# the extraction's slew violators are upsized (flow/top/eco_slew.tcl), then slew
+# is repaired with a tenth of margin, setup with 20 ps and hold with 25 ps, and
+# every net is routed again (flow/top/eco_reroute.tcl), so the slack moves with the
+# new wires: on top-final-8 the round left every endpoint 10 ps clear and
+# sign-off then read setup -6.7 ps (a shift of at least 17 ps) and hold -10.6 ps
+# at FF (at least 21 ps).
+TOP_ECO_KIND ?= swap
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
-TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl common/supply_connect.tcl top/eco_pre.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt top/fastroute.tcl)
-TOP_ECO_SETTINGS = ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=25 \
+TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl top/eco_pre.tcl top/fastroute.tcl \
+	$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl,common/supply_connect.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt))
+TOP_ECO_SETTINGS = $(if $(filter swap,$(TOP_ECO_KIND)),\
+	TOP_ECO_KIND=swap ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5,\
+	TOP_ECO_KIND=reroute ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=25 \
 	ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_reroute.tcl \
-	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt
+	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt)
+TOP_ECO_SCRIPT = $(TOP_ROOT)/flow/$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl,common/eco.tcl)
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_CHANNEL_VIEWS),$(TOP_ECO_SETTINGS))
 $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
@@ -156,11 +167,27 @@ $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
 	$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROOT=$(TOP_ROOT) ECO_SPEF=$(TOP_ECO_RESULTS)/eco_before.spef \
 	  ECO_ODB=$(TOP_BUILD)/route/5_route.odb ECO_SDC=$(TOP_ROOT)/constraints/top/func.sdc \
 	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl FASTROUTE_TCL=$(TOP_FASTROUTE) $(TOP_ECO_SETTINGS) \
-	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	  RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco run
 	test -f $(TOP_ECO_RESULTS)/5_route.odb
 	mkdir -p $(@D)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(@D)/
 	cp $(TOP_ECO_RESULTS)/5_route.odb $@
+
+# The round's own check must stop it on a moved cell (tests/cases/eco_swap_broken.tcl);
+# it runs in a flow variant of its own on the routed database.
+top-eco-broken: $(TOP_BUILD)/route/5_route.odb
+	mkdir -p $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken
+	$(TOP_ORFS) FLOW_VARIANT=eco_broken ECO_EXTRACT=$(TOP_BUILD)/route/5_route.odb \
+	  ECO_SPEF=$(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken/eco_before.spef \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_extract run
+	! $(TOP_ORFS) FLOW_VARIANT=eco_broken ECO_ROOT=$(TOP_ROOT) \
+	  ECO_SPEF=$(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken/eco_before.spef \
+	  ECO_ODB=$(TOP_BUILD)/route/5_route.odb ECO_SDC=$(TOP_ROOT)/constraints/top/func.sdc \
+	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	  RUN_SCRIPT=$(TOP_ROOT)/tests/cases/eco_swap_broken.tcl RUN_LOG_NAME_STEM=5_4_eco run \
+	  > $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken/eco.log 2>&1
+	grep -q 'FLW-0966' $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken/eco.log
+	@echo "top-eco-broken: the round stopped on the moved cell (FLW-0966)"
 
 # Final database, as sign-off reads it: the flow's final stage with the
 # partition's layout merged, on the ECO round's database (TOP_FINAL_SOURCE = eco)
