@@ -73,7 +73,7 @@ reading of the plan added the rows SR-01 to SR-06.
        held in reset with its clocks running before its gates close.
      - ``check-four-state`` (Icarus on the synthesized netlists, every channel disabled
        through and after reset) passes, and fails with the top's gates closed through
-       reset (own checks on top-final-8 and channel-final-8, Third pass). ``test=standby`` also runs in ``gatesim``
+       reset (own checks on top-final-9 and channel-final-9, Fourth pass). ``test=standby`` also runs in ``gatesim``
        from random starts and all ones, and ``test=disable`` stops a channel and starts
        it again. No run resets the design after a scan shift, since every run holds
        ``scan_en`` at 0, and the testbench document does not list this gap.
@@ -129,21 +129,19 @@ reading of the plan added the rows SR-01 to SR-06.
      - medium
      - Those flops sit on an ungated leaf balanced with the other registers.
      - ``check-clock-tree`` (flat skew over every register and SRAM clock pin, at SS and
-       FF) fails on top-final-8 with 124.2 ps of core clock skew at SS (93.6 ps at FF);
-       pixel clocks 0 to 3 pass at 20.9 to 21.1 ps at SS (own checks on top-final-8 and
-       channel-final-8, Third pass). The root gates' enable pins are setup and hold
-       endpoints of ``slack``; on top-final-8 its one setup miss (-6.7 ps) is
-       ``axi_wready`` into the enable of ``_55244_``, a gate that synthesis inferred,
-       not a root gate.
+       FF) fails on top-final-9 with 131.3 ps of core clock skew at SS (88.3 ps at FF);
+       its earliest sinks are channel 3's link registers, not the root's gate-enable
+       flops; pixel clocks 0 to 3 pass at 20.9 to 21.1 ps at SS (own checks on top-final-9
+       and channel-final-9, Fourth pass). The root gates' enable pins are setup and hold
+       endpoints of ``slack``, which passes on top-final-10 (Fourth pass).
    * - DR-13
      - An RVT clock tree gives 630 to 650 ps of flat insertion.
      - medium
      - LVT flops, clock buffers and gates, and M5 wire RC for the tree.
-     - ``check-clock-tree`` (flat insertion at SS and FF) fails on top-final-8, with
-       629.9 ps on the core clock at SS and 419.2 ps at FF (own checks on top-final-8
-       and channel-final-8, Third pass). top-final-9's tree stage reads 596.0 ps on
-       placement estimates, with the latest sinks in the partitions, eight cell stages
-       from the port (Fourth pass); it has not been through the check. ``top-check-floorplan`` holds the top's clock
+     - ``check-clock-tree`` (flat insertion at SS and FF) fails on top-final-9, with
+       609.6 ps on the core clock at SS and 396.9 ps at FF (own checks on top-final-9
+       and channel-final-9, Fourth pass): the latest sink is one top register behind a
+       slew buffer in an SRAM channel, 16 ps after the partitions' latest leaves. ``top-check-floorplan`` holds the top's clock
        gates to LVT, and no check holds flops or clock buffers to LVT.
    * - DR-14
      - A 1% / 2% split of the IR drop fails at the top, whose SRAM strip draws about

@@ -282,7 +282,7 @@ which is d492ce8's for every stage file) ran the routing stage again from its ke
      setup +12.5 ps and hold +13.6 ps on global-route estimates
    detailed routing (2 h 6 min 25 s, peak 26.7 GB):
      17,142, 2,169, 1,470, 42, 10, 10, 0 violations; 853,567 um, 575,391 vias
-   fill and final stage (9 min): 63,833 standard cells, 7,977.3 um2;
+   fill and final stage (9 min): 63,833 standard cells, 7,977.3 um2 in the flow's count (taps included; sign-off reads 7,592.5 um2 of cells);
      the flow's final report: setup +1.5 ps, hold -2.4 ps on 4 endpoints
      (into the clock-3 signature SRAM's inputs, 50 ps library hold), 33 pins
      over the slew limit at the flow's corners
@@ -391,3 +391,69 @@ each wire's record and entry count).
 
 The 6 slew pins left are the three gap loads above and three output ports, whose
 drivers are SLVT already.
+
+Whole sign-off run of top-final-10 with ``--record`` (12:39 to 13:49, ``-j 10`` on
+cores 0 to 9): **SIGNOFF OPEN**, 28 passed; open electrical only.
+
+.. code-block:: text
+
+   OPEN  electrical   slew/func/SS: 3 pins over; worst wire13213/A 0.3646 ns (at most 0.32),
+                      wire11516/A 0.3345 ns, wire10817/A 0.3310 ns; slew/func/TT and FF:
+                      1 pin over (wire13213/A 0.3425 and 0.3307 ns); the same in shift
+   PASS  slack        42 of 42; setup +1.5 ps at SS, hold +5.5 ps at FF (crc_valid into the
+                      channel-3 signature SRAM's ce_in), +19.7 ps at SS, +12.9 ps at TT
+   PASS  clocks       40 of 40; port-register skew 25.3 ps at SS (limit 44.4), clock pins
+                      at most 53.3 ps at TT (limit 60)
+   PASS  ir           VSS 1.912 %, VDD 1.484 % (at most 2.5)
+   PASS  power        165.2 mW on the run test=workload at TT
+   PASS  drc (258 rules), lvs, routing, macros, gatesim, rtl, equiv, mutants (28 of 30),
+         goals (1,998 pixels per 1,000 cycles; die 97,260 um2), levels
+
+Own checks on top-final-10 (``scripts/own_checks.sh --lanes`` from 12:39): flat timing
+passes (setup +1.5 ps at the top and +8.5 ps in the partitions at SS, hold +4.5 ps at
+the top and +3.9 ps in the partitions at FF), standby power (4.08%) and SLVT share
+(6.50%) pass, scan flush, four-state and both floorplan checks pass, each broken twin
+failing as it should. The flat clock tree and lane window pair had not ended when this
+was written; the flat clock tree is not expected to move, since the round swapped no
+clock cell (top-final-9: 609.6 ps and 131.3 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-final-8
+     - top-final-9 (routing stage)
+     - top-final-10 (swap ECO)
+   * - setup / hold (sign-off)
+     - -6.7 ps (1) / -10.6 ps (1)
+     - +1.5 ps / -2.7 ps (5 endpoints)
+     - +1.5 ps / +5.5 ps
+   * - slew pins over 0.32 ns at SS
+     - 8 (worst 0.7611 ns)
+     - 33 (worst 0.3646 ns)
+     - 3 (worst 0.3646 ns)
+   * - port-register skew at SS (limit 44.4)
+     - 61.9 ps, 1 of 896 over
+     - 25.3 ps
+     - 25.3 ps
+   * - clock pins over 60 ps at TT
+     - 22 (worst 96.8 ps)
+     - 0 (worst 53.3 ps)
+     - 0 (worst 53.3 ps)
+   * - flat core clock insertion / skew at SS
+     - 629.9 / 124.2 ps
+     - 609.6 / 131.3 ps
+     - not read yet
+   * - flat timing, top / partitions (setup at SS, hold at FF)
+     - -16.9 / -8.9 ps, -3.8 / +3.9 ps
+     - +1.5 / +8.5 ps, -2.7 / +3.9 ps
+     - +1.5 / +8.5 ps, +4.5 / +3.9 ps
+   * - sign-off verdict
+     - SIGNOFF OPEN, 26 pass
+     - SIGNOFF FAIL, 26 pass (a stale pending row)
+     - SIGNOFF OPEN, 28 pass
+
+What is left at the top: the three slew pins in the gap between u_channel1 and
+u_channel2, which need a buffer in the gap or a stronger driver before routing (the
+tree stage's repair buffers wires from 100 um, and these are 87 um), and the flat
+core clock. Neither was tried in a run.

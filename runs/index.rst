@@ -253,10 +253,19 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 5,118.2 (die 100.17 x 83.43 um)
    * - top-final-9
      - 7c6f701 flow (cells out of the SRAM pin channels), 65522db RTL, on channel-final-9's views, twelve threads; routing stage with flow/top/pre_global_route.tcl (d492ce8), run again on 2026-12-25 at b2fb807, final stage from the routing stage (``TOP_FINAL_SOURCE=route``, no ECO round)
-     - GDS (fourth_pass.rst); global routing stopped with GRT-0116 in the first start (22% adjustment not applied); the flow's final report in the next columns; sign-off run under way
-     - +1.5 (flow's final report)
+     - GDS (fourth_pass.rst); global routing stopped with GRT-0116 in the first start (22% adjustment not applied); SIGNOFF FAIL, 26 pass: hold -2.7 ps at FF on 5 endpoints, 33 slew pins, and the stale clocks row of signoff/pending (fourth_pass.rst)
+     - +1.5 (sign-off)
      - 0
-     - -2.4 (flow's final report, 4 endpoints)
+     - -2.7 (sign-off, 5 endpoints at FF)
      - 3 in the first start, 0 since
      - 0 router violations
-     - 7,977.3 (die 440.91 x 220.59 um)
+     - 7,592.5 (die 440.91 x 220.59 um)
+   * - top-final-10
+     - 7b90fe4 flow (metal-free ECO round, flow/top/eco_swap.tcl) on top-final-9's routed database, twelve threads
+     - GDS and a whole sign-off run (fourth_pass.rst): SIGNOFF OPEN, 28 pass; electrical open on 3 slew pins
+     - +1.5 (sign-off)
+     - 0
+     - +5.5 (sign-off, at FF)
+     - 0
+     - 0 router violations; DRC deck clean
+     - 7,592.5 (die 440.91 x 220.59 um)

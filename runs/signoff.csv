@@ -24,11 +24,11 @@ scmp_top,core_area_um2,95836.2
 scmp_top,die_area_um2,97260.3
 scmp_top,excepted_endpoints,5768
 scmp_top,exceptions,18
-scmp_top,hold_slack_ns,-0.002658
+scmp_top,hold_slack_ns,0.005531
 scmp_top,max_delays_ns,4.255
 scmp_top,multicycles,-1
 scmp_top,period_ns,0.888
-scmp_top,power_mw,165.245
+scmp_top,power_mw,165.246
 scmp_top,setup_slack_ns,0.001472
 scmp_top,synth_cells,34828
 scmp_top,timed_endpoints,42372
