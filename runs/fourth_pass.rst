@@ -324,9 +324,10 @@ out: the tree stage's SRAM clock buffers and the moves out of the SRAM channels 
 port-register skew from 61.9 to 25.3 ps and the worst clock pin at TT from 96.8 to
 53.3 ps. The 33 slew pins at SS are the scan enable of channel 2's signature-table
 registers (fanout buffers BUFx2, 0.321 to 0.332 ns), the AND inputs that one fanout
-buffer drives (0.321 to 0.329 ns), and three loads in the gap between u_channel1 and
-u_channel2 (0.331 to 0.365 ns): BUFx3 wire buffers at the north edge, already SLVT,
-that drive 87 um down the gap to a buffer below the partitions.
+buffer drives (0.321 to 0.329 ns), and three nets that cross u_channel1 (0.331 to
+0.365 ns): BUFx3 wire buffers, already SLVT, at x 162 to 165 um on either side of the
+partition row, driving 87 um over the partition (which blocks M1 to M6) between the
+rows below it and channel 1's pixel synchronizers in the north strip.
 
 Own checks on top-final-9 (``scripts/own_checks.sh --lanes``, 11:11 on; stopped at
 12:34 before the lane-window pair, because the next final stage was about to
@@ -389,7 +390,7 @@ each wire's record and entry count).
    ECO swap after: 6 slew violations
    final report: setup +1.5 ps, hold +3.1 ps, 6 slew pins (flow's corners)
 
-The 6 slew pins left are the three gap loads above and three output ports, whose
+The 6 slew pins left are the three loads across u_channel1 above and three output ports, whose
 drivers are SLVT already.
 
 Whole sign-off run of top-final-10 with ``--record`` (12:39 to 13:49, ``-j 10`` on
@@ -453,7 +454,29 @@ clock cell (top-final-9: 609.6 ps and 131.3 ps at SS).
      - SIGNOFF FAIL, 26 pass (a stale pending row)
      - SIGNOFF OPEN, 28 pass
 
-What is left at the top: the three slew pins in the gap between u_channel1 and
-u_channel2, which need a buffer in the gap or a stronger driver before routing (the
-tree stage's repair buffers wires from 100 um, and these are 87 um), and the flat
-core clock. Neither was tried in a run.
+What is left at the top: the three slew pins on nets across u_channel1, which need a
+stronger driver before routing, since no cell can stand over the partition (the tree
+stage's repair buffers wires from 100 um, and these are 87 um), and the flat core
+clock. Neither was tried in a run.
+
+Next fix, in the flow and not yet routed: the three slew pins are on nets that cross
+u_channel1 between the rows below the partitions and channel 1's pixel synchronizers,
+which the tree stage moves into the north strip (a probe of top-final-9's routed
+database: BUFx3 drivers at (163.6, 217.6), (164.2, 131.0) and (161.7, 129.6), loads on
+the other side of the row). No cell can stand over a partition, so the tree stage now
+gives every net with a pin on each side of the row, over a partition's span, a
+BUFx12f driver after its repair (``flow/top/gap_buffers.tcl``). A trial tree stage
+from top-final-9's placement (ten threads, scratch work folder, 23 min) found 15 such
+nets, swapped 9 BUFx2 and BUFx3 drivers and buffered 5 other drivers; a BUFx16f that
+it swapped down is now left as it is. It ran to its end with the same balance (316
+buffers) and hold repair (7,520 buffers) as the stage it came from. Not run: routing
+and sign-off with it (top-final-11).
+
+The flat core clock's latest sink (held_data[4] of channel 3's signature SRAM at
+609.6 ps) is a register that placement put in an SRAM pin channel at (376, 48): the
+tree stage's slew step gave its leaf a buffer of its own there (``Clock net
+clknet_leaf_102_shared_clock_regs: 1 loads up to 79.0 ps, buffer at 376.0 48.5``),
+one stage more than its neighbours. Keeping registers out of the SRAM channels is the
+next thing to try for the insertion; the 26 early link registers of channel 3 hang
+on one leaf, ``clkbuf_leaf_3_g_channel[3].u_control.clock_regs``, behind a slew buffer
+at (384.0, 127.7).

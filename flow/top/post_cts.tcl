@@ -135,6 +135,11 @@ foreach name $::held_gates {
 # enable becomes a tree by region and the SRAM data nets get a buffer near the
 # pin edge.
 repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin 10
+# Data nets that cross over a partition get a strong driver (flow/top/gap_buffers.tcl).
+source $::env(PROJECT_ROOT)/flow/top/gap_buffers.tcl
+if {[partition_row_drivers rowbuf_] > 0} {
+  estimate_parasitics -placement
+}
 repair_timing_helper
 # Data buffers that hop from one SRAM channel to another move to the open end of
 # their loads' channel (flow/top/sram_channels.tcl). This comes after the repair:

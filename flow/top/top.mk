@@ -31,7 +31,7 @@ TOP_RTL = $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv $(TOP_SOURCES)/*.sv))
 TOP_SDC = $(sort $(wildcard $(TOP_ROOT)/constraints/top/*.sdc))
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.py keepouts.tcl pdn.tcl bumps.tcl io_placement.tcl parasitics.tcl) \
   $(TOP_ROOT)/flow/common/scan_swap.tcl $(wildcard $(TOP_ROOT)/build/channel/abstract/scmp_channel.lef)
-TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl top/clock_slew.tcl top/clock_balance.tcl top/sram_channels.tcl common/scan_reorder.tcl common/scan_chains.tcl \
+TOP_CTS_HOOKS = $(addprefix $(TOP_ROOT)/flow/,top/pre_cts.tcl top/post_cts.tcl top/clock_slew.tcl top/clock_balance.tcl top/sram_channels.tcl top/gap_buffers.tcl common/scan_reorder.tcl common/scan_chains.tcl \
   common/supply_connect.tcl)
 
 # Stage keys
