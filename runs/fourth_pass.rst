@@ -414,9 +414,10 @@ Own checks on top-final-10 (``scripts/own_checks.sh --lanes`` from 12:39): flat 
 passes (setup +1.5 ps at the top and +8.5 ps in the partitions at SS, hold +4.5 ps at
 the top and +3.9 ps in the partitions at FF), standby power (4.08%) and SLVT share
 (6.50%) pass, scan flush, four-state and both floorplan checks pass, each broken twin
-failing as it should. The flat clock tree and lane window pair had not ended when this
-was written; the flat clock tree is not expected to move, since the round swapped no
-clock cell (top-final-9: 609.6 ps and 131.3 ps at SS).
+failing as it should. The timing lane ended later (own checks: 18 passed, 1 failed):
+the lane window passes flat (-43.2 to +39.6 ps at SS, -26.9 to +20.4 ps at FF) with
+its broken twin failing, and the flat clock tree fails as on top-final-9 (core clock
+609.6 ps insertion and 131.3 ps skew at SS; 396.9 ps and 88.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +445,7 @@ clock cell (top-final-9: 609.6 ps and 131.3 ps at SS).
    * - flat core clock insertion / skew at SS
      - 629.9 / 124.2 ps
      - 609.6 / 131.3 ps
-     - not read yet
+     - 609.6 / 131.3 ps
    * - flat timing, top / partitions (setup at SS, hold at FF)
      - -16.9 / -8.9 ps, -3.8 / +3.9 ps
      - +1.5 / +8.5 ps, -2.7 / +3.9 ps
