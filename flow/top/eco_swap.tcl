@@ -20,6 +20,8 @@
 #   data-path cell with the most setup slack takes its next slower twin (SLVT to
 #   LVT, LVT to RVT); the swap is undone when the cell's pins then hold less than
 #   ECO_SETUP_MARGIN ps of setup slack at the slow corner. Up to eight rounds.
+# - Core clock (ECO_CLOCK_TRIM, ahead of both): clock buffers take a twin until
+#   the flat core clock is inside its targets (flow/top/clock_trim.tcl).
 # Every swap is written to eco_swaps.txt in the reports folder. The round stops
 # when a cell has moved or a net's wire has changed, which a swap must not do.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -105,6 +107,27 @@ proc swap_to {inst twin reason} {
 }
 
 eco_swap_figures before
+
+# core clock trim (flow/top/clock_trim.tcl): ECO_CLOCK_TRIM gives the insertion
+# and skew targets in ps, the most swaps, and the ps that a partition's leaves
+# come after its pin's arrival plus its view's insertion
+set trimmed 0
+if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
+  source $::env(ECO_ROOT)/flow/top/clock_trim.tcl
+  if {[llength $::env(ECO_CLOCK_TRIM)] != 4} {
+    utl::error FLW 996 "Clock trim: ECO_CLOCK_TRIM needs four figures, not '$::env(ECO_CLOCK_TRIM)'."
+  }
+  lassign $::env(ECO_CLOCK_TRIM) trim_insertion trim_skew trim_swaps trim_partition
+  set views [lsearch -all -inline $::env(SLOW_LIB_FILES) *scmp_channel_slow.lib]
+  if {[llength $views] != 1} {
+    utl::error FLW 995 "Clock trim: [llength $views] slow partition views in SLOW_LIB_FILES, one expected."
+  }
+  lassign [clock_trim::read_view [lindex $views 0] core_clk] view_early view_late
+  set clock_trim::view [list [expr {$view_early + $trim_partition}] [expr {$view_late + $trim_partition}]]
+  clock_trim::build core_clk core_clk
+  set trimmed [clock_trim::run $trim_insertion $trim_skew $trim_swaps]
+  eco_swap_figures trimmed
+}
 
 # slew: the drivers of pins over the limit less the margin
 set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
@@ -245,7 +268,7 @@ foreach net [$block getNets] {
     utl::error FLW 967 "ECO swap: the wire of $name changed."
   }
 }
-utl::info FLW 968 "ECO swap: $faster cells to a faster twin, $slower to a slower one, $undone swaps undone; no cell moved, no wire changed."
+utl::info FLW 968 "ECO swap: $trimmed clock cells trimmed, $faster cells to a faster twin, $slower to a slower one, $undone swaps undone; no cell moved, no wire changed."
 eco_swap_figures after
 
 write_db $::env(RESULTS_DIR)/5_route.odb

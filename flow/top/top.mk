@@ -147,16 +147,22 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 # sign-off then read setup -6.7 ps (a shift of at least 17 ps) and hold -10.6 ps
 # at FF (at least 21 ps).
 TOP_ECO_KIND ?= swap
+# Core clock trim ahead of the swaps (flow/top/clock_trim.tcl): clock buffers take
+# a twin until the flat core clock at SS is within 590 ps of insertion and 90 ps
+# of skew (the specification's 600 and 100, less 10 ps), at most 40 swaps, with a
+# partition's leaves taken 25 ps after its pin's arrival plus its view's insertion
+# (flat timing on top-final-10 read 16 to 28 ps).
+TOP_CLOCK_TRIM ?= 590 90 40 25
 top-eco: $(TOP_BUILD)/eco/5_route.odb
 TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
 TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl top/eco_pre.tcl top/fastroute.tcl \
-	$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl,common/supply_connect.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt))
+	$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl top/clock_trim.tcl,common/supply_connect.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt))
 TOP_ECO_SETTINGS = $(if $(filter swap,$(TOP_ECO_KIND)),\
-	TOP_ECO_KIND=swap ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5,\
+	TOP_ECO_KIND=swap ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_CLOCK_TRIM="$(TOP_CLOCK_TRIM)",\
 	TOP_ECO_KIND=reroute ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=25 \
 	ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_reroute.tcl \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt)
-TOP_ECO_SCRIPT = $(TOP_ROOT)/flow/$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl,common/eco.tcl)
+TOP_ECO_SCRIPT = $(TOP_ROOT)/flow/$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl top/clock_trim.tcl,common/eco.tcl)
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_CHANNEL_VIEWS),$(TOP_ECO_SETTINGS))
 $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
