@@ -481,3 +481,74 @@ one stage more than its neighbours. Keeping registers out of the SRAM channels i
 next thing to try for the insertion; the 26 early link registers of channel 3 hang
 on one leaf, ``clkbuf_leaf_3_g_channel[3].u_control.clock_regs``, behind a slew buffer
 at (384.0, 127.7).
+
+Core clock trim in the ECO round (1a0c915)
+------------------------------------------
+
+Diagnosis, from a flat session on top-final-10's final netlists and extractions (the
+own check's own session, with a dump of every core-clock sink and the clock path to
+each leaf; SS, 30,551 sinks): the top's 7,683 sinks ran from 478.3 to 609.6 ps and the
+partitions' 22,868 from 508.4 to 593.4 ps. The four partitions' pins were not level:
+channel 3's leaves ran 508.4 to 559.1 ps, channel 1's 524.1 to 574.8, channel 0's
+540.6 to 591.3 and channel 2's 542.7 to 593.4. Below 497 ps there were only 15 sinks,
+all on ``clkbuf_leaf_3_g_channel[3].u_control.clock_regs``; above 594 ps one, the
+SRAM-channel register behind ``clkslew_buf_19859`` (91 ps in that one stage). Every
+buffer of the core tree is LVT (BUFx24, BUFx12f) apart from three SLVT wire buffers, so
+each has a slower (RVT) and a faster (SLVT) twin of the same outline.
+
+A manual trial of nine twins in that session (SLVT on the late SRAM register's leaf
+and slew buffer, on channel 2's three balance buffers and on channel 0's two top
+buffers; RVT on the early leaf and its slew buffer): 498.9 to 593.7 ps at SS (94.8 ps
+skew), 312.9 to 390.8 ps at FF, flat setup unchanged (+1.5 ps at the top, +8.5 ps in
+the partitions).
+
+The ECO round now trims the tree ahead of its data swaps (``flow/top/clock_trim.tcl``,
+``TOP_CLOCK_TRIM``): it reads each sink's late arrival at the slow corner, takes a
+partition's pin as its arrival plus the slow view's insertion range plus an offset,
+and swaps, one at a time, the deepest buffer on the latest sink's branch to its faster
+twin or on the earliest sink's branch to its slower twin, keeping a swap only when the
+excess over the targets falls, setup at SS and hold at FF are no worse than before or
+than zero, and no clock pin's slew rises over the tree's worst. Three trial rounds ran
+on top-final-9's routed database (three threads, scratch work folders, about five
+minutes each, the data swaps after them as in top-final-10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - targets (insertion, skew, partition offset)
+     - clock swaps
+     - the round's own estimate at SS
+     - setup at SS / hold at FF after the trim (round's timing)
+     - flat own-check session, SS / FF
+   * - t1
+     - 585, 85, none
+     - 9 (1 undone on hold)
+     - 497.4 to 582.3 ps
+     - +0.3 ps / -1.0 ps
+     - 593.4 ps and 94.6 ps / 387.2 ps and 74.4 ps; flat setup +0.3 ps at the top
+   * - t2
+     - 575, 80, none
+     - 11 (1 undone on hold, 1 on setup)
+     - 497.4 to 574.8 ps
+     - +0.4 ps / -0.4 ps
+     - not run
+   * - t3 (kept)
+     - 590, 90, 25 ps
+     - 8 (1 undone on hold)
+     - 498.7 to 588.0 ps
+     - +1.4 ps / -0.5 ps; after the data swaps +1.4 ps / +5.1 ps
+     - 591.3 ps and 92.5 ps / 389.0 ps and 76.2 ps; flat setup +1.4 ps, hold +4.5 ps
+       (top) and +3.9 ps (partitions)
+
+Without an offset the round reads a partition's leaves early: t1 left channel 2 at
+593.4 ps flat where the round put every sink at or under 582.3 ps, and t2's further
+swaps went to the top's shared registers, which were no longer the latest. Channel
+2's latest leaf was 16 to 28 ps after its pin's arrival (between the top driver's
+output at 310.2 ps and the partition's first buffer at 322.4 ps) plus the view's late
+insertion (254.8 ps); how much of that is the clock's slew at the pin was not measured
+apart. With 25 ps, t3 swapped channel 2's two top buffers to SLVT and channel 3's link
+registers' leaf and two of its parents to RVT. The flat session of t3 applied its 8
+clock swaps to top-final-10's final netlist (whose 31 data swaps differ from t3's by
+one hold swap); it is not a run of the flow's final stage or of sign-off. The trim goes
+into the ECO round of top-final-11.
