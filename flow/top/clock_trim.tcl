@@ -27,7 +27,9 @@
 #   own sinks keep clear of the other end of the range;
 # - a swap stays only when it lowers the excess over the targets, leaves no worse
 #   setup (slow) or hold (fast) than before the trim or than zero, and leaves no
-#   clock pin over the tree's worst slew before the trim.
+#   clock pin over the tree's worst slew before the trim plus 1 ps (on
+#   top-final-11 the SRAM register's slew buffer took 68.6 ps to a ceiling of
+#   68.5 with no tolerance, and its swap was undone).
 
 namespace eval clock_trim {
   variable view {}
@@ -189,7 +191,7 @@ proc clock_trim::run {insertion skew max_swaps} {
   set block [ord::get_db_block]
   set setup_floor [expr {min(0.0, [worst max slow])}]
   set hold_floor [expr {min(0.0, [worst min fast])}]
-  set slew_ceiling [worst_sink_slew]
+  set slew_ceiling [expr {[worst_sink_slew] + 1.0}]
   lassign [measure] low high ranges
   set start_low [lindex $low 0]
   set start_high [lindex $high 0]

@@ -13,6 +13,11 @@
 # routed database missed only by swap-sized amounts at sign-off: hold -2.7 ps at FF
 # on 5 endpoints and 33 pins over the 0.32 ns slew limit at SS (worst 0.3646 ns).
 #
+# - Setup (first, and again after the clock trim): on every path at the slow corner
+#   with less than ECO_SETUP_TARGET ps, the data-path cell with the longest stage
+#   takes its next faster twin, undone when its pins then hold less than
+#   ECO_HOLD_MARGIN ps at the fast corner. Up to twelve rounds, one cell a path a
+#   round.
 # - Slew: the driver of every pin over the limit less ECO_SLEW_MARGIN percent
 #   (here, by a design-level limit that this session alone sets) takes its next
 #   faster twin (RVT to LVT, LVT to SLVT), up to three rounds.
@@ -20,7 +25,7 @@
 #   data-path cell with the most setup slack takes its next slower twin (SLVT to
 #   LVT, LVT to RVT); the swap is undone when the cell's pins then hold less than
 #   ECO_SETUP_MARGIN ps of setup slack at the slow corner. Up to eight rounds.
-# - Core clock (ECO_CLOCK_TRIM, ahead of both): clock buffers take a twin until
+# - Core clock (ECO_CLOCK_TRIM, after the first setup pass): clock buffers take a twin until
 #   the flat core clock is inside its targets (flow/top/clock_trim.tcl).
 # Every swap is written to eco_swaps.txt in the reports folder. The round stops
 # when a cell has moved or a net's wire has changed, which a swap must not do.
@@ -108,6 +113,85 @@ proc swap_to {inst twin reason} {
 
 eco_swap_figures before
 
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+
+# setup: the slowest stage of each path under ECO_SETUP_TARGET ps at the slow
+# corner takes a faster twin, while its pins keep ECO_HOLD_MARGIN ps of hold
+proc pin_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+set setup_target $::env(ECO_SETUP_TARGET)
+set setup_faster 0
+set setup_undone 0
+set tried_setup {}
+proc setup_swaps {pass} {
+  global block swaps setup_target hold_margin setup_faster setup_undone tried_setup
+  for {set round 1} {$round <= 12} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_target -sort_by_slack]
+    # cells and stage delays first, swaps after (found paths go stale)
+    set candidates {}
+    foreach path $paths {
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set stages {}
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [get_property $pin lib_pin_name]]}]
+          # data cells only: the clock tree is the trim's
+          if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]
+              && $iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"
+              && [vt_twin [$inst getMaster] faster] ne ""} {
+            lappend stages [list [$inst getName] [expr {$arrival - $previous}]]
+          }
+        }
+        set previous $arrival
+      }
+      lappend candidates [list $endpoint [lsort -real -decreasing -index 1 $stages]]
+    }
+    set swapped 0
+    foreach entry $candidates {
+      lassign $entry endpoint stages
+      foreach stage $stages {
+        set name [lindex $stage 0]
+        if {[dict exists $tried_setup $name]} continue
+        dict set tried_setup $name 1
+        set inst [$block findInst $name]
+        set twin [vt_twin [$inst getMaster] faster]
+        if {$twin eq ""} continue
+        set from [swap_to $inst $twin "setup at $endpoint"]
+        if {[pin_hold_slack $inst] < $hold_margin} {
+          $inst swapMaster [[ord::get_db] findMaster $from]
+          puts $swaps "$name back to $from: hold under $hold_margin ps"
+          incr setup_undone
+          continue
+        }
+        incr swapped
+        break
+      }
+    }
+    utl::info FLW 969 "ECO swap: setup $pass round $round, [llength $paths] paths under $setup_target ps, $swapped cells swapped to a faster twin."
+    incr setup_faster $swapped
+    if {$swapped == 0} break
+  }
+}
+setup_swaps first
+eco_swap_figures setup
+
 # core clock trim (flow/top/clock_trim.tcl): ECO_CLOCK_TRIM gives the insertion
 # and skew targets in ps, the most swaps, and the ps that a partition's leaves
 # come after its pin's arrival plus its view's insertion
@@ -127,6 +211,7 @@ if {[env_var_exists_and_non_empty ECO_CLOCK_TRIM]} {
   clock_trim::build core_clk core_clk
   set trimmed [clock_trim::run $trim_insertion $trim_skew $trim_swaps]
   eco_swap_figures trimmed
+  setup_swaps second
 }
 
 # slew: the drivers of pins over the limit less the margin
@@ -191,8 +276,6 @@ proc pin_setup_slack {inst} {
   }
   return $worst
 }
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set setup_margin $::env(ECO_SETUP_MARGIN)
 set slower 0
 set undone 0
 for {set round 1} {$round <= 8} {incr round} {
@@ -268,7 +351,7 @@ foreach net [$block getNets] {
     utl::error FLW 967 "ECO swap: the wire of $name changed."
   }
 }
-utl::info FLW 968 "ECO swap: $trimmed clock cells trimmed, $faster cells to a faster twin, $slower to a slower one, $undone swaps undone; no cell moved, no wire changed."
+utl::info FLW 968 "ECO swap: $trimmed clock cells trimmed, $setup_faster cells to a faster twin for setup ($setup_undone undone), $faster for slew, $slower to a slower one, $undone swaps undone; no cell moved, no wire changed."
 eco_swap_figures after
 
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -134,8 +134,10 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 #
 # TOP_ECO_KIND = swap (the default): threshold-voltage swaps only
 # (flow/top/eco_swap.tcl), which move no cell and change no wire: drivers of pins
-# within 5% of the slew limit take a faster twin, and cells on paths within 5 ps
-# of hold at FF a slower one where 10 ps of setup stays. top-final-9's routed
+# within 5% of the slew limit take a faster twin, cells on paths under 3 ps of
+# setup at SS a faster one where 5 ps of hold stays (top-final-11's routing read
+# -10.8 ps), and cells on paths within 5 ps of hold at FF a slower one where 10 ps
+# of setup stays. top-final-9's routed
 # database missed sign-off by hold -2.7 ps on 5 endpoints and 33 slew pins (worst
 # 0.3646 ns), and a round that reroutes costs more than two hours on this machine.
 #
@@ -158,11 +160,11 @@ TOP_ECO_RESULTS = $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco
 TOP_ECO_HOOKS = $(addprefix $(TOP_ROOT)/flow/,common/eco.tcl top/eco_pre.tcl top/fastroute.tcl \
 	$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl top/clock_trim.tcl,common/supply_connect.tcl top/eco_reroute.tcl top/eco_slew.tcl top/eco_reroute_pins.txt))
 TOP_ECO_SETTINGS = $(if $(filter swap,$(TOP_ECO_KIND)),\
-	TOP_ECO_KIND=swap ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_CLOCK_TRIM="$(TOP_CLOCK_TRIM)",\
+	TOP_ECO_KIND=swap ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SETUP_TARGET=3 ECO_CLOCK_TRIM="$(TOP_CLOCK_TRIM)",\
 	TOP_ECO_KIND=reroute ECO_REPAIR="design setup hold" ECO_SLEW_MARGIN=10 ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=25 \
 	ECO_EDITS_TCL=$(TOP_ROOT)/flow/top/eco_reroute.tcl \
 	ECO_REROUTE_PINS=$(TOP_ROOT)/flow/top/eco_reroute_pins.txt)
-TOP_ECO_SCRIPT = $(TOP_ROOT)/flow/$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl top/clock_trim.tcl,common/eco.tcl)
+TOP_ECO_SCRIPT = $(TOP_ROOT)/flow/$(if $(filter swap,$(TOP_ECO_KIND)),top/eco_swap.tcl,common/eco.tcl)
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/route/5_route.odb FORCE
 	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ECO_HOOKS) $(TOP_CHANNEL_VIEWS),$(TOP_ECO_SETTINGS))
 $(TOP_BUILD)/eco/5_route.odb: $(TOP_BUILD)/eco.inputs
@@ -189,7 +191,7 @@ top-eco-broken: $(TOP_BUILD)/route/5_route.odb
 	! $(TOP_ORFS) FLOW_VARIANT=eco_broken ECO_ROOT=$(TOP_ROOT) \
 	  ECO_SPEF=$(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken/eco_before.spef \
 	  ECO_ODB=$(TOP_BUILD)/route/5_route.odb ECO_SDC=$(TOP_ROOT)/constraints/top/func.sdc \
-	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+	  ECO_PRE_TCL=$(TOP_ROOT)/flow/top/eco_pre.tcl ECO_SLEW_MARGIN=5 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_SETUP_TARGET=3 \
 	  RUN_SCRIPT=$(TOP_ROOT)/tests/cases/eco_swap_broken.tcl RUN_LOG_NAME_STEM=5_4_eco run \
 	  > $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken/eco.log 2>&1
 	grep -q 'FLW-0966' $(TOP_BUILD)/orfs/results/asap7/scmp_top/eco_broken/eco.log
