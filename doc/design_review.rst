@@ -73,7 +73,7 @@ reading of the plan added the rows SR-01 to SR-06.
        held in reset with its clocks running before its gates close.
      - ``check-four-state`` (Icarus on the synthesized netlists, every channel disabled
        through and after reset) passes, and fails with the top's gates closed through
-       reset (own checks on top-final-9 and channel-final-9, Fourth pass). ``test=standby`` also runs in ``gatesim``
+       reset (own checks on top-final-11 and channel-final-9, Fourth pass). ``test=standby`` also runs in ``gatesim``
        from random starts and all ones, and ``test=disable`` stops a channel and starts
        it again. No run resets the design after a scan shift, since every run holds
        ``scan_en`` at 0, and the testbench document does not list this gap.
@@ -129,20 +129,23 @@ reading of the plan added the rows SR-01 to SR-06.
      - medium
      - Those flops sit on an ungated leaf balanced with the other registers.
      - ``check-clock-tree`` (flat skew over every register and SRAM clock pin, at SS and
-       FF) fails on top-final-9 with 131.3 ps of core clock skew at SS (88.3 ps at FF);
-       its earliest sinks are channel 3's link registers, not the root's gate-enable
-       flops; pixel clocks 0 to 3 pass at 20.9 to 21.1 ps at SS (own checks on top-final-9
-       and channel-final-9, Fourth pass). The root gates' enable pins are setup and hold
-       endpoints of ``slack``, which passes on top-final-10 (Fourth pass).
+       FF) passes on top-final-11 with 97.3 ps of core clock skew at SS (93.2 ps at FF;
+       131.3 ps at SS on top-final-9 and top-final-10); its earliest sinks are
+       registers of channel 2's signature SRAM (492.4 ps) and channel 0's prefetch
+       pointer, not the root's gate-enable flops; pixel clocks 0 to 3 pass at 20.8 to 21.2 ps at SS (own checks on
+       top-final-11 and channel-final-9, Fourth pass). The root gates' enable pins are
+       setup and hold endpoints of ``slack``, which passes on top-final-11 (Fourth pass).
    * - DR-13
      - An RVT clock tree gives 630 to 650 ps of flat insertion.
      - medium
      - LVT flops, clock buffers and gates, and M5 wire RC for the tree.
-     - ``check-clock-tree`` (flat insertion at SS and FF) fails on top-final-9, with
-       609.6 ps on the core clock at SS and 396.9 ps at FF (own checks on top-final-9
-       and channel-final-9, Fourth pass): the latest sink is one top register behind a
-       slew buffer in an SRAM channel, 16 ps after the partitions' latest leaves. ``top-check-floorplan`` holds the top's clock
-       gates to LVT, and no check holds flops or clock buffers to LVT.
+     - ``check-clock-tree`` (flat insertion at SS and FF) passes on top-final-11, with
+       589.7 ps on the core clock at SS and 404.4 ps at FF (own checks on top-final-11
+       and channel-final-9, Fourth pass; 609.6 ps at SS on top-final-9 and top-final-10),
+       after the ECO round's clock trim gave 12 of the tree's buffers a threshold-voltage
+       twin (SLVT on the late branches, RVT on the early ones), so the tree is no longer
+       all LVT. ``top-check-floorplan`` holds the top's clock gates to LVT, and no check
+       holds flops or clock buffers to LVT.
    * - DR-14
      - A 1% / 2% split of the IR drop fails at the top, whose SRAM strip draws about
        1.6 W/mm2.
@@ -151,7 +154,7 @@ reading of the plan added the rows SR-01 to SR-06.
        groups of source points.
      - ``ir`` passes at both levels on the workload's power with the SRAMs at the
        specification's estimates, 0.42% on channel-final-8 against 0.5% (0.42% again on
-       channel-final-9, Fourth pass) and 1.59% on VSS on top-final-8 against 2.5% (Third pass). Both
+       channel-final-9, Fourth pass) and 1.88% on VSS on top-final-11 against 2.5% (Fourth pass). Both
        figures are estimates.
    * - SR-01
      - A telltale of one opaque colour signs 900 equal values, so a displaced or

@@ -552,3 +552,136 @@ registers' leaf and two of its parents to RVT. The flat session of t3 applied it
 clock swaps to top-final-10's final netlist (whose 31 data swaps differ from t3's by
 one hold swap); it is not a run of the flow's final stage or of sign-off. The trim goes
 into the ECO round of top-final-11.
+
+top-final-11 (flow of d2bead1)
+------------------------------
+
+The tree stage of e6b49d2 (strong drivers for nets across the partition row) from
+top-final-9's placement, then the routing stage (12 threads on cores 0 to 11):
+global routing and its repair 16:03 to 17:23 (0 overflow; ``repair_design`` found 168
+slew and 313 fanout violations and inserted 650 buffers in 459 nets), detailed
+routing 17:23 to 19:46 (2 h 17 min, 17,211 -> 2,255 -> 1,757 -> 61 -> 4 -> 4 -> 0
+violations in seven passes).
+
+Its routed database read setup -10.8 ps at SS in the ECO round's own timing (channel
+2's ``reference_response_crc`` registers and the intake CRC's ``data_term``), which the
+round could not mend: a first ECO run of this routing (with the trim left out, since
+the make that was running had read the makefile before the trim's settings were in
+it) ended at -10.8 ps and was stopped. The round got a setup pass (d2bead1): on every
+path under 3 ps at SS, the data cell with the longest stage takes its faster twin where
+5 ps of hold stays, once before the trim and once after it. The round on
+top-final-11's routing:
+
+.. code-block:: text
+
+   ECO swap before slow: worst setup -10.791368 ps, worst hold 20.172863 ps
+   ECO swap before fast: worst setup 156.452408 ps, worst hold -2.268685 ps
+   ECO swap before: 31 slew violations
+   setup first round 1, 9 paths under 3 ps, 9 cells swapped to a faster twin
+   ECO swap setup slow: worst setup 4.253931 ps
+   Clock trim: flat core clock 478.4 to 631.6 ps at the slow corner before (targets
+     590.0 and 90.0 ps), setup floor 0.0, hold floor -2.3, clock pin slew ceiling 69.5 ps
+   Clock trim: 12 swaps; flat core clock 492.4 to 589.0 ps at the slow corner after
+   ECO swap trimmed slow: worst setup 0.287215 ps; fast: worst hold 1.339429 ps
+   setup second round 1, 2 paths under 3 ps, 2 cells swapped to a faster twin
+   slew round 1, 30 drivers, 28 swapped; round 2, 13 drivers, 7 swapped; round 3, 0
+   hold round 1, 4 paths under 5 ps, 4 swapped; round 2, 2 paths, 2 swapped; round 3, 0
+   12 clock cells trimmed, 11 cells to a faster twin for setup (0 undone), 35 for slew,
+     6 to a slower one, 0 swaps undone; no cell moved, no wire changed
+   ECO swap after slow: worst setup 6.62892 ps; fast: worst hold 7.102818 ps
+   ECO swap after: 5 slew violations
+
+The trim stopped short of its skew target (96.6 ps in its own estimate, whose
+partition range takes the view's early insertion): two swaps on the shared registers'
+branch were undone on setup (-0.1 and -0.5 ps), and the earliest sink's branch had no
+buffer left whose sinks stayed clear of the latest end. top-final-11's tree runs later
+than top-final-9's (631.6 ps in the round's estimate before the trim, 609.6 ps flat on
+top-final-10), so the trim had 42 ps to take off where it had 20 on top-final-9.
+
+Two slew pins are left at SS on nets across u_channel1 again. The tree stage gave the
+crossing nets BUFx12f drivers (``FLW-0951`` lines in its log), but the routing stage's
+``repair_design`` then split two of them with wire buffers of its own: wire13211, a
+BUFx3 in the north strip at (163.4, 216.8), drives wire13210/A at (162.5, 130.1)
+across the partition, and wire13166 (BUFx3, (163.3, 217.6)) drives wire13165/A at
+(160.7, 130.7) (a probe of the routed database). Both BUFx3 are SLVT already. The
+partition-row step must run after the routing stage's repair as well, or the repair
+must leave those nets alone; not done.
+
+The final stage from the round's database took 9 minutes (20:11 to 20:20).
+
+Whole sign-off run of top-final-11 with ``--record`` (20:26 to 21:36, ``-j 10`` on
+cores 0 to 9): **SIGNOFF FAIL**, 27 passed; failed: clocks; open: electrical.
+
+.. code-block:: text
+
+   FAIL  clocks       38 of 40; slew/func/TT and slew/shift/TT: 62.318 ps (at most 60),
+                      u_memory_path.g_channel[2].u_signature_table.u_sram.held_data[71]/CLK;
+                      6 of 8475 pins over; port-register skew 32.4 ps at SS (limit 44.4)
+   OPEN  electrical   slew/func/SS: 2 pins over; worst wire13210/A 0.3956 ns (at most 0.32),
+                      wire13165/A 0.3401 ns; TT and FF: 1 pin over (wire13210/A 0.3698 and
+                      0.3559 ns); the same in shift
+   PASS  slack        42 of 42; setup +8.5 ps at SS (intake phase into the CRC's
+                      data_term[7]), hold +6.2 ps at FF (axi_awready into the writer's
+                      axi_awvalid), output setup +13.1 ps, output hold +40.6 ps
+   PASS  ir           VSS 1.8827 %, VDD 1.4596 % (at most 2.5)
+   PASS  power        165.3 mW on the run test=workload at TT
+   PASS  drc, lvs, routing, macros, gatesim, rtl, equiv, mutants (28 of 30), goals
+         (1,998 pixels per 1,000 cycles; die 97,260 um2), levels
+
+The six clock pins over 60 ps at TT are the ring_clk pins of u_channel3, u_channel0
+and u_channel1 (64.3, 63.6 and 61.9 ps) and held_data[71], [67] and [25] of channel 2's
+signature SRAM (62.3, 62.2 and 62.1 ps), under one core-clock leaf. A TT session on the
+final netlist and extraction (the platform's TT libraries, the partition's typical
+view, ``constraints/top/func.sdc``) read the same ring_clk pins with the ECO round's 12
+clock swaps undone, and 63.2 ps at held_data[71] (62.3 with them): these misses come
+from top-final-11's tree stage, and top-final-10's had none (53.3 ps at worst). The ECO
+round times SS and FF only, and its clock-pin slew guard reads SS; nothing in it
+judges the TT limit. The row ``scmp_top:clocks`` of ``signoff/pending`` now lists them;
+the run was not repeated with it.
+
+Own checks on top-final-11 (``scripts/own_checks.sh --lanes`` from 20:26): flat timing
+passes (setup +8.5 ps at the top and in the partitions at SS, hold +6.2 ps at the top
+and +3.9 ps in the partitions at FF), and so does the flat clock tree: core clock 492.4
+to 589.7 ps at SS (97.3 ps of skew; the latest sinks are channel 0's tile CRC
+registers, the earliest two registers of channel 2's signature SRAM) and 311.2 to 404.4
+ps at FF (93.2 ps), pixel clocks at most 21.2 ps of skew at SS and 10.3 ps at FF. Standby
+power 4.08%, SLVT share 6.51%, scan flush, four-state and both floorplan checks pass,
+each broken twin failing as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-final-10
+     - top-final-11
+   * - setup / hold (sign-off)
+     - +1.5 ps / +5.5 ps
+     - +8.5 ps / +6.2 ps
+   * - slew pins over 0.32 ns at SS
+     - 3 (worst 0.3646 ns)
+     - 2 (worst 0.3956 ns)
+   * - clock pins over 60 ps at TT
+     - 0 (worst 53.3 ps)
+     - 6 (worst 64.3 ps)
+   * - port-register skew at SS (limit 44.4)
+     - 25.3 ps
+     - 32.4 ps
+   * - flat core clock insertion / skew at SS
+     - 609.6 / 131.3 ps (miss)
+     - 589.7 / 97.3 ps (pass)
+   * - flat core clock insertion / skew at FF
+     - 396.9 / 88.3 ps
+     - 404.4 / 93.2 ps
+   * - flat timing, top / partitions (setup at SS, hold at FF)
+     - +1.5 / +8.5 ps, +4.5 / +3.9 ps
+     - +8.5 / +8.5 ps, +6.2 / +3.9 ps
+   * - IR drop VSS / VDD
+     - 1.912 / 1.484 %
+     - 1.883 / 1.460 %
+   * - sign-off verdict
+     - SIGNOFF OPEN, 28 pass
+     - SIGNOFF FAIL, 27 pass (clocks not yet pending)
+
+What is left at the top: the two slew pins (the partition-row step has to follow the
+routing stage's repair too) and the six TT clock pins (a tree stage, or an ECO step
+timed at TT, that keeps clock pins under 60 ps). Both need runs that were not made.
