@@ -628,13 +628,16 @@ cores 0 to 9): **SIGNOFF FAIL**, 27 passed; failed: clocks; open: electrical.
    PASS  drc, lvs, routing, macros, gatesim, rtl, equiv, mutants (28 of 30), goals
          (1,998 pixels per 1,000 cycles; die 97,260 um2), levels
 
-The six clock pins over 60 ps at TT are the ring_clk pins of u_channel3, u_channel0
-and u_channel1 (64.3, 63.6 and 61.9 ps) and held_data[71], [67] and [25] of channel 2's
-signature SRAM (62.3, 62.2 and 62.1 ps), under one core-clock leaf. A TT session on the
+The six clock pins over 60 ps at TT are registers of channel 2's signature SRAM
+under one core-clock leaf: held_data[71], [67], [25], [104], [57] and [113] (62.3,
+62.2, 62.1, 61.5, 60.7 and 60.3 ps in the run's TT timing). The ring_clk pins of
+u_channel3, u_channel0 and u_channel1 read 64.3, 63.6 and 61.9 ps there too; the check
+counts register pins only (8,475) and not these partition pins. A TT session on the
 final netlist and extraction (the platform's TT libraries, the partition's typical
-view, ``constraints/top/func.sdc``) read the same ring_clk pins with the ECO round's 12
-clock swaps undone, and 63.2 ps at held_data[71] (62.3 with them): these misses come
-from top-final-11's tree stage, and top-final-10's had none (53.3 ps at worst). The ECO
+view, ``constraints/top/func.sdc``) read 63.2 ps at held_data[71] with the ECO round's
+12 clock swaps undone (62.3 with them) and the same ring_clk pins: these come from
+top-final-11's tree stage, and top-final-10's had no register pin over (53.3 ps at
+worst). The ECO
 round times SS and FF only, and its clock-pin slew guard reads SS; nothing in it
 judges the TT limit. The row ``scmp_top:clocks`` of ``signoff/pending`` now lists them;
 the run was not repeated with it.
@@ -662,7 +665,7 @@ each broken twin failing as it should.
      - 2 (worst 0.3956 ns)
    * - clock pins over 60 ps at TT
      - 0 (worst 53.3 ps)
-     - 6 (worst 64.3 ps)
+     - 6 (worst 62.3 ps)
    * - port-register skew at SS (limit 44.4)
      - 25.3 ps
      - 32.4 ps
@@ -682,6 +685,18 @@ each broken twin failing as it should.
      - SIGNOFF OPEN, 28 pass
      - SIGNOFF FAIL, 27 pass (clocks not yet pending)
 
+The lane window passes flat (-43.2 to +39.7 ps at SS, -26.9 to +20.4 ps at FF), with
+its broken twin failing; own checks: 19 passed, 0 failed.
+
+The three ring_clk partition pins are driven by the tree stage's partition gap buffers
+(clkgap_buf_09856, _19857 and _29858, BUFx24 LVT, the strongest buffer). In the same TT
+session their SLVT twins took the pins from 64.3, 63.6 and 61.9 ps to 64.1, 63.0 and
+61.3 ps only: the slew is the wire's from the gap buffer to the partition's pin, so a
+swap cannot mend it and the gap buffers must stand nearer the pins (or be doubled) in
+the tree stage.
+
 What is left at the top: the two slew pins (the partition-row step has to follow the
-routing stage's repair too) and the six TT clock pins (a tree stage, or an ECO step
-timed at TT, that keeps clock pins under 60 ps). Both need runs that were not made.
+routing stage's repair too) and the six TT clock pins under the signature SRAM's
+leaf (a tree stage, or an ECO step timed at TT, that keeps them under 60 ps; the
+partitions' ring_clk pins want gap buffers nearer them as well). Both need runs that
+were not made.
