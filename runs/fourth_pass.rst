@@ -603,9 +603,14 @@ crossing nets BUFx12f drivers (``FLW-0951`` lines in its log), but the routing s
 ``repair_design`` then split two of them with wire buffers of its own: wire13211, a
 BUFx3 in the north strip at (163.4, 216.8), drives wire13210/A at (162.5, 130.1)
 across the partition, and wire13166 (BUFx3, (163.3, 217.6)) drives wire13165/A at
-(160.7, 130.7) (a probe of the routed database). Both BUFx3 are SLVT already. The
-partition-row step must run after the routing stage's repair as well, or the repair
-must leave those nets alone; not done.
+(160.7, 130.7) (a probe of the routed database). Both BUFx3 are SLVT already.
+wire13211's input comes from load_slew13212 (a BUFx4f of the same repair, at (164.8,
+217.4)), and wire13166's from ``u_reset_control.g_pixel[1].u_restart_sync.data_out``
+(DFFHQNx1 at (163.3, 217.9)), whose net _05792_ is not among the 14 nets that the
+tree stage's partition-row step treated (``_05791_``, the same synchronizer's first
+stage, is); why the step passed it over was not found. The partition-row step must
+run after the routing stage's repair as well, or that repair must leave the crossing
+nets alone; not done, since either needs a routing run (about 3 h 45 min here).
 
 The final stage from the round's database took 9 minutes (20:11 to 20:20).
 
