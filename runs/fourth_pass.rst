@@ -608,9 +608,15 @@ wire13211's input comes from load_slew13212 (a BUFx4f of the same repair, at (16
 217.4)), and wire13166's from ``u_reset_control.g_pixel[1].u_restart_sync.data_out``
 (DFFHQNx1 at (163.3, 217.9)), whose net _05792_ is not among the 14 nets that the
 tree stage's partition-row step treated (``_05791_``, the same synchronizer's first
-stage, is); why the step passed it over was not found. The partition-row step must
-run after the routing stage's repair as well, or that repair must leave the crossing
-nets alone; not done, since either needs a routing run (about 3 h 45 min here).
+stage, is). Reading ``flow/top/gap_buffers.tcl`` gives a likely reason: the step
+counts a load as across only when the driver and the load both lie within one
+partition's x span, so a net from the north strip over u_channel1 to a load south of
+the row and outside that span (or in a gap) is passed over, though its wire crosses
+the partition; the load's place at the tree stage was not read, so this is not
+shown. The next fix: count a load across when the driver or the load lies within a
+span, and run the step again after the routing stage's repair (or keep that repair off
+the crossing nets); not done, since either needs a routing run (about 3 h 45 min
+here).
 
 The final stage from the round's database took 9 minutes (20:11 to 20:20).
 
