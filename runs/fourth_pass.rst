@@ -650,8 +650,10 @@ view, ``constraints/top/func.sdc``) read 63.2 ps at held_data[71] with the ECO r
 top-final-11's tree stage, and top-final-10's had no register pin over (53.3 ps at
 worst). The ECO
 round times SS and FF only, and its clock-pin slew guard reads SS; nothing in it
-judges the TT limit. The row ``scmp_top:clocks`` of ``signoff/pending`` now lists them;
-the run was not repeated with it.
+judges the TT limit. The row ``scmp_top:clocks`` of ``signoff/pending`` now lists them.
+A second whole sign-off run of top-final-11 with ``--record`` and that row (22:05 to
+23:15, ``-j 10``): **SIGNOFF OPEN**, 27 passed; open: clocks, electrical, with the
+same figures.
 
 Own checks on top-final-11 (``scripts/own_checks.sh --lanes`` from 20:26): flat timing
 passes (setup +8.5 ps at the top and in the partitions at SS, hold +6.2 ps at the top
@@ -694,7 +696,7 @@ each broken twin failing as it should.
      - 1.883 / 1.460 %
    * - sign-off verdict
      - SIGNOFF OPEN, 28 pass
-     - SIGNOFF FAIL, 27 pass (clocks not yet pending)
+     - SIGNOFF OPEN, 27 pass (open: clocks, electrical); FAIL in the first run, before the clocks row
 
 The lane window passes flat (-43.2 to +39.7 ps at SS, -26.9 to +20.4 ps at FF), with
 its broken twin failing; own checks: 19 passed, 0 failed.

@@ -271,7 +271,7 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 7,592.5 (die 440.91 x 220.59 um)
    * - top-final-11
      - d2bead1 flow (tree stage of e6b49d2 with strong drivers for nets across the partition row, its own routing, the metal-free ECO round with the core clock trim and setup passes), 65522db RTL, on channel-final-9's views, twelve threads
-     - GDS and a whole sign-off run (fourth_pass.rst): SIGNOFF FAIL, 27 pass; clocks failed on 6 clock pins over 60 ps at TT (now a pending row), electrical open on 2 slew pins; own checks: flat core clock passes (589.7 ps, 97.3 ps at SS)
+     - GDS and two whole sign-off runs (fourth_pass.rst): SIGNOFF OPEN, 27 pass, open clocks (6 clock pins over 60 ps at TT) and electrical (2 slew pins); the first run read FAIL before the clocks row was pending; own checks 19 of 19 pass, the flat core clock among them (589.7 ps, 97.3 ps at SS)
      - +8.5 (sign-off; -10.8 before the ECO round)
      - 0
      - +6.2 (sign-off, at FF)
