@@ -82,12 +82,13 @@ reading of the plan added the rows SR-01 to SR-06.
        ``bready`` and the stream's ready.
      - high
      - A disable drains first, the shared gate closes only when every channel is stopped
-       and AXI is idle, and ``cmp_ready`` comes from an ungated flop held at 1 while the
-       shared gate is closed.
+       and AXI is idle, and while it is closed ``cmp_ready`` comes from an ungated flop,
+       at the same rate of one beat every four cycles.
      - ``test=disable`` and ``test=ring_reset``, each with a burst half sent, reads
        outstanding and write responses held, under the bench's AXI checks, and a clean
-       frame once the channel runs again. ``test=standby`` holds ``cmp_ready`` at 1 with
-       every channel stopped.
+       frame once the channel runs again. In ``test=standby``, with every channel stopped,
+       ``cmp_ready`` stays 1 while no tile arrives, and tiles for every channel are then
+       taken and dropped at the offered 4K60 rate.
    * - DR-08
      - A write error response left the buffer not ready for ever, unflagged.
      - medium

@@ -322,7 +322,8 @@ before the clock edge.
 Sign-off of top-final-6 meets the lane's output checks at the top's pins (output setup
 +19.5 ps at SS), and sign-off of channel-final-8 meets the partition's +/-60 ps.
 
-While ``pix_rst_nN`` is asserted the lane is low and ``fwd_clkN`` is held low. After an
+From the second ``pix_clkN`` edge after ``pix_rst_nN`` is asserted the lane is low, and from
+the third ``fwd_clkN`` is held low. After an
 enable or any restart the lane stays blank (DE low) until the channel's first shown frame,
 while HS and VS run.
 
@@ -364,8 +365,9 @@ after its reset, and the rest of the rules, are given in the interface document
 The power-on sequence that has been run is the testbench's. Every reset is asserted
 together with all clocks running for 16 ring cycles and then released one domain after
 another (ring, core, pixel 0 to 3), and the first ring packet is sent once ``ring_ready``
-is 1. Software then writes a channel's configuration and icons while the channel is stopped,
-and sets its enable last.
+is 1. Since each reset must be held for four edges of its own clock, a pixel clock below
+25 MHz needs a longer assertion than those 16 ring cycles. Software then writes a
+channel's configuration and icons while the channel is stopped, and sets its enable last.
 
 Power
 -----
@@ -508,18 +510,21 @@ Standby
 
 In standby the car is parked and every channel is disabled. Each channel's gates and the
 shared units' gate are closed, and only the ring domain runs. The clocks may keep running
-at the pins, as they did when the figure below was measured. The procedure over the ring:
+at the pins, as they did when the figure below was measured. An icon load or an enable
+written while ``core_clk`` is stopped completes once it runs again. The procedure over the
+ring:
 
 #. Write 0 to each channel's bit of ``ENABLE`` (top station, address 0x01).
 #. Each channel then blanks its lane and stops counting underflows, drains (no AXI burst
    open or outstanding, every CRC store complete, no re-fetch read outstanding), holds
    its core and pixel logic in reset for a few cycles with the clocks running, closes its
-   gates and reports itself stopped.
+   gates and reports itself stopped. The drain waits for the compositor to send the rest
+   of any tile of that channel that is being written.
 #. Poll ``STATUS`` (top station, address 0x02) until every channel shows stopped and none
    running, with no icon load pending.
 #. Once every channel is stopped and the AXI port is idle, the shared gate closes.
-   ``cmp_ready`` is then driven from an ungated flop held at 1, so the compositor's tiles
-   are still accepted and dropped.
+   ``cmp_ready`` is then driven from an ungated flop, at the same rate of one beat every
+   four cycles, so the compositor's tiles are still accepted and dropped.
 
 A channel's fault pins stay set through a stop and are cleared when it is enabled again.
 An icon load opens that channel's core gate while it is pending. To leave standby,

@@ -32,7 +32,7 @@ Clocks and resets
    * - ``pix_clk0`` .. ``pix_clk3``
      - in
      - north
-     - pixel clock of display N, up to 297 MHz (3.367 ns), asynchronous to all others
+     - pixel clock of display N, up to 297 MHz (3.367 ns), asynchronous to all others. It must run while ``pix_rst_nN`` is high and channel N is enabled, and after a disable until STATUS shows the channel stopped.
    * - ``pix_rst_n0`` .. ``pix_rst_n3``
      - in
      - north
@@ -46,12 +46,12 @@ Clocks and resets
      - west
      - ring reset, low active, asynchronous assertion
 
-Every reset is released through one two-stage synchronizer at the top. A port
-accepts no transfer while the logic behind it is in reset, and takes the first
-transfer on the second rising edge of its clock after the synchronizer output
-rises (the synchronizer's own two edges come before that). The table below gives
-the first edge at which each port may transfer, counted in edges of the port's clock
-after the external reset is released.
+Every reset is released through one two-stage synchronizer at the top, and must be
+held for at least four edges of its own clock. A port accepts no transfer while the
+logic behind it is in reset, and takes the first transfer on the second rising edge
+of its clock after the synchronizer output rises (the synchronizer's own two edges
+come before that). The table below gives the first edge at which each port may
+transfer, counted in edges of the port's clock after the external reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +78,16 @@ Reset of one domain alone
 ``core_rst_n`` alone resets all core logic: the compositor intake, write-back, AXI
 masters, buffer managers, re-fetch, prefetch buffers' pointers, link senders and the
 core side of every partition. The NoC must be reset with it, because AXI requires both
-sides of a port to be reset together. Channel enables and every configuration register
-live on ``ring_clk`` and keep their values. After the reset every enabled channel
-restarts whole. The display side of each channel is held blank and its pixel FIFO is
-emptied, and its core side starts the next frame at the next start of vertical
-blanking.
+sides of a port to be reset together. The AXI valids fall at the first ``core_clk``
+edge after ``core_rst_n`` is asserted, and the fault pins are cleared by the fourth.
+Channel enables and every configuration register live on ``ring_clk`` and keep their
+values. After the reset every enabled channel restarts whole, and its pixel side is
+reset with it. From a few pixel cycles after the assertion until the channel starts
+again, its lane is low (data, DE, HS and VS at 0) and ``fwd_clkN`` is held low, and
+the timing then starts again at line 0. Its pixel FIFO is emptied, and its core side
+starts the next frame at the next start of vertical blanking. The rest of a tile that
+the compositor goes on sending after a core reset is accepted and dropped, with no
+framing error.
 
 After an enable, or after any restart, the channel's tiles are accepted and dropped
 until the display's next start of vertical blanking. The first ``cmp_sof`` after it
@@ -90,10 +95,11 @@ starts the channel's first frame, which goes into buffer 0.
 
 ``pix_rst_nN`` alone stops channel N as a disable does (drain, then channel
 reset), so that no AXI read of that channel is lost or delivered into an emptied
-buffer. The other channels are not disturbed. While the pixel reset is asserted
-lane N is low (data, DE, HS and VS at 0) and ``fwd_clkN`` is held low. When it is
-released and the channel is enabled, the channel starts again at the next start of
-vertical blanking, with the lane blank until the frame after that begins.
+buffer. The other channels are not disturbed. From the second ``pix_clkN`` edge after
+``pix_rst_nN`` is asserted lane N is low (data, DE, HS and VS at 0), and from the third
+``fwd_clkN`` is held low. When the reset is released and the channel is enabled, the
+channel starts again at the next start of vertical blanking, with the lane blank until
+the frame after that begins.
 
 ``ring_rst_n`` alone resets the ring stations. It clears every channel enable at
 once, so every running channel drains and stops. A channel's configuration
@@ -146,7 +152,12 @@ The write-back counts the beats of each tile against the tile's height. A tile
 whose ``cmp_last`` comes early or late, or a beat with ``cmp_sof`` anywhere other than
 the first beat of a tile, is a framing error. It raises ``fault_streamN`` and the
 rest of that channel's frame is accepted and dropped until the channel's next
-``cmp_sof``. The frame is never made ready.
+``cmp_sof``. The frame is never made ready. The beat with a misplaced ``cmp_sof`` is
+dropped with its frame, and the next frame starts at the following ``cmp_sof``.
+Framing is checked for a running channel, and in the first step of its stop, whether
+its frame is written or dropped. Tiles of a channel that is starting, draining or
+stopped are not checked. The line in which a framing error is found may be written in
+part, inside its buffer.
 
 The stream takes at most one beat every four core cycles (two pixels a cycle). Tiles
 for a disabled channel, or for a frame that is being dropped, are accepted at the
@@ -330,14 +341,15 @@ Display lanes
    * - ``fwd_clkN``
      - out
      - 1
-     - forwarded ``pix_clkN``; the lane changes after its rising edge and the bridge samples on its falling edge
+     - forwarded ``pix_clkN``, held low while channel N is stopped or its pixel side is in reset. The lane changes after its rising edge and the bridge samples on its falling edge.
 
 A line is H_ACTIVE active cycles followed by front porch, sync and back porch (each in
 pixel-clock cycles, two pixels a cycle). A frame is V_ACTIVE active lines followed by
 front porch, sync and back porch lines. The start of vertical blanking is the first
 cycle of the first front-porch line. HS and VS run whenever the channel is enabled
-and its pixel side is out of reset. During blanking, and for a frame that is not
-shown, DE and the pixel bits are 0.
+and its pixel side is out of reset. When a channel starts, its timing starts at the
+first active cycle of line 0. During blanking, and for a frame that is not shown, DE
+and the pixel bits are 0.
 
 A frame is shown when its first background word has reached the display by the
 first active cycle of the frame. The core side takes a new frame buffer, or repeats
@@ -428,7 +440,10 @@ A station that sees a byte without having seen that packet's byte 0 (because it 
 reset mid-packet) drops the rest of the packet. A write to a channel's configuration
 register, or an icon load, is refused unless that channel is stopped (disabled and
 drained), and the register keeps its value. A write to a read-only register is taken
-and changes nothing. The channel enables are always writable.
+and changes nothing. The channel enables are always writable. A refused write is
+taken (status 0x03). An access to an address with no register is taken with status
+0x05, and a read returns 0. Unused register bits read 0, and a write packet returns its
+data unchanged.
 
 Top station (station 0)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,17 +470,17 @@ Top station (station 0)
      - STATUS
      - ro
      - 0x0F
-     - ``[3:0]`` channel stopped, ``[7:4]`` channel running, ``[8]`` icon load pending
+     - ``[3:0]`` channel stopped, ``[7:4]`` channel running, ``[8]`` icon load pending. Running is shown from the channel's start, before any frame is shown, until a stop begins. A channel stopped by its pixel reset shows stopped with its ENABLE bit still 1.
    * - 0x03
      - FAULT
      - ro
      - 0
-     - ``[3:0]`` memory fault, ``[7:4]`` stream fault
+     - ``[3:0]`` the ``fault_memory`` pins, ``[7:4]`` the ``fault_stream`` pins
    * - 0x04
      - ICON_ADDR
      - rw
      - 0
-     - ``[7:0]`` icon store word, ``[9:8]`` channel; advances by one after each load
+     - ``[7:0]`` icon store word, ``[9:8]`` channel. The word advances by one after each load, from 0xFF back to 0 in the same channel.
    * - 0x05
      - ICON_DATA_LO
      - rw
@@ -475,7 +490,7 @@ Top station (station 0)
      - ICON_DATA_HI
      - wo
      -
-     - data ``[63:32]``; a write stores the 64-bit word into that channel's icon store
+     - data ``[63:32]``. A write stores the 64-bit word into that channel's icon store, and a read returns 0.
    * - 0x10 + 8c
      - BASE0_LO
      - rw (cfg)
@@ -500,7 +515,7 @@ Top station (station 0)
      - FRAME
      - rw (cfg)
      - 0x0870001E
-     - ``[4:0]`` tiles per tile row (1 to 30), ``[27:16]`` lines (1 to 2160)
+     - ``[4:0]`` tiles per tile row (1 to 30), ``[27:16]`` lines (1 to 2160). Tiles per row must be H_ACTIVE / 64 and lines V_ACTIVE. Other values are forbidden.
    * - 0x15 + 8c
      - ECC_COUNT
      - ro
@@ -511,6 +526,9 @@ Top station (station 0)
      - ro
      - 0
      - ``[2:0]`` buffer 0 state, ``[6:4]`` buffer 1 state (0 free, 1 writing, 2 complete, 3 ready, 4 shown), ``[15:8]`` frames dropped (wrapping)
+
+The stop's channel reset clears ECC_COUNT and BUFFERS (both states and the frames
+dropped).
 
 Icon store word w of a channel holds, for layer ``w[7]`` and icon row ``w[6:1]``,
 columns ``32 x w[0]`` to ``32 x w[0] + 31``, column k in bits ``[2k+1:2k]`` of the

@@ -283,8 +283,8 @@ blanking and the take, so late read data never becomes the first word of the nex
 These rules, and the others of the buffer handover, come from the protocol models
 (Protocol models, Rules settled by the models). The shared gate closes
 only when every channel is stopped and the AXI port is idle. While it is closed,
-``cmp_ready`` comes from an ungated flop held at 1, so tiles are still accepted and
-dropped.
+``cmp_ready`` comes from an ungated flop, at the same rate of one beat every four
+cycles, so tiles are still accepted and dropped.
 
 Pixel side recovery
 ~~~~~~~~~~~~~~~~~~~
