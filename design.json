@@ -23,7 +23,7 @@
     "rtl/channel/scmp_output_buffer.sv",
     "rtl/channel/scmp_pixel_fifo.sv",
     "rtl/channel/scmp_region_signature.sv",
-    "rtl/channel/scmp_sync_bus.sv",
+    "rtl/common/scmp_sync_bus.sv",
     "rtl/channel/scmp_tile_crc.sv",
     "rtl/top/scmp_axi_writer.sv",
     "rtl/top/scmp_buffer_manager.sv",
@@ -139,16 +139,16 @@
     "plusargs": [
       "+test=workload",
       "+test=capacity",
-      "+test=core_reset",
-      "+test=pixel_reset",
-      "+test=ring_reset",
+      "+test=config_lock +then=core_reset",
+      "+test=fault_hold +then=pixel_reset",
+      "+test=ring_ready +then=ring_reset",
       "+test=handover",
-      "+test=frame_rows",
+      "+test=frame_cut +then=frame_rows",
       "+test=regions",
-      "+test=ecc",
+      "+test=counters +then=ecc",
       "+test=disable",
       "+test=standby",
-      "+test=underflow"
+      "+test=late_read +then=underflow"
     ]
   },
   "spec": "doc/plan.rst",

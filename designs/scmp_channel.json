@@ -23,7 +23,7 @@
     "rtl/channel/scmp_output_buffer.sv",
     "rtl/channel/scmp_pixel_fifo.sv",
     "rtl/channel/scmp_region_signature.sv",
-    "rtl/channel/scmp_sync_bus.sv",
+    "rtl/common/scmp_sync_bus.sv",
     "rtl/channel/scmp_tile_crc.sv"
   ],
   "inc": [],

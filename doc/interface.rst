@@ -288,8 +288,10 @@ its frame has returned and its last CRC store has completed. If any response was
 error, ``fault_memoryN`` is raised at once and the buffer becomes free at that point
 instead of ready. At each start of vertical blanking the ready buffer becomes shown
 and the previously shown one free, and with no ready buffer the shown one is shown
-again. The take waits until no read of the channel is outstanding, so it can come a
-few cycles after the start of blanking.
+again. The take waits until no read of the channel is outstanding and no segment is
+half sent over the link, so it can come a few cycles after the start of blanking. It
+empties the channel's prefetch buffer, so that no word read before it reaches the
+display.
 
 Check bytes (Hsiao (72,64))
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,8 +440,8 @@ Bytes move one station per ``ring_clk`` cycle, in the order top station, channel
 
 A station that sees a byte without having seen that packet's byte 0 (because it left
 reset mid-packet) drops the rest of the packet. A write to a channel's configuration
-register, or an icon load, is refused unless that channel is stopped (disabled and
-drained), and the register keeps its value. A write to a read-only register is taken
+register, or an icon load, is refused unless that channel's ENABLE bit is 0 and the
+channel is stopped (drained), and the register keeps its value. A write to a read-only register is taken
 and changes nothing. The channel enables are always writable. A refused write is
 taken (status 0x03). An access to an address with no register is taken with status
 0x05, and a read returns 0. Unused register bits read 0, and a write packet returns its
@@ -705,7 +707,7 @@ Requests that meet
      - the take is applied first, then the frame start chooses its buffer from the new state
    * - channel enable and a configuration write
      - a write to ENABLE and a write to that channel's register
-     - the ring carries one packet at a time, so their order is the order of the packets; a configuration write is taken only while STATUS shows the channel stopped
+     - the ring carries one packet at a time, so their order is the order of the packets; a configuration write is taken only while the channel's ENABLE bit is 0 and STATUS shows the channel stopped
    * - AXI write and read ports
      - writes and reads of different channels
      - the order between the write and read channels is free; the buffer rules keep them on different buffers

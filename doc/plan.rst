@@ -162,11 +162,11 @@ Link
      - signals
      - bits
    * - top to partition
-     - background word 256, its valid and start-of-frame flag 2, side word 64, its valid and kind 2
-     - 324
+     - background word 256, its valid, start-of-frame flag and take epoch 3, side word 64, its valid and kind 2
+     - 325
    * - partition to top
-     - two credits, icon request with layer and row 8, start of blanking 1
-     - 11
+     - two credits, icon request with layer and row 8, start of blanking and blanking epoch 2
+     - 12
 
 The link is launched from flops of the top placed under the partition and captured in
 flops at the partition's pins. Credit flow keeps the partition's background and side
@@ -269,17 +269,23 @@ order:
    pixel FIFO and the prefetch buffer.
 #. The channel's gates close, and the channel is reported stopped.
 
-Configuration writes and icon loads are taken only while the channel is stopped, and
-the stopped status reaches the ring station through a synchronizer, so every
-configuration register is static while its channel runs and can cross into the core
-and pixel domains unsynchronized. A ring reset clears the enables at once and each
+Configuration writes and icon loads are taken only while the channel's ENABLE bit is 0
+and its stopped status, which reaches the ring station through a synchronizer, is set.
+A channel stopped by its pixel reset or held by a core reset starts again by itself
+when the reset ends, but only while its ENABLE bit is 1, so every configuration
+register is static while its channel runs and can cross into the core and pixel domains
+unsynchronized. The fault pins are cleared only by a start that follows a disable, or
+by a core reset. A ring reset clears the enables at once and each
 channel's configuration only after that channel has stopped.
 
 After an enable, the core side starts the next frame at the next start of vertical
 blanking: tiles are dropped until then, and the first frame goes into buffer 0. The lane
 stays blank until that frame is shown. The blanking take itself waits until no re-fetch
-read of the channel is outstanding, and no read is issued between the start of
-blanking and the take, so late read data never becomes the first word of the next scan.
+read of the channel is outstanding and the link sender has no segment half sent, and no
+read is issued between the start of blanking and the take. The take then empties the
+channel's prefetch buffer, and the link stamps the new frame's first word with the
+blanking epoch that the take acted on, so no word read before the take reaches a later
+frame.
 These rules, and the others of the buffer handover, come from the protocol models
 (Protocol models, Rules settled by the models). The shared gate closes
 only when every channel is stopped and the AXI port is idle. While it is closed,
@@ -289,11 +295,16 @@ cycles, so tiles are still accepted and dropped.
 Pixel side recovery
 ~~~~~~~~~~~~~~~~~~~
 
-The pixel FIFO carries a frame-start marker with the first word of each frame. A frame
-is shown when the marker is at the head of the FIFO at the frame's first active cycle.
-An empty FIFO at an active cycle of a shown frame is an underflow. It is counted and
-raises the channel's fault, the rest of that frame is blank, and the frame's remaining
-words are discarded during blanking up to the next marker, so the next frame starts
+The pixel FIFO carries a frame-start marker with the first word of each frame, stamped
+with the epoch of the take that read it. The epoch is the pixel side's blanking toggle
+as the core side saw it at the take, so one bit serves: the take empties the prefetch
+buffer, and any older marker still in the link or the FIFO belongs to the take just
+before. A frame is shown when a marker of the current epoch is at the head of the FIFO
+at the frame's first active cycle. While no frame is shown, every other entry is
+discarded, one a pixel cycle, and so is a marker of the current epoch once its frame's
+first active cycle has passed. An empty FIFO at an active cycle of a shown frame is an
+underflow. It is counted and raises the channel's fault, the rest of that frame is
+blank, and the frame's remaining words are discarded, so the next frame starts
 aligned.
 
 Clock and power structure
@@ -497,6 +508,41 @@ keeps state encodings since 5a72cc7 (28,919 cells, 58.1% of the frozen core), wh
 had taken channel-final-7 one row taller when the height followed the area.
 A later RTL change needs a reason from a report, a design review row or a failing test,
 and is listed here with it.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The blanking take waits for a half-sent segment and empties the channel's
+       prefetch buffer, the scheduler picks no read of a channel whose take waits, and
+       the frame-start word carries the take's epoch, which the display checks
+       (Channel restart, Pixel side recovery).
+     - ``test=late_read`` fails at 65522db: after an underflow, or a first word that
+       came after its frame's first active cycle, later frames showed words read for
+       an earlier frame.
+   * - A ``cmp_sof`` while the channel's frame is active starts the frame again
+       without a framing fault.
+     - ``test=frame_cut`` fails at 65522db with ``fault_stream`` on a frame cut short
+       at a tile boundary.
+   * - The fault pins are cleared only on a start that follows a disable, or by a
+       core reset.
+     - ``test=fault_hold`` fails at 65522db: the restart after a pixel reset cleared
+       ``fault_memory``.
+   * - ``ring_ready`` is gated by the ring's synchronized reset, and ``axi_bready``
+       and ``axi_rready`` by the core's.
+     - ``test=ring_ready`` and the ring check of every run fail at 65522db:
+       ``ring_ready`` was 1 at the first ``ring_clk`` edge of a ring reset.
+   * - Configuration writes and icon loads need the channel's ENABLE bit at 0 as well
+       as its stopped status.
+     - ``test=config_lock`` fails at 65522db: writes were taken while a pixel or core
+       reset held the channel stopped with its ENABLE bit at 1.
+   * - ECC_COUNT and BUFFERS cross into ``ring_clk`` by request and acknowledge
+       (``scmp_sync_bus``, one for each 16-bit field), with their ring-side copies
+       reset by the core reset.
+     - Sign-off's crossing check, with these registers out of the synchronizer entry,
+       finds 120 unlisted crossings in the synthesized netlist of 65522db, each bit
+       through its own synchronizer.
 
 Verification
 ------------

@@ -278,3 +278,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations; DRC deck clean
      - 7,589.6 (die 440.91 x 220.59 um)
+   * - top-cts-trial-4
+     - dddd1f0 RTL and flow with the partition-row and clock-slew changes of the fifth pass, on views of the placed partition, three threads, scratch worktree
+     - tree stage, stopped in hold repair (RSZ-0060 at 11,062 buffers) on the unpropagated partition views (fifth_pass.rst)
+     - not read
+     - not read
+     - -457.1 (at the buffer limit)
+     - not run
+     - not run
+     - not read

@@ -151,4 +151,4 @@ reason = "pixel FIFO words, read only once the synchronized write pointer has pa
 [[crossing]]
 scheme = "static"
 from = ["u_station.v_active", "u_station.v_blank", "u_station.h_active", "u_station.h_blank", "u_station.region_x_first", "u_station.region_x_last", "u_station.region_y_first", "u_station.region_y_last", "u_station.layer_height", "u_station.layer_width", "u_station.layer_alphas", "u_station.layer_x", "u_station.layer_y", "u_station.layer_colours", "u_station.layer_enable", "u_station.layer_check", "u_station.region_reference"]
-reason = "configuration registers of the ring station, written only while the channel is stopped (the station refuses writes while it runs), so static whenever the core and pixel sides read them"
+reason = "configuration registers of the ring station, written (and cleared after a ring reset) only while the channel's ENABLE bit is 0 and the channel shows stopped (the station refuses writes otherwise), so static whenever the core and pixel sides read them"

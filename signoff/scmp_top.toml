@@ -91,7 +91,7 @@ reason = "one ID each way, so responses return in order and IDs carry nothing; t
 scheme = "reset"
 modes = ["func"]
 from = ["ring_rst_n", "core_rst_n", "pix_rst_n*"]
-reason = "each domain's reset, asserted at once and released through its own two-stage synchronizer"
+reason = "each domain's reset, asserted at once and released through a two-stage synchronizer in each clock that takes it (core_rst_n also in ring_clk, for the ring station's copies of ECC_COUNT and BUFFERS)"
 
 [[crossing]]
 scheme = "reset"
@@ -101,8 +101,18 @@ reason = "a channel's synchronized pixel reset, taken into the core side's resta
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_channel[*].u_control.channel_reset", "g_channel[*].u_control.pixel_wake", "g_channel[*].u_control.stopped", "g_channel[*].u_icon.load_ack", "u_clock_control.g_pixel_gate[*].parked", "u_memory_path.g_channel[*].u_buffer_manager.buffer_status", "u_memory_path.g_channel[*].u_buffer_manager.frames_dropped", "u_memory_path.u_refetch.u_reader.ecc_count", "u_ring_station.channel_enable", "u_ring_station.icon_request", "g_channel[*].u_control.fault_status"]
-reason = "levels, requests and acknowledges, status and counters read by the ring station, each bit into a two-stage synchronizer; the counters are read only while their channel is stopped"
+from = ["g_channel[*].u_control.channel_reset", "g_channel[*].u_control.pixel_wake", "g_channel[*].u_control.stopped", "g_channel[*].u_icon.load_ack", "u_clock_control.g_pixel_gate[*].parked", "u_ring_station.channel_enable", "u_ring_station.icon_request", "g_channel[*].u_control.fault_status"]
+reason = "levels, requests and acknowledges, and status and fault bits read by the ring station, each bit into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_station.g_counter_sync[*].u_ecc_count_sync.request", "u_ring_station.g_counter_sync[*].u_ecc_count_sync.acknowledge", "u_ring_station.g_counter_sync[*].u_buffer_status_sync.request", "u_ring_station.g_counter_sync[*].u_buffer_status_sync.acknowledge"]
+reason = "handshake requests and acknowledges of ECC_COUNT and BUFFERS, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.g_counter_sync[*].u_ecc_count_sync.held", "u_ring_station.g_counter_sync[*].u_buffer_status_sync.held"]
+reason = "ECC_COUNT and BUFFERS handshake data, held until the synchronized acknowledge returns, and taken only on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -124,4 +134,4 @@ reason = "icon words and address, held by the ring station until the synchronize
 [[crossing]]
 scheme = "static"
 from = ["u_ring_station.base0_register", "u_ring_station.base1_register", "u_ring_station.lines_register", "u_ring_station.tiles_register"]
-reason = "frame buffer bases and frame sizes, written only while the channel is stopped, so static whenever the core side reads them"
+reason = "frame buffer bases and frame sizes, written (and cleared after a ring reset) only while the channel's ENABLE bit is 0 and the channel shows stopped, so static whenever the core side reads them"

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs every test, printing each run's last line and time.
+# Builds the testbench with Verilator and runs the sign-off's twelve runs, or the runs named on the
+# command line (a test alone, or two joined by a comma as one run), printing each run's last line and time.
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -23,9 +24,10 @@ bench=(tb/scmp_tb_pkg.sv tb/scmp_noc_model.sv tb/scmp_axi_checker.sv tb/scmp_com
 # the sign-off tool brings its own models of the kit cells and SRAM macros
 models=(tests/sim/kit_cells.sv tests/sim/sram_models.sv)
 
-tests=(workload capacity core_reset pixel_reset ring_reset handover frame_rows regions ecc disable standby underflow)
+runs=(workload capacity config_lock,core_reset fault_hold,pixel_reset ring_ready,ring_reset handover
+      frame_cut,frame_rows regions counters,ecc disable standby late_read,underflow)
 if [ $# -gt 0 ]; then
-  tests=("$@")
+  runs=("$@")
 fi
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ns/1ps \
@@ -38,17 +40,22 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --
 
 status=0
 total=0
-for test in "${tests[@]}"; do
+for run in "${runs[@]}"; do
+  plusargs=("+test=${run%%,*}")
+  if [ "$run" != "${run%%,*}" ]; then
+    plusargs+=("+then=${run#*,}")
+  fi
+  log="$build/${run/,/_then_}.log"
   start=$(date +%s.%N)
-  "$build/obj/scmp_tb" "+test=$test" +period_ns=0.888 > "$build/$test.log" 2>&1 || true
+  "$build/obj/scmp_tb" "${plusargs[@]}" +period_ns=0.888 > "$log" 2>&1 || true
   end=$(date +%s.%N)
   seconds=$(echo "$end - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
-  last=$(grep -v "^- " "$build/$test.log" | tail -1 || true)
-  printf '%-12s %6.2f s  %s\n' "$test" "$seconds" "$last"
+  last=$(grep -v "^- " "$log" | tail -1 || true)
+  printf '%-24s %6.2f s  %s\n' "$run" "$seconds" "$last"
   if [ "$last" != "BENCH PASS" ]; then
     status=1
   fi
 done
-printf '%-12s %6.2f s\n' "total" "$total"
+printf '%-24s %6.2f s\n' "total" "$total"
 exit $status

@@ -195,4 +195,21 @@ module scmp_axi_checker (
            && ar_length_q.size() == 0;
   endfunction
 
+  // power-on state before a further test of the run; the error count is kept
+  function automatic void power_on();
+    clear_state();
+    edges_in_reset = 0;
+    edges_since_release = 0;
+    open_write_beats = 0;
+    awvalid_q = 0;
+    awready_q = 0;
+    aw_payload_q = '0;
+    wvalid_q = 0;
+    wready_q = 0;
+    w_payload_q = '0;
+    arvalid_q = 0;
+    arready_q = 0;
+    ar_payload_q = '0;
+  endfunction
+
 endmodule

@@ -21,6 +21,7 @@ module scmp_compositor_driver (
     int          cut_beats;
     int          tiles_sent;
     int          extra_tiles;
+    int          sof_beat;
   } frame_request_t;
 
   // settings written by the bench; a rate of 0 streams back to back
@@ -81,10 +82,12 @@ module scmp_compositor_driver (
   endfunction
 
   // A frame may stop after tiles_sent of its tiles (-1 sends them all), or be followed by extra_tiles
-  // tiles of one line each that belong to no frame.
+  // tiles of one line each that belong to no frame. A sof_beat of 0 or more also raises cmp_sof on that
+  // beat of tile 1.
   function automatic void queue_frame(input int channel, input int number, input int padded_tile = -1,
                                       input longint not_before = 0, input int cut_beats = -1,
-                                      input int tiles_sent = -1, input int extra_tiles = 0);
+                                      input int tiles_sent = -1, input int extra_tiles = 0,
+                                      input int sof_beat = -1);
     frame_request_t request;
     request.number = number;
     request.seed = frame_seed(channel, number);
@@ -95,6 +98,7 @@ module scmp_compositor_driver (
     request.cut_beats = cut_beats;
     request.tiles_sent = tiles_sent;
     request.extra_tiles = extra_tiles;
+    request.sof_beat = sof_beat;
     pending[channel].push_back(request);
   endfunction
 
@@ -209,7 +213,7 @@ module scmp_compositor_driver (
           credit -= 8000;
         end
         offered = 0;
-        if (cmp_sof) begin
+        if (cmp_sof && beat == 0) begin
           frame_record_t record;
           frames_started[channel_now]++;
           sof_cycle[channel_now] = cycle;
@@ -225,7 +229,8 @@ module scmp_compositor_driver (
           in_tile = 0;
           tile[channel_now]++;
           if (tile[channel_now] == frame_tiles(current[channel_now]) && current[channel_now].padded_tile == -1
-              && current[channel_now].cut_beats < 0 && current[channel_now].tiles_sent < 0) begin
+              && current[channel_now].cut_beats < 0 && current[channel_now].tiles_sent < 0
+              && current[channel_now].sof_beat < 0) begin
             frame_record_t record;
             record.number = current[channel_now].number;
             record.seed = current[channel_now].seed;
@@ -257,7 +262,8 @@ module scmp_compositor_driver (
         cmp_valid <= 1;
         cmp_channel <= 2'(channel_now);
         cmp_data <= beat_data(current[channel_now], tile[channel_now], beat);
-        cmp_sof <= (tile[channel_now] == 0 && beat == 0);
+        cmp_sof <= (tile[channel_now] == 0 && beat == 0)
+                   || (tile[channel_now] == 1 && beat == current[channel_now].sof_beat);
         cmp_last <= (beat == tile_beats - 1);
       end else begin
         cmp_valid <= 0;
@@ -269,6 +275,41 @@ module scmp_compositor_driver (
 
   function automatic void clear_first_accept();
     first_accept_edge = 0;
+  endfunction
+
+  // power-on state before a further test of the run; the error count is kept
+  function automatic void power_on();
+    rate = 0;
+    check_ready_high = 0;
+    cycle = 0;
+    accepted_beats = 0;
+    last_accept_cycle = -100;
+    edges_in_reset = 0;
+    edges_since_release = 0;
+    first_accept_edge = 0;
+    in_tile = 0;
+    channel_now = 0;
+    beat = 0;
+    tile_beats = 0;
+    credit = 0;
+    offered = 0;
+    for (int index = 0; index < 4; index++) begin
+      pending[index].delete();
+      hold[index] = 0;
+      active[index] = 0;
+      current[index] = '0;
+      tile[index] = 0;
+      frames_done[index] = 0;
+      frames_started[index] = 0;
+      accepted_pixels_channel[index] = 0;
+      sof_cycle[index] = -1;
+      sof_ps[index] = 0;
+    end
+    cmp_valid = 0;
+    cmp_data = '0;
+    cmp_channel = 0;
+    cmp_sof = 0;
+    cmp_last = 0;
   endfunction
 
 endmodule

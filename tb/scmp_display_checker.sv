@@ -28,6 +28,7 @@ module scmp_display_checker #(
   int          restarts_seen = 0;
   int          stops_seen = 0;
   int          shown_since_start = 0;
+  longint      frame_blank_ps = -1;
 
   function automatic void report(input string message);
     lane[CHANNEL].error_count++;
@@ -72,8 +73,50 @@ module scmp_display_checker #(
     lane[CHANNEL].last_sequence = number;
   endfunction
 
+  // A shown frame's first word must come from a read of line 0 that was issued after the take at
+  // the frame's own start of blanking, and that delivered its data before the frame's first active
+  // cycle. The take may come up to BLANKING_LEAD pixel cycles before the blanking seen at the pins.
+  function automatic void judge_first_word(input bit shown);
+    longint lead_ps;
+    longint now_ps;
+    bit     fresh;
+    int     latest;
+    lead_ps = longint'(real'(BLANKING_LEAD) * scmp_tb.pixel_period[CHANNEL] * 1000.0);
+    now_ps = longint'($realtime * 1000.0);
+    fresh = 0;
+    latest = -1;
+    foreach (first_line_reads[CHANNEL][index]) begin
+      line_read_t record;
+      record = first_line_reads[CHANNEL][index];
+      if (record.data_ps >= 0 && record.data_ps <= now_ps && record.request_ps >= frame_blank_ps - lead_ps) begin
+        fresh = 1;
+      end
+      if (shown && matched && record.data_ps >= 0 && record.data_ps <= now_ps && record.data == first_beat(shown_seed)) begin
+        latest = index;
+      end
+    end
+    if (!fresh) begin
+      lane[CHANNEL].late_frames++;
+    end
+    if (!shown || !matched) begin
+      return;
+    end
+    lane[CHANNEL].reads_judged++;
+    if (!fresh) begin
+      report($sformatf("frame %0d is shown, but no read of line 0 issued after the blanking at %0t delivered data before its first active cycle",
+                       lane[CHANNEL].last_sequence, real'(frame_blank_ps) / 1000.0));
+    end else if (latest < 0) begin
+      report($sformatf("frame %0d is shown, but no read of line 0 delivered its first word", lane[CHANNEL].last_sequence));
+    end else if (first_line_reads[CHANNEL][latest].request_ps < frame_blank_ps - lead_ps) begin
+      report($sformatf("frame %0d is shown from a read of line 0 issued at %0t, before the take at the blanking at %0t",
+                       lane[CHANNEL].last_sequence, real'(first_line_reads[CHANNEL][latest].request_ps) / 1000.0,
+                       real'(frame_blank_ps) / 1000.0));
+    end
+  endfunction
+
   // first two starts of vertical blanking after a restart, the first found back from VS
   function automatic void note_blanking(input longint when_ps);
+    frame_blank_ps = when_ps;
     if (when_ps < restart[CHANNEL].restart_ps) begin
       return;
     end
@@ -230,7 +273,11 @@ module scmp_display_checker #(
                 lane[CHANNEL].frames_shown++;
                 shown_since_start++;
                 identify();
-              end else begin
+              end
+              if (lane[CHANNEL].judge_reads) begin
+                judge_first_word(de);
+              end
+              if (!de) begin
                 lane[CHANNEL].frames_blank++;
                 if (mode == LANE_STOPPING) begin
                   stop_blanked = 1;
@@ -273,5 +320,26 @@ module scmp_display_checker #(
       vs_previous = vs;
     end
   end
+
+  // power-on state before a further test of the run; the lane's error count is kept by the bench
+  function automatic void power_on();
+    h_total = 1;
+    v_total = 1;
+    h_locked = 0;
+    frame_shown = 0;
+    frame_blanked = 0;
+    matched = 0;
+    shown_seed = 0;
+    hs_previous = 0;
+    vs_previous = 0;
+    reset_edges = 0;
+    in_reset = 1;
+    frame_mismatches = 0;
+    stop_blanked = 0;
+    restarts_seen = 0;
+    stops_seen = 0;
+    shown_since_start = 0;
+    frame_blank_ps = -1;
+  endfunction
 
 endmodule

@@ -100,4 +100,20 @@ module scmp_fault_monitor (
     end
   end
 
+  // power-on state before a further test of the run; the error count is kept
+  function automatic void power_on();
+    clear_allowed = 4'd0;
+    cycle = 0;
+    edges_in_reset = 0;
+    for (int kind = 0; kind < 5; kind++) begin
+      allowed[kind] = 4'd0;
+      seen[kind] = 4'd0;
+      previous[kind] = 4'd0;
+      for (int channel = 0; channel < 4; channel++) begin
+        rise_cycle[kind][channel] = 0;
+        rise_time[kind][channel] = 0;
+      end
+    end
+  endfunction
+
 endmodule

@@ -34,6 +34,7 @@ module scmp_noc_model (
   int ar_ready_percent = 100;
   int r_valid_percent = 100;
   int read_latency = 20;
+  int read_latency_max = 0;
   int write_latency = 10;
   bit read_stall = 0;
   bit read_data_hold = 0;
@@ -59,6 +60,7 @@ module scmp_noc_model (
   int          read_error_count = 0;
   logic [255:0] flip_mask [logic [34:0]];
   int          flip_every_word_channel = -1;
+  int          flip_words = 4;
 
   // observations for the bench
   longint      cycle = 0;
@@ -339,6 +341,42 @@ module scmp_noc_model (
     for (int index = 0; index < 8; index++) begin
       region_writes_open[index] = 0;
     end
+    for (int channel = 0; channel < 4; channel++) begin
+      foreach (first_line_reads[channel][index]) begin
+        if (first_line_reads[channel][index].data_ps == -1) begin
+          first_line_reads[channel][index].data_ps = -2;
+        end
+      end
+    end
+  endfunction
+
+  // a read of line 0 of tile 0 of a buffer, kept for the lane checker; the last 16 of each channel
+  function automatic void note_line_read(input int region, input logic [39:0] address, input logic [7:0] length);
+    line_read_t record;
+    if (region < 0 || address != region_base[region] || length != 8'd15) begin
+      return;
+    end
+    record.request_ps = longint'($realtime * 1000.0);
+    record.data_ps = -1;
+    record.region = region;
+    record.data = '0;
+    first_line_reads[region / 2].push_back(record);
+    if (first_line_reads[region / 2].size() > 16) begin
+      void'(first_line_reads[region / 2].pop_front());
+    end
+  endfunction
+
+  function automatic void note_line_data(input int region, input logic [39:0] address, input logic [7:0] length);
+    if (region < 0 || address != region_base[region] || length != 8'd15) begin
+      return;
+    end
+    foreach (first_line_reads[region / 2][index]) begin
+      if (first_line_reads[region / 2][index].data_ps == -1) begin
+        first_line_reads[region / 2][index].data_ps = longint'($realtime * 1000.0);
+        first_line_reads[region / 2][index].data = memory.exists(address[39:5]) ? memory[address[39:5]] : '0;
+        return;
+      end
+    end
   endfunction
 
   // take requests and data at the rising edge
@@ -399,9 +437,14 @@ module scmp_noc_model (
           response = 2'd2;
           read_error_count--;
         end
+        note_line_read(region, araddr, arlen);
         ar_addr_q.push_back(araddr);
         ar_len_q.push_back(arlen);
-        ar_time_q.push_back(cycle + longint'(read_latency));
+        if (read_latency_max > read_latency) begin
+          ar_time_q.push_back(cycle + longint'(read_latency) + longint'($urandom % (read_latency_max - read_latency + 1)));
+        end else begin
+          ar_time_q.push_back(cycle + longint'(read_latency));
+        end
         ar_resp_q.push_back(response);
         ar_region_q.push_back(region);
         reads_outstanding++;
@@ -421,6 +464,9 @@ module scmp_noc_model (
       if (rvalid && rready) begin
         r_offered = 0;
         read_beats_done++;
+        if (r_beat_index == 0) begin
+          note_line_data(ar_region_q[0], ar_addr_q[0], ar_len_q[0]);
+        end
         for (int channel = 0; channel < 4; channel++) begin
           if (ar_addr_q[0][39:5] + 35'(r_beat_index) == watch_beat[channel]) begin
             watch_time[channel] = $realtime;
@@ -534,12 +580,12 @@ module scmp_noc_model (
           // one bit of every word of a channel's line bursts, at a place that moves from word to word
           if (flip_every_word_channel >= 0 && ar_region_q[0] >= 0 && ar_region_q[0] / 2 == flip_every_word_channel
               && ar_len_q[0] == 8'd15) begin
-            for (int word = 0; word < 4; word++) begin
+            for (int word = 0; word < flip_words; word++) begin
               int position;
               position = 64 * word + ((r_beat_index * 4 + word) * 7) % 64;
               data[position] = ~data[position];
             end
-            words_flipped += 4;
+            words_flipped += flip_words;
           end
           r_offered = 1;
           rvalid <= 1;
@@ -556,5 +602,69 @@ module scmp_noc_model (
       end
     end
   end
+
+  // power-on state before a further test of the run; the error count is kept
+  function automatic void power_on();
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    ar_ready_percent = 100;
+    r_valid_percent = 100;
+    read_latency = 20;
+    read_latency_max = 0;
+    write_latency = 10;
+    read_stall = 0;
+    read_data_hold = 0;
+    write_response_hold = 0;
+    write_hold_after_beats = -1;
+    offer_in_reset = 0;
+    reset_offered = 0;
+    reset_offer_edges = 0;
+    write_error_low = 0;
+    write_error_high = 0;
+    write_error_count = 0;
+    read_error_low = 0;
+    read_error_high = 0;
+    read_error_count = 0;
+    flip_mask.delete();
+    flip_every_word_channel = -1;
+    flip_words = 4;
+    cycle = 0;
+    read_beats_done = 0;
+    write_beats_done = 0;
+    flips_delivered = 0;
+    words_flipped = 0;
+    write_errors_delivered = 0;
+    read_errors_delivered = 0;
+    tile_lines_written.delete();
+    open_burst_channel = -1;
+    memory.delete();
+    clear_state();
+    for (int index = 0; index < 8; index++) begin
+      region_valid[index] = 0;
+      region_base[index] = '0;
+      region_tiles[index] = 0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      write_bursts_done[index] = 0;
+      frame_writes[index] = 0;
+      frame_write_address[index].delete();
+      frame_write_data[index].delete();
+      read_bursts_done[index] = 0;
+      last_read_region[index] = -1;
+      watch_beat[index] = '1;
+      watch_time[index] = 0;
+    end
+    awready = 0;
+    wready = 0;
+    arready = 0;
+    bvalid = 0;
+    bid = 0;
+    bresp = 0;
+    rvalid = 0;
+    rid = 0;
+    rdata = '0;
+    rresp = 0;
+    rlast = 0;
+  endfunction
 
 endmodule

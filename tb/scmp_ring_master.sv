@@ -176,18 +176,15 @@ module scmp_ring_master (
     end
   end
 
-  // ring_ready low from the first ring edge in reset
-  // The bench moves ring_rst_n only at a falling edge or before the first edge, so the level at a rising
-  // edge is the one the stations saw there.
-  bit reset_at_edge = 0;
+  // ring_ready low at every ring edge in reset, the first included
+  // Both are taken as the edge finds them, before the stations' flops change there, because a byte
+  // sent with ring_ready high is taken by the stations at that edge.
+  int ready_in_reset = 0;
 
   always @(posedge ring_clk) begin
-    reset_at_edge = !ring_rst_n;
-  end
-
-  always @(negedge ring_clk) begin
-    if (reset_at_edge && ring_ready !== 1'b0) begin
-      report("ring_ready not low after a ring edge in reset");
+    if (!ring_rst_n && ring_ready !== 1'b0) begin
+      ready_in_reset++;
+      report($sformatf("ring_ready is %b at a ring edge with ring_rst_n low", ring_ready));
     end
   end
 
@@ -246,5 +243,28 @@ module scmp_ring_master (
       end
     end
   end
+
+  // power-on state before a further test of the run; the error count is kept
+  function automatic void power_on();
+    gap_percent = 0;
+    timeout_cycles = 400;
+    packets_returned = 0;
+    ring_cycle = 0;
+    edges_since_release = 0;
+    ready_in_reset = 0;
+    for (int index = 0; index < 8; index++) begin
+      ready_seen[index] = 0;
+    end
+    abandon();
+    result_data.delete();
+    next_tag = 0;
+    for (int index = 0; index < 7; index++) begin
+      received[index] = 0;
+    end
+    last_progress = 0;
+    ring_in_data = 0;
+    ring_in_valid = 0;
+    ring_in_sop = 0;
+  endfunction
 
 endmodule

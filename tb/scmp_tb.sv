@@ -100,6 +100,7 @@ module scmp_tb;
   real    pixel_period [4] = '{3.367, 3.367, 3.367, 3.367};
   real    ring_period = 10.0;
   string  test_name = "";
+  string  run_name = "";
   longint watchdog_ns = 3000000;
   bit     outputs_armed = 0;
 
@@ -221,47 +222,75 @@ module scmp_tb;
     ring_rst_n = 0;
   end
 
-  // clocks, each pixel clock with its own phase
+  // Clocks, each pixel clock with its own phase. Between two tests of one run every clock stops low
+  // and starts again at the same phases from a new origin, as at power-on.
+  bit      clocks_running = 1;
+  realtime origin_ns = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    #0.2;
     forever begin
-      #(core_period / 2.0) core_clk = ~core_clk;
+      #0.2;
+      while (clocks_running) begin
+        #(core_period / 2.0) core_clk = 1;
+        #(core_period / 2.0) core_clk = 0;
+      end
+      wait (clocks_running);
     end
   end
 
   initial begin
-    #0.3;
     forever begin
-      #(pixel_period[0] / 2.0) pix_clk0 = ~pix_clk0;
+      #0.3;
+      while (clocks_running) begin
+        #(pixel_period[0] / 2.0) pix_clk0 = 1;
+        #(pixel_period[0] / 2.0) pix_clk0 = 0;
+      end
+      wait (clocks_running);
     end
   end
 
   initial begin
-    #1.1;
     forever begin
-      #(pixel_period[1] / 2.0) pix_clk1 = ~pix_clk1;
+      #1.1;
+      while (clocks_running) begin
+        #(pixel_period[1] / 2.0) pix_clk1 = 1;
+        #(pixel_period[1] / 2.0) pix_clk1 = 0;
+      end
+      wait (clocks_running);
     end
   end
 
   initial begin
-    #2.0;
     forever begin
-      #(pixel_period[2] / 2.0) pix_clk2 = ~pix_clk2;
+      #2.0;
+      while (clocks_running) begin
+        #(pixel_period[2] / 2.0) pix_clk2 = 1;
+        #(pixel_period[2] / 2.0) pix_clk2 = 0;
+      end
+      wait (clocks_running);
     end
   end
 
   initial begin
-    #0.7;
     forever begin
-      #(pixel_period[3] / 2.0) pix_clk3 = ~pix_clk3;
+      #0.7;
+      while (clocks_running) begin
+        #(pixel_period[3] / 2.0) pix_clk3 = 1;
+        #(pixel_period[3] / 2.0) pix_clk3 = 0;
+      end
+      wait (clocks_running);
     end
   end
 
   initial begin
-    #0.9;
     forever begin
-      #(ring_period / 2.0) ring_clk = ~ring_clk;
+      #0.9;
+      while (clocks_running) begin
+        #(ring_period / 2.0) ring_clk = 1;
+        #(ring_period / 2.0) ring_clk = 0;
+      end
+      wait (clocks_running);
     end
   end
 
@@ -286,24 +315,21 @@ module scmp_tb;
     end
   end
 
-  // watchdog on simulated time
+  // watchdog on simulated time, counted from the start of the test
+  function automatic bit within_watchdog();
+    return $realtime < origin_ns + watchdog_ns;
+  endfunction
+
   initial begin
-    while ($realtime < watchdog_ns) begin
+    while (within_watchdog()) begin
       #1000;
     end
     u_tasks.fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
     u_tasks.finish();
   end
 
-  initial begin
-    state_init();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    $display("NOTE test %s, core clock %0.3f ns", test_name, core_period);
-    u_tasks.reset_all();
-    outputs_armed = 1;
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": u_runs_stream.workload();
       "capacity": u_runs_stream.capacity();
       "standby": u_runs_stream.standby();
@@ -316,8 +342,51 @@ module scmp_tb;
       "regions": u_runs_check.regions();
       "ecc": u_runs_memory.ecc();
       "underflow": u_runs_memory.underflow();
-      default: u_tasks.fail($sformatf("unknown test %s", test_name));
+      "late_read": u_runs_memory.late_read();
+      "counters": u_runs_memory.counters();
+      "frame_cut": u_runs_check.frame_cut();
+      "fault_hold": u_runs_reset.fault_hold();
+      "ring_ready": u_runs_reset.ring_ready();
+      "config_lock": u_runs_reset.config_lock();
+      default: u_tasks.fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +then=NAME runs a second test after the first, in the same simulation. Between the two, every
+  // clock stops, every reset is asserted, and the bench's models, settings and random numbers return
+  // to their power-on state, so the second test starts as it does in a run of its own.
+  string next_test = "";
+  string random_state;
+
+  initial begin
+    random_state = process::self().get_randstate();
+    state_init();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("then=%s", next_test));
+    run_name = (next_test == "") ? test_name : {test_name, " then ", next_test};
+    $display("NOTE test %s, core clock %0.3f ns", test_name, core_period);
+    u_tasks.reset_all();
+    outputs_armed = 1;
+    run_test(test_name);
+    if (next_test != "") begin
+      u_tasks.restart_bench();
+      process::self().set_randstate(random_state);
+      test_name = next_test;
+      clocks_running = 1;
+      #0.1;
+      core_rst_n = 0;
+      pix_rst_n0 = 0;
+      pix_rst_n1 = 0;
+      pix_rst_n2 = 0;
+      pix_rst_n3 = 0;
+      ring_rst_n = 0;
+      $display("NOTE test %s, core clock %0.3f ns, from %0.1f ns", test_name, core_period, origin_ns);
+      u_tasks.reset_all();
+      outputs_armed = 1;
+      run_test(test_name);
+    end
     u_tasks.finish();
   end
 

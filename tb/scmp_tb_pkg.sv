@@ -217,6 +217,9 @@ package scmp_tb_pkg;
     longint vblank_ps;
     int     restarts;
     int     stops;
+    bit     judge_reads;
+    int     reads_judged;
+    int     late_frames;
   } lane_state_t;
 
   lane_state_t lane [4];
@@ -234,6 +237,16 @@ package scmp_tb_pkg;
   } restart_t;
 
   restart_t restart [4];
+
+  // reads of line 0 of tile 0 of a frame buffer, with the time of the request and of the first beat
+  typedef struct packed {
+    longint       request_ps;
+    longint       data_ps;
+    int           region;
+    logic [255:0] data;
+  } line_read_t;
+
+  line_read_t first_line_reads [4][$];
 
   // The lane pins show the start of blanking a little after the display timing has it, and the
   // core side learns of it a little later again. The bench allows for both, in pixel cycles.
@@ -278,6 +291,7 @@ package scmp_tb_pkg;
       dont_care_line[channel] = -1;
       completed[channel].delete();
       started[channel].delete();
+      first_line_reads[channel].delete();
       restart[channel] = '0;
       for (int layer = 0; layer < 2; layer++) begin
         for (int row = 0; row < icon_edge; row++) begin

@@ -1,4 +1,4 @@
-// Runs of the tile and region checks: frame_rows and regions
+// Runs of the tile and region checks: frame_rows, frame_cut and regions
 module scmp_tb_runs_check;
   import scmp_tb_pkg::*;
 
@@ -56,7 +56,7 @@ module scmp_tb_runs_check;
           busy = 1;
         end
       end
-    end while (busy && $realtime < scmp_tb.watchdog_ns);
+    end while (busy && scmp_tb.within_watchdog());
     for (int channel = 0; channel < 4; channel++) begin
       if (mask[channel]) begin
         scmp_tb.u_tasks.queue_frames(channel, 1);
@@ -87,7 +87,7 @@ module scmp_tb_runs_check;
           busy = 1;
         end
       end
-    end while (busy && $realtime < scmp_tb.watchdog_ns);
+    end while (busy && scmp_tb.within_watchdog());
   endtask
 
   function automatic logic [39:0] shown_base(input int channel);
@@ -111,7 +111,7 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.queue_frames(TALL, 1);
     scmp_tb.u_tasks.wait_shown(TALL, 1, 300);
     vblanks = lane[TALL].vblanks;
-    while (lane[TALL].vblanks == vblanks && $realtime < scmp_tb.watchdog_ns) begin
+    while (lane[TALL].vblanks == vblanks && scmp_tb.within_watchdog()) begin
       scmp_tb.u_tasks.core_cycles(64);
     end
     scmp_tb.u_tasks.expect_true(lane[TALL].last_sequence == number && lane[TALL].error_count == 0,
@@ -227,7 +227,7 @@ module scmp_tb_runs_check;
     judge_crc_latency(0, "first pixel");
     scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[MEMORY] == 4'd0, "the changed words pass ECC");
 
-    while (!(tall_done && last_pixel_done) && $realtime < scmp_tb.watchdog_ns) begin
+    while (!(tall_done && last_pixel_done) && scmp_tb.within_watchdog()) begin
       scmp_tb.u_tasks.core_cycles(64);
     end
     $display("NOTE fault_crc latency at the pins, worst of the run: at most %0.1f core cycles after the tile's last pixel is on the lane, and %0.1f core cycles after the AXI beat that carries it",
@@ -260,6 +260,107 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.expect_true(lane[0].last_sequence == next_number,
                                 $sformatf("lane 0 shows frame %0d, which a tile of no frame followed (showing %0d)",
                                           next_number, lane[0].last_sequence));
+  endtask
+
+  // A frame that stops after a whole tile is not a framing error, so neither a frame cut after its
+  // tile 0 and followed by a complete frame, nor the same before the channel's first take, raises
+  // fault_stream. The framing errors still raise it: an early and a late cmp_last, and a cmp_sof
+  // inside a tile.
+  localparam int PRE_TAKE = 1;
+
+  task automatic frame_cut();
+    int          cut_number;
+    int          next_number;
+    logic [39:0] cut_buffer;
+    logic [39:0] next_buffer;
+    bit          before_take;
+    scmp_tb.watchdog_ns = 450000;
+    scmp_tb.u_faults.allowed[STREAM] = 4'd0;
+
+    // Before the first take. Channel 1's frames of 2 tiles by 8 lines take 1.4 us back to back, and
+    // its display frame about 19 us, so the pair nearly always arrives before the first blanking. The
+    // bench checks that it did from the pins, and enables the channel again when it did not.
+    scmp_tb.u_tasks.set_format(PRE_TAKE, 2, 8, 3, 3, 2, 30, 2, 2);
+    scmp_tb.u_tasks.program_channel(PRE_TAKE);
+    scmp_tb.u_ring.flush();
+    scmp_tb.u_driver.rate = 0;
+    before_take = 0;
+    for (int attempt = 0; attempt < 3 && !before_take; attempt++) begin
+      scmp_tb.u_tasks.set_enables(4'b0001 << PRE_TAKE);
+      cut_number = scmp_tb.u_tasks.next_sequence[PRE_TAKE];
+      scmp_tb.u_driver.queue_frame(PRE_TAKE, cut_number, -1, 0, -1, 1);
+      scmp_tb.u_driver.queue_frame(PRE_TAKE, cut_number + 1);
+      scmp_tb.u_tasks.next_sequence[PRE_TAKE] = cut_number + 2;
+      wait_stream_idle(4'b0001 << PRE_TAKE);
+      scmp_tb.u_tasks.wait_restart_blanking(PRE_TAKE, 40);
+      before_take = restart[PRE_TAKE].blanking_ps - longint'(real'(BLANKING_LEAD) * scmp_tb.pixel_period[PRE_TAKE] * 1000.0)
+                    > scmp_tb.u_driver.sof_ps[PRE_TAKE];
+      if (!before_take) begin
+        scmp_tb.u_tasks.set_enables(4'b0000);
+        scmp_tb.u_tasks.wait_stopped(4'b0001 << PRE_TAKE);
+      end
+    end
+    scmp_tb.u_tasks.expect_true(before_take, "a cut frame and a complete one reach channel 1 before its first take");
+    scmp_tb.u_tasks.queue_frames(PRE_TAKE, 1);
+    scmp_tb.u_tasks.wait_shown(PRE_TAKE, 1, 60);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'd0,
+                                $sformatf("no fault_stream for a frame cut at a tile edge before the first take (%b)",
+                                          scmp_tb.u_faults.seen[STREAM]));
+
+    // Channel 0 with 2 tiles by 64 lines gets one frame after its first take, so that its other
+    // buffer is free. Channels 2 and 3 run short frames for the framing errors.
+    scmp_tb.u_tasks.set_format(0, 2, 64, 4, 3, 5, 2, 2, 3);
+    scmp_tb.u_tasks.set_format(2, 2, 8, 3, 3, 2, 1, 1, 1);
+    scmp_tb.u_tasks.set_format(3, 2, 8, 3, 3, 2, 1, 1, 1);
+    scmp_tb.u_tasks.program_channel(0);
+    scmp_tb.u_tasks.program_channel(2);
+    scmp_tb.u_tasks.program_channel(3);
+    run_channels(4'b1100, 4'b0011);
+    lane[0].every_frame = 1;
+    scmp_tb.u_tasks.wait_restart_blanking(0, 50);
+    scmp_tb.u_tasks.queue_frames(0, 1);
+    scmp_tb.u_tasks.wait_shown(0, 1, 80);
+
+    // after the first take: tile 0 of a frame, then a complete frame
+    cut_number = scmp_tb.u_tasks.next_sequence[0];
+    next_number = cut_number + 1;
+    scmp_tb.u_driver.queue_frame(0, cut_number, -1, 0, -1, 1);
+    scmp_tb.u_driver.queue_frame(0, next_number);
+    scmp_tb.u_tasks.next_sequence[0] = next_number + 1;
+    wait_stream_idle(4'b0001);
+    for (int attempt = 0; attempt < 2 && lane[0].last_sequence != next_number; attempt++) begin
+      scmp_tb.u_tasks.wait_shown(0, 1, 80);
+    end
+    cut_buffer = scmp_tb.u_noc.frame_buffer_of(0, frame_seed(0, cut_number));
+    next_buffer = scmp_tb.u_noc.frame_buffer_of(0, frame_seed(0, next_number));
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'd0,
+                                $sformatf("no fault_stream for a frame cut at a tile edge after the first take (%b)",
+                                          scmp_tb.u_faults.seen[STREAM]));
+    scmp_tb.u_tasks.expect_true(cut_buffer != '0 && next_buffer == cut_buffer && lane[0].last_sequence == next_number,
+                                $sformatf("the frame after the cut restarts its buffer (%h, then %h) and is shown (showing %0d, sent %0d)",
+                                          cut_buffer, next_buffer, lane[0].last_sequence, next_number));
+
+    // framing errors: cmp_last on beat 63 of 1,024 (channel 0), cmp_sof on beat 100 of tile 1
+    // (channel 2) and cmp_last on beat 136 of 128 (channel 3)
+    scmp_tb.u_faults.allowed[STREAM] = 4'b1101;
+    scmp_tb.u_tasks.feed[2] = 0;
+    scmp_tb.u_tasks.feed[3] = 0;
+    wait_stream_idle(4'b1100);
+    scmp_tb.u_driver.queue_frame(0, scmp_tb.u_tasks.next_sequence[0], -1, 0, CUT_BEATS[0]);
+    scmp_tb.u_driver.queue_frame(2, scmp_tb.u_tasks.next_sequence[2], -1, 0, -1, -1, 0, 100);
+    scmp_tb.u_driver.queue_frame(3, scmp_tb.u_tasks.next_sequence[3], -1, 0, 136);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.next_sequence[channel]++;
+    end
+    scmp_tb.u_tasks.queue_frames(0, 1);
+    scmp_tb.u_tasks.queue_frames(2, 1);
+    scmp_tb.u_tasks.queue_frames(3, 1);
+    wait_stream_idle(4'b1101);
+    scmp_tb.u_tasks.core_cycles(100);
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_faults.seen[STREAM] == 4'b1101,
+                                $sformatf("early and late cmp_last and a cmp_sof inside a tile raise fault_stream (%b)",
+                                          scmp_tb.u_faults.seen[STREAM]));
+    scmp_tb.u_tasks.expect_register(TOP, 8'h03, 32'hF0, 32'hD0, "FAULT shows the three stream faults");
   endtask
 
   task automatic expect_signature(input int channel, input int layer, input string name);
@@ -353,5 +454,13 @@ module scmp_tb_runs_check;
     scmp_tb.u_tasks.load_icon_rows(0, 0, 2, 0, 1);
     region_case("two icon rows swapped");
   endtask
+
+  function automatic void power_on();
+    kept_reference = 0;
+    tall_done = 0;
+    worst_after_beat = -1.0e9;
+    worst_after_lane = -1.0e9;
+    last_pixel_done = 0;
+  endfunction
 
 endmodule

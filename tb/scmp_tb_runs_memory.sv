@@ -1,4 +1,4 @@
-// Runs of the read path: ecc and underflow
+// Runs of the read path: ecc, underflow, late_read and counters
 module scmp_tb_runs_memory;
   import scmp_tb_pkg::*;
 
@@ -82,7 +82,7 @@ module scmp_tb_runs_memory;
     // Every line word of channel 0 is read with one bit flipped until well past 65,535 corrected
     // words. The count must stop at 0xFFFF, and the pixels must still be right.
     scmp_tb.u_noc.flip_every_word_channel = 0;
-    while (scmp_tb.u_noc.words_flipped < 66000 && $realtime < scmp_tb.watchdog_ns) begin
+    while (scmp_tb.u_noc.words_flipped < 66000 && scmp_tb.within_watchdog()) begin
       scmp_tb.u_tasks.core_cycles(256);
     end
     scmp_tb.u_noc.flip_every_word_channel = -1;
@@ -291,5 +291,264 @@ module scmp_tb_runs_memory;
                                 $sformatf("no fault pin of channel 1 after the pixel reset (%b)",
                                           scmp_tb.u_tasks.channel_faults(1)));
   endtask
+
+  // The lane keeps its frame and the take at each start of blanking restarts the reads, so a shown
+  // frame's first word must come from the read issued after its own take (the lane checker judges
+  // every frame of these runs). Channel 0 at 297 MHz shows frames of 2 tiles by 64 lines, with lines of
+  // 128 + 4 + 3 + 5 cycles and 64 + 2 + 2 + 3 lines a frame (33.5 us), and the stream sends about one
+  // frame a frame period.
+  localparam int LATE = 0;
+
+  // Frame starts of a lane are counted from a mark. The next task waits for the first frame that
+  // starts after the mark and tells whether it is shown, then moves the mark to it.
+  int mark_started;
+  int mark_shown;
+
+  function automatic void mark_frame(input int channel);
+    mark_started = lane[channel].frames_started;
+    mark_shown = lane[channel].frames_shown;
+  endfunction
+
+  task automatic wait_next_frame(input int channel, output bit shown);
+    while (lane[channel].frames_started == mark_started && scmp_tb.within_watchdog()) begin
+      @(posedge scmp_tb.core_clk);
+    end
+    shown = lane[channel].frames_shown != mark_shown;
+    mark_frame(channel);
+  endtask
+
+  task automatic late_read();
+    bit          shown;
+    int          shown_frames;
+    int          late_before;
+    logic [39:0] buffer;
+    scmp_tb.watchdog_ns = 800000;
+    scmp_tb.u_tasks.set_format(LATE, 2, 64, 4, 3, 5, 2, 2, 3);
+    scmp_tb.u_tasks.program_channel(LATE);
+    scmp_tb.u_ring.flush();
+    scmp_tb.u_noc.read_latency = 15;
+    scmp_tb.u_driver.rate = 460;
+    lane[LATE].judge_reads = 1;
+    scmp_tb.u_tasks.set_enables(4'b0001);
+    scmp_tb.u_tasks.feed[LATE] = 1;
+    lane[LATE].every_frame = 1;
+    scmp_tb.u_tasks.wait_shown(LATE, 2, 200);
+
+    // Case A: reads held for 17,000 core cycles from line 10 of a shown frame in buffer 1. The frame
+    // underflows, and the next one must be shown, because its first word arrives microseconds
+    // before its first active cycle and the rest of the frame before it is discarded by then.
+    do begin
+      scmp_tb.u_tasks.wait_line(LATE, 10, 100);
+      buffer = scmp_tb.u_noc.frame_buffer_of(LATE, frame_seed(LATE, lane[LATE].last_sequence));
+      if (!(scmp_tb.lane0_de && buffer == channel_config[LATE].base[1])) begin
+        scmp_tb.u_tasks.core_cycles(1000);
+      end
+    end while (!(scmp_tb.lane0_de && buffer == channel_config[LATE].base[1]) && scmp_tb.within_watchdog());
+    $display("NOTE %0t late_read: reads held from line 10 of frame %0d in buffer 1", $realtime, lane[LATE].last_sequence);
+    lane[LATE].underflow_allowed = 1;
+    lane[LATE].every_frame = 0;
+    scmp_tb.u_faults.allowed[UNDERFLOW][LATE] = 1;
+    mark_frame(LATE);
+    scmp_tb.u_noc.read_data_hold = 1;
+    scmp_tb.u_tasks.core_cycles(17000);
+    scmp_tb.u_noc.read_data_hold = 0;
+    scmp_tb.u_tasks.expect_true(lane[LATE].underflow_blanks == 1 && scmp_tb.u_faults.seen[UNDERFLOW][LATE],
+                                $sformatf("the frame underflows while reads are held (%0d underflow blanks)",
+                                          lane[LATE].underflow_blanks));
+    wait_next_frame(LATE, shown);
+    lane[LATE].underflow_allowed = 0;
+    scmp_tb.u_tasks.expect_true(shown, "the frame after the underflow is shown");
+    lane[LATE].every_frame = 1;
+    scmp_tb.u_tasks.wait_shown(LATE, 3, 150);
+    scmp_tb.u_tasks.expect_true(lane[LATE].error_count == 0, "the frames after the underflow are each read after their own take");
+
+    // Case B: reads held for 6,000 core cycles from the last active line of a shown frame. The next
+    // frame's first word comes after its first active cycle, so it is not shown, and the frame after
+    // it shows the data read for that frame.
+    do begin
+      scmp_tb.u_tasks.wait_line(LATE, 63, 100);
+      if (!scmp_tb.lane0_de) begin
+        scmp_tb.u_tasks.core_cycles(1000);
+      end
+    end while (!scmp_tb.lane0_de && scmp_tb.within_watchdog());
+    lane[LATE].every_frame = 0;
+    mark_frame(LATE);
+    scmp_tb.u_noc.read_data_hold = 1;
+    scmp_tb.u_tasks.core_cycles(6000);
+    scmp_tb.u_noc.read_data_hold = 0;
+    wait_next_frame(LATE, shown);
+    scmp_tb.u_tasks.expect_true(!shown, "the frame whose first word came after its first active cycle is not shown");
+    wait_next_frame(LATE, shown);
+    scmp_tb.u_tasks.expect_true(shown, "the frame after it is shown");
+    lane[LATE].every_frame = 1;
+    scmp_tb.u_tasks.wait_shown(LATE, 2, 150);
+    scmp_tb.u_tasks.expect_true(lane[LATE].error_count == 0, "the frames after the late one are each read after their own take");
+
+    // Case C: 64 x 64 with one cycle or line of each porch (677 ns from the start of blanking to the
+    // first active cycle) and every read answered after 740 to 900 core cycles, so no frame's first
+    // word can reach the lane in time and none may be shown.
+    scmp_tb.u_tasks.feed[LATE] = 0;
+    scmp_tb.u_driver.hold[LATE] = 1;
+    scmp_tb.u_driver.invalidate(LATE);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.wait_stopped(4'b0001);
+    while (scmp_tb.u_driver.active[LATE]) begin
+      scmp_tb.u_tasks.core_cycles(64);
+    end
+    scmp_tb.u_driver.drop_pending(LATE);
+    scmp_tb.u_driver.hold[LATE] = 0;
+    scmp_tb.u_tasks.set_format(LATE, 1, 64, 1, 1, 1, 1, 1, 1);
+    scmp_tb.u_tasks.program_channel(LATE);
+    scmp_tb.u_noc.read_latency = 740;
+    scmp_tb.u_noc.read_latency_max = 900;
+    scmp_tb.u_driver.rate = 520;
+    lane[LATE].every_frame = 0;
+    shown_frames = lane[LATE].frames_shown;
+    late_before = lane[LATE].late_frames;
+    scmp_tb.u_tasks.set_enables(4'b0001);
+    scmp_tb.u_tasks.feed[LATE] = 1;
+    scmp_tb.u_tasks.wait_restart_blanking(LATE, 50);
+    begin
+      int vblanks;
+      vblanks = lane[LATE].vblanks;
+      while (lane[LATE].vblanks < vblanks + 6 && scmp_tb.within_watchdog()) begin
+        scmp_tb.u_tasks.core_cycles(64);
+      end
+    end
+    scmp_tb.u_tasks.expect_true(lane[LATE].frames_shown == shown_frames && lane[LATE].late_frames >= late_before + 5,
+                                $sformatf("no frame is shown with reads 740 to 900 core cycles late (%0d shown, %0d frames without a read in time)",
+                                          lane[LATE].frames_shown - shown_frames, lane[LATE].late_frames - late_before));
+    $display("NOTE late_read: %0d shown frames judged against their reads", lane[LATE].reads_judged);
+  endtask
+
+  // ECC_COUNT and BUFFERS of a running channel read over and over while both change. One word of
+  // every line beat is corrected, and frames come back to back so that most are dropped. A read must
+  // give a value that the register can have held between the read's request and its answer: each
+  // buffer state defined and the pair possible, the counts never falling, and no count above what
+  // the bench has sent or below what it had sent a microsecond before the request.
+  localparam int COUNTED = 0;
+  localparam real COUNT_MARGIN_NS = 1000.0;
+
+  task automatic counters();
+    realtime     snapshot_time [$];
+    longint      snapshot_words [$];
+    int          snapshot_starts [$];
+    logic [15:0] ecc_before;
+    logic [7:0]  dropped_before;
+    int          reads;
+    int          wrong;
+    int          starts_base;
+    int          writes_base;
+    int          buffers_low_starts;
+    logic [31:0] data;
+    scmp_tb.watchdog_ns = 250000;
+    scmp_tb.u_tasks.set_format(COUNTED, 1, 8, 3, 3, 2, 1, 1, 1);
+    scmp_tb.u_tasks.program_channel(COUNTED);
+    scmp_tb.u_ring.flush();
+    scmp_tb.u_driver.rate = 0;
+    scmp_tb.u_tasks.set_enables(4'b0001);
+    scmp_tb.u_tasks.wait_restart_blanking(COUNTED, 50);
+    scmp_tb.u_tasks.core_cycles(200);
+    starts_base = scmp_tb.u_driver.frames_started[COUNTED];
+    writes_base = scmp_tb.u_noc.frame_writes[COUNTED];
+    scmp_tb.u_tasks.feed[COUNTED] = 1;
+    lane[COUNTED].every_frame = 1;
+    scmp_tb.u_tasks.wait_shown(COUNTED, 2, 50);
+    scmp_tb.u_noc.flip_words = 1;
+    scmp_tb.u_noc.words_flipped = 0;
+    scmp_tb.u_noc.flip_every_word_channel = COUNTED;
+    snapshot_time.push_back($realtime);
+    snapshot_words.push_back(0);
+    snapshot_starts.push_back(scmp_tb.u_driver.frames_started[COUNTED] - starts_base);
+    scmp_tb.u_tasks.read_register(0, 8'h15 + 8 * COUNTED, data);
+    ecc_before = data[15:0];
+    buffers_low_starts = scmp_tb.u_driver.frames_started[COUNTED] - starts_base;
+    scmp_tb.u_tasks.read_register(0, 8'h16 + 8 * COUNTED, data);
+    dropped_before = data[15:8];
+    reads = 0;
+    wrong = 0;
+    while ((scmp_tb.u_noc.words_flipped < 2100
+            || (scmp_tb.u_driver.frames_started[COUNTED] - starts_base) - (scmp_tb.u_noc.frame_writes[COUNTED] - writes_base) < 140)
+           && scmp_tb.within_watchdog() - 30000) begin
+      for (int address = 8'h15; address <= 8'h16; address++) begin
+        realtime start_time;
+        longint  start_words;
+        int      start_starts;
+        longint  end_words;
+        int      end_starts;
+        longint  low_words;
+        int      low_starts;
+        start_time = $realtime;
+        start_words = scmp_tb.u_noc.words_flipped;
+        start_starts = scmp_tb.u_driver.frames_started[COUNTED] - starts_base;
+        snapshot_time.push_back(start_time);
+        snapshot_words.push_back(start_words);
+        snapshot_starts.push_back(start_starts);
+        while (snapshot_time.size() > 2 && snapshot_time[1] <= start_time - COUNT_MARGIN_NS) begin
+          void'(snapshot_time.pop_front());
+          void'(snapshot_words.pop_front());
+          void'(snapshot_starts.pop_front());
+        end
+        low_words = snapshot_words[0];
+        low_starts = snapshot_starts[0];
+        scmp_tb.u_tasks.read_register(0, address + 8 * COUNTED, data);
+        end_words = scmp_tb.u_noc.words_flipped;
+        end_starts = scmp_tb.u_driver.frames_started[COUNTED] - starts_base;
+        reads++;
+        if (address == 8'h15) begin
+          if (data[15:0] < ecc_before || longint'(data[15:0]) > end_words
+              || longint'(data[15:0]) < low_words - 4) begin
+            wrong++;
+            scmp_tb.u_tasks.fail($sformatf("ECC_COUNT reads %h after %h, with %0d to %0d words corrected around the read",
+                                           data, ecc_before, low_words - 4, end_words));
+          end
+          ecc_before = data[15:0];
+        end else begin
+          logic [2:0] state0;
+          logic [2:0] state1;
+          int         step;
+          state0 = data[2:0];
+          state1 = data[6:4];
+          step = int'(8'(data[15:8] - dropped_before));
+          if (state0 > 3'd4 || state1 > 3'd4 || (state0 == 3'd4 && state1 == 3'd4)
+              || (state0 inside {[3'd1:3'd3]} && state1 inside {[3'd1:3'd3]}) || step > end_starts - buffers_low_starts) begin
+            wrong++;
+            scmp_tb.u_tasks.fail($sformatf("BUFFERS reads %h after %0d frames dropped, with %0d frame starts since the last read",
+                                           data, dropped_before, end_starts - buffers_low_starts));
+          end
+          dropped_before = data[15:8];
+          buffers_low_starts = low_starts;
+        end
+      end
+    end
+    scmp_tb.u_noc.flip_every_word_channel = -1;
+    scmp_tb.u_tasks.expect_true(wrong == 0 && reads >= 200,
+                                $sformatf("%0d reads of ECC_COUNT and BUFFERS while the channel runs, %0d wrong", reads, wrong));
+    scmp_tb.u_tasks.expect_true(ecc_before >= 16'h0800,
+                                $sformatf("ECC_COUNT counted past 0x800 while read (%h, %0d words corrected)", ecc_before,
+                                          scmp_tb.u_noc.words_flipped));
+
+    // with the stream quiet, the counts are exact
+    scmp_tb.u_tasks.feed[COUNTED] = 0;
+    scmp_tb.u_runs_check.wait_stream_idle(4'b0001);
+    scmp_tb.u_tasks.wait_shown(COUNTED, 2, 50);
+    scmp_tb.u_tasks.expect_register(0, 8'h15 + 8 * COUNTED, 32'hFFFFFFFF, 32'(scmp_tb.u_noc.words_flipped),
+                                    "ECC_COUNT equals the words corrected");
+    scmp_tb.u_tasks.read_register(0, 8'h16 + 8 * COUNTED, data);
+    scmp_tb.u_tasks.expect_true(data[15:8] == 8'(scmp_tb.u_driver.frames_started[COUNTED] - starts_base
+                                                  - (scmp_tb.u_noc.frame_writes[COUNTED] - writes_base)),
+                                $sformatf("BUFFERS counts %0d dropped frames of %0d started and %0d written", data[15:8],
+                                          scmp_tb.u_driver.frames_started[COUNTED] - starts_base,
+                                          scmp_tb.u_noc.frame_writes[COUNTED] - writes_base));
+    scmp_tb.u_tasks.expect_true(data[15:8] >= 8'h80, $sformatf("the dropped count passed 0x80 while read (%0d)", data[15:8]));
+  endtask
+
+  function automatic void power_on();
+    enable_reset_done = 0;
+    enable_pin_fell = 0;
+    enable_fall_cycle = -1;
+    mark_started = 0;
+    mark_shown = 0;
+  endfunction
 
 endmodule

@@ -1,4 +1,4 @@
-// Runs of resets and stops: core_reset, pixel_reset, ring_reset and disable
+// Runs of resets and stops: core_reset, pixel_reset, ring_reset, disable, fault_hold, ring_ready and config_lock
 module scmp_tb_runs_reset;
   import scmp_tb_pkg::*;
 
@@ -333,6 +333,304 @@ module scmp_tb_runs_reset;
     scmp_tb.u_tasks.feed[0] = 1;
     scmp_tb.u_tasks.wait_shown(0, 2, 200);
     scmp_tb.u_tasks.expect_true(lane[0].error_count == 0, "clean frames after the re-enable");
+  endtask
+
+  // core reset alone for a number of core cycles, with the bench's view of every enabled channel
+  task automatic core_reset_pulse(input int cycles);
+    logic [3:0] enabled;
+    enabled = scmp_tb.u_tasks.enable_mask;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (enabled[channel]) begin
+        lane_stop(channel);
+      end
+    end
+    @(negedge scmp_tb.core_clk);
+    #0.2;
+    scmp_tb.core_rst_n = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      completed[channel].delete();
+    end
+    scmp_tb.u_tasks.core_cycles(cycles);
+    @(negedge scmp_tb.core_clk);
+    scmp_tb.core_rst_n = 1;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (enabled[channel]) begin
+        lane_start(channel);
+      end
+    end
+  endtask
+
+  // Pixel reset of a fed channel for a time in ns, and the stream held until the channel runs again.
+  // The stream's frame and its writes end first, because the restart check takes every write after
+  // the release as the channel's first, and a short reset can end before the channel has drained.
+  task automatic pixel_reset_pulse(input int channel, input real reset_ns);
+    scmp_tb.u_tasks.feed[channel] = 0;
+    scmp_tb.u_driver.hold[channel] = 1;
+    while (scmp_tb.u_driver.active[channel]) begin
+      scmp_tb.u_tasks.core_cycles(16);
+    end
+    scmp_tb.u_tasks.core_cycles(600);
+    completed[channel].delete();
+    #1.3;
+    case (channel)
+      0: scmp_tb.pix_rst_n0 = 0;
+      1: scmp_tb.pix_rst_n1 = 0;
+      2: scmp_tb.pix_rst_n2 = 0;
+      default: scmp_tb.pix_rst_n3 = 0;
+    endcase
+    #(reset_ns);
+    case (channel)
+      0: scmp_tb.pix_rst_n0 = 1;
+      1: scmp_tb.pix_rst_n1 = 1;
+      2: scmp_tb.pix_rst_n2 = 1;
+      default: scmp_tb.pix_rst_n3 = 1;
+    endcase
+    scmp_tb.u_tasks.core_cycles(2000);
+    scmp_tb.u_tasks.wait_running(4'b0001 << channel);
+    scmp_tb.u_driver.hold[channel] = 0;
+    scmp_tb.u_tasks.feed[channel] = 1;
+    scmp_tb.u_tasks.wait_shown(channel, 1, 60);
+  endtask
+
+  // one write SLVERR in the buffer that channel 3 is not showing
+  localparam int HELD = 3;
+
+  task automatic write_error();
+    int region;
+    int cycles;
+    region = scmp_tb.u_noc.last_read_region[HELD] ^ 1;
+    scmp_tb.u_noc.write_error_low = scmp_tb.u_noc.region_base[region];
+    scmp_tb.u_noc.write_error_high = scmp_tb.u_noc.region_base[region] + 40'(TILE_BYTES);
+    scmp_tb.u_noc.write_error_count = 1;
+    scmp_tb.u_faults.allowed[3][HELD] = 1;
+    cycles = 0;
+    while (!scmp_tb.fault_memory[HELD] && cycles < 40000) begin
+      scmp_tb.u_tasks.core_cycles(16);
+      cycles += 16;
+    end
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD] && scmp_tb.u_noc.write_errors_delivered > 0,
+                                "a write SLVERR of channel 3 raises fault_memory[3]");
+  endtask
+
+  // A channel's fault pins stay set through a stop and fall only when it is enabled again or in a
+  // core reset. A pixel reset stops the channel as a disable does, but without the enable going to 0,
+  // so fault_memory[3] must stay set through pixel resets of 30 ns, 1 us and 10 us.
+  localparam real HOLD_PULSES_NS [3] = '{30.0, 1000.0, 10000.0};
+
+  task automatic fault_hold();
+    scmp_tb.watchdog_ns = 300000;
+    scmp_tb.u_tasks.set_format(HELD, 1, 20, 3, 3, 2, 1, 1, 1);
+    scmp_tb.u_tasks.program_channel(HELD);
+    scmp_tb.u_ring.flush();
+    scmp_tb.u_driver.rate = 1769;
+    scmp_tb.u_tasks.set_enables(4'b1000);
+    scmp_tb.u_tasks.feed[HELD] = 1;
+    lane[HELD].every_frame = 1;
+    scmp_tb.u_tasks.wait_shown(HELD, 2, 60);
+    write_error();
+    foreach (HOLD_PULSES_NS[index]) begin
+      pixel_reset_pulse(HELD, HOLD_PULSES_NS[index]);
+      scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD],
+                                  $sformatf("fault_memory[3] stays set through a pixel reset of %0.0f ns", HOLD_PULSES_NS[index]));
+    end
+    scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'h8, "ENABLE kept through the pixel resets");
+
+    // a stop keeps the pin and the next enable clears it
+    scmp_tb.u_tasks.feed[HELD] = 0;
+    scmp_tb.u_driver.hold[HELD] = 1;
+    scmp_tb.u_driver.invalidate(HELD);
+    scmp_tb.u_tasks.set_enables(4'b0000);
+    scmp_tb.u_tasks.wait_stopped(4'b1000);
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD], "fault_memory[3] stays set through the stop");
+    scmp_tb.u_tasks.set_enables(4'b1000);
+    scmp_tb.u_tasks.expect_true(!scmp_tb.fault_memory[HELD], "the enable clears fault_memory[3]");
+    scmp_tb.u_driver.hold[HELD] = 0;
+    scmp_tb.u_tasks.feed[HELD] = 1;
+    scmp_tb.u_tasks.wait_shown(HELD, 2, 60);
+
+    // raised again, kept through a pixel reset of 100 ns, and cleared by a core reset
+    write_error();
+    pixel_reset_pulse(HELD, 100.0);
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD], "fault_memory[3] stays set through a pixel reset of 100 ns");
+    core_reset_pulse(64);
+    scmp_tb.u_tasks.core_cycles(8);
+    scmp_tb.u_tasks.expect_true(!scmp_tb.fault_memory[HELD], "the core reset clears fault_memory[3]");
+    scmp_tb.u_faults.allowed[3][HELD] = 0;
+    scmp_tb.u_tasks.wait_shown(HELD, 2, 60);
+    scmp_tb.u_tasks.expect_true(lane[HELD].error_count == 0, "lane 3 shows clean frames after the resets");
+  endtask
+
+  // ring_ready must be low at every ring edge at which ring_rst_n is low, the first one included.
+  // ring_rst_n falls at five places between two rising edges of ring_clk, with the ring idle and with
+  // reads on their way round it, and the master's monitor judges every edge in reset. After each
+  // reset the first read is answered.
+  localparam real RING_OFFSETS_NS [5] = '{0.6, 2.5, 5.0, 7.4, 9.6};
+
+  task automatic ring_ready();
+    int edges;
+    scmp_tb.watchdog_ns = 60000;
+    edges = 0;
+    for (int traffic = 0; traffic < 2; traffic++) begin
+      foreach (RING_OFFSETS_NS[index]) begin
+        if (traffic == 1) begin
+          for (int packet = 0; packet < 4; packet++) begin
+            void'(scmp_tb.u_ring.read_start(TOP, 8'h00));
+          end
+          scmp_tb.u_tasks.ring_cycles(3 + 2 * index);
+        end
+        @(posedge scmp_tb.ring_clk);
+        #(RING_OFFSETS_NS[index]);
+        scmp_tb.ring_rst_n = 0;
+        scmp_tb.u_ring.abandon();
+        for (int count = 0; count < 4; count++) begin
+          @(posedge scmp_tb.ring_clk);
+          edges++;
+        end
+        @(negedge scmp_tb.ring_clk);
+        scmp_tb.ring_rst_n = 1;
+        scmp_tb.u_tasks.ring_cycles(6);
+        scmp_tb.u_tasks.expect_register(TOP, 8'h00, 32'hFFFFFFFF, 32'h53434D50,
+                                        $sformatf("ID after a ring reset from %0.1f ns past an edge, %s", RING_OFFSETS_NS[index],
+                                                  traffic == 1 ? "with reads on the ring" : "ring idle"));
+      end
+    end
+    scmp_tb.u_tasks.expect_true(scmp_tb.u_ring.ready_in_reset == 0,
+                                $sformatf("ring_ready low at the %0d ring edges in reset (%0d high)", edges,
+                                          scmp_tb.u_ring.ready_in_reset));
+  endtask
+
+  // Configuration writes and icon loads are refused unless the channel is stopped with its ENABLE
+  // bit at 0. A pixel reset or a core reset stops a channel with its bit still 1, and the channel
+  // starts again by itself when the reset ends, so writes in that time must be refused and change
+  // nothing. Once the bit is 0 and STATUS shows the channel stopped they are taken.
+  localparam int LOCKED = 2;
+
+  // H_BLANK, FRAME and an icon row of a channel, each written with a value that differs from the
+  // mirror; refused leaves the registers and the icon store as the mirror has them
+  task automatic configuration_writes(input int channel, input bit refused, input string when);
+    logic [31:0] frame_value;
+    logic [63:0] icon_data;
+    frame_value = {4'd0, 12'(channel_config[channel].lines + 8), 11'd0, 5'(channel_config[channel].tiles_per_row + 1)};
+    scmp_tb.u_tasks.write_register(channel + 1, 8'h21, pack_blank(5, 4, 3), refused);
+    scmp_tb.u_tasks.write_register(TOP, 8'h14 + 8 * channel, frame_value, refused);
+    if (channel_config[channel].layer[0].enable) begin
+      icon_data = ~icon_word(channel, 4);
+      scmp_tb.u_tasks.write_register(TOP, 8'h04, {22'd0, 2'(channel), 8'd4});
+      scmp_tb.u_tasks.write_register(TOP, 8'h05, icon_data[31:0]);
+      scmp_tb.u_tasks.write_register(TOP, 8'h06, icon_data[63:32], refused);
+    end
+    scmp_tb.u_ring.flush();
+    if (refused) begin
+      scmp_tb.u_tasks.expect_register(channel + 1, 8'h21, 32'hFFFFFF,
+                                      pack_blank(channel_config[channel].h_front, channel_config[channel].h_sync,
+                                                 channel_config[channel].h_back),
+                                      $sformatf("H_BLANK of channel %0d kept after a refused write %s", channel, when));
+      scmp_tb.u_tasks.expect_register(TOP, 8'h14 + 8 * channel, 32'h0FFF001F,
+                                      {4'd0, 12'(channel_config[channel].lines), 11'd0, 5'(channel_config[channel].tiles_per_row)},
+                                      $sformatf("FRAME of channel %0d kept after a refused write %s", channel, when));
+    end else begin
+      scmp_tb.u_tasks.expect_register(channel + 1, 8'h21, 32'hFFFFFF, pack_blank(5, 4, 3),
+                                      $sformatf("H_BLANK of channel %0d taken %s", channel, when));
+      scmp_tb.u_tasks.expect_register(TOP, 8'h14 + 8 * channel, 32'h0FFF001F, frame_value,
+                                      $sformatf("FRAME of channel %0d taken %s", channel, when));
+    end
+  endtask
+
+  // STATUS of the top until the channels in the mask show stopped, without taking the lanes off
+  task automatic poll_stopped(input logic [3:0] mask, input string when);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      scmp_tb.u_tasks.read_register(TOP, 8'h02, status);
+      polls++;
+    end while ((status[3:0] & mask) != mask && polls < 40);
+    scmp_tb.u_tasks.expect_true((status[3:0] & mask) == mask,
+                                $sformatf("STATUS %h shows channels %b stopped %s", status, mask, when));
+  endtask
+
+  task automatic config_lock();
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.set_format(channel, 1, 20, 3, 3, 2, 1, 1, 1);
+    end
+    scmp_tb.u_tasks.set_layers(LOCKED, 40, 4);
+    scmp_tb.watchdog_ns = 300000;
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.program_channel(channel);
+    end
+    scmp_tb.u_tasks.load_icons(LOCKED);
+    scmp_tb.u_driver.rate = 1769;
+    scmp_tb.u_tasks.set_enables(4'hF);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.feed[channel] = 1;
+      lane[channel].every_frame = 1;
+    end
+    scmp_tb.u_tasks.wait_all_shown(4'hF, 2, 100);
+
+    // pixel reset of channel 2 with its ENABLE bit kept
+    scmp_tb.u_tasks.feed[LOCKED] = 0;
+    scmp_tb.u_driver.hold[LOCKED] = 1;
+    scmp_tb.u_driver.invalidate(LOCKED);
+    completed[LOCKED].delete();
+    #1.3;
+    scmp_tb.pix_rst_n2 = 0;
+    scmp_tb.u_tasks.core_cycles(2250);
+    poll_stopped(4'b0001 << LOCKED, "in its pixel reset");
+    scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'hF, "ENABLE in the pixel reset of channel 2");
+    configuration_writes(LOCKED, 1, "in the pixel reset with ENABLE bit 2 set");
+    @(negedge scmp_tb.pix_clk2);
+    scmp_tb.pix_rst_n2 = 1;
+    scmp_tb.u_tasks.core_cycles(2000);
+    scmp_tb.u_tasks.wait_running(4'b0001 << LOCKED);
+    scmp_tb.u_driver.hold[LOCKED] = 0;
+    scmp_tb.u_tasks.feed[LOCKED] = 1;
+    scmp_tb.u_tasks.wait_shown(LOCKED, 2, 60);
+    scmp_tb.u_tasks.expect_true(lane[LOCKED].error_count == 0,
+                                "lane 2 shows its frames with the timing and icon it had before the pixel reset");
+
+    // core reset with every ENABLE bit set
+    for (int channel = 0; channel < 4; channel++) begin
+      lane_stop(channel);
+    end
+    @(negedge scmp_tb.core_clk);
+    #0.2;
+    scmp_tb.core_rst_n = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      completed[channel].delete();
+    end
+    scmp_tb.u_tasks.core_cycles(2250);
+    poll_stopped(4'hF, "in core reset");
+    configuration_writes(0, 1, "in core reset with ENABLE bit 0 set");
+    configuration_writes(LOCKED, 1, "in core reset with ENABLE bit 2 set");
+    @(negedge scmp_tb.core_clk);
+    scmp_tb.core_rst_n = 1;
+    for (int channel = 0; channel < 4; channel++) begin
+      lane_start(channel);
+    end
+    scmp_tb.u_tasks.wait_all_shown(4'hF, 2, 100);
+    for (int channel = 0; channel < 4; channel++) begin
+      scmp_tb.u_tasks.expect_true(lane[channel].error_count == 0,
+                                  $sformatf("lane %0d shows its frames as configured before the core reset", channel));
+    end
+
+    // taken once ENABLE bit 2 is 0 and STATUS shows the channel stopped
+    scmp_tb.u_tasks.feed[LOCKED] = 0;
+    scmp_tb.u_driver.hold[LOCKED] = 1;
+    scmp_tb.u_driver.invalidate(LOCKED);
+    scmp_tb.u_tasks.set_enables(4'hF & ~(4'b0001 << LOCKED));
+    scmp_tb.u_tasks.wait_stopped(4'b0001 << LOCKED);
+    configuration_writes(LOCKED, 0, "once channel 2 is disabled and stopped");
+    scmp_tb.u_tasks.set_format(LOCKED, 1, 20, 5, 4, 3, 1, 1, 1);
+    for (int column = 0; column < icon_edge; column++) begin
+      icon[LOCKED][0][2][column] = ~icon[LOCKED][0][2][column];
+    end
+    scmp_tb.u_tasks.program_channel(LOCKED);
+    scmp_tb.u_tasks.load_icon_rows(LOCKED, 0, 1, 0, 2);
+    scmp_tb.u_tasks.set_enables(4'hF);
+    scmp_tb.u_driver.hold[LOCKED] = 0;
+    scmp_tb.u_tasks.feed[LOCKED] = 1;
+    scmp_tb.u_tasks.wait_shown(LOCKED, 2, 60);
+    scmp_tb.u_tasks.expect_true(lane[LOCKED].error_count == 0, "lane 2 shows the new porches and icon row");
   endtask
 
 endmodule

@@ -421,4 +421,8 @@ module scmp_tb_runs_stream;
                                           scmp_tb.u_noc.frame_writes[HANDOVER]));
   endtask
 
+  function automatic void power_on();
+    polling = 0;
+  endfunction
+
 endmodule

@@ -676,33 +676,98 @@ module scmp_tb_tasks;
     end
   endtask
 
-  task automatic finish();
-    int total;
+  // pending restart verdicts and the lanes' counts, at the end of each test
+  task automatic conclude();
     core_cycles(200);
     for (int channel = 0; channel < 4; channel++) begin
       if (restart[channel].write_seen && !restart[channel].judged) begin
         judge_restart_now(channel);
       end
     end
+    for (int channel = 0; channel < 4; channel++) begin
+      $display("NOTE lane %0d: %0d frames shown, %0d distinct, %0d blank, %0d underflow blanks, %0d errors",
+               channel, lane[channel].frames_shown, lane[channel].distinct_frames, lane[channel].frames_blank,
+               lane[channel].underflow_blanks, lane[channel].error_count);
+    end
+  endtask
+
+  // counts of the tests that ended before the last one, for the summary
+  int     earlier_lane_errors = 0;
+  int     earlier_frames [4] = '{0, 0, 0, 0};
+  longint earlier_stream_beats = 0;
+  longint earlier_write_beats = 0;
+  longint earlier_read_beats = 0;
+  int     earlier_packets = 0;
+
+  // Ends a test and returns the bench to its power-on state for the next one. Error counts, the
+  // first error and the checks passed are kept, so that the run fails if either test does.
+  task automatic restart_bench();
+    realtime stop_ns;
+    conclude();
+    $display("NOTE test %s ends at %0.1f ns", scmp_tb.test_name, $realtime);
+    for (int channel = 0; channel < 4; channel++) begin
+      earlier_lane_errors += lane[channel].error_count;
+      earlier_frames[channel] += lane[channel].frames_shown;
+    end
+    earlier_stream_beats += scmp_tb.u_driver.accepted_beats;
+    earlier_write_beats += scmp_tb.u_noc.write_beats_done;
+    earlier_read_beats += scmp_tb.u_noc.read_beats_done;
+    earlier_packets += scmp_tb.u_ring.packets_returned;
+
+    // every clock ends its period low, the ring clock's last after at most 10 ns
+    scmp_tb.outputs_armed = 0;
+    scmp_tb.clocks_running = 0;
+    #(2.0 * scmp_tb.ring_period);
+
+    // bench state as at power-on
+    scmp_tb.watchdog_ns = 3000000;
+    enable_mask = 4'd0;
+    next_sequence = '{1, 1, 1, 1};
+    feed = '{0, 0, 0, 0};
+    feed_depth = 2;
+    commands.delete();
+    scmp_tb.u_noc.power_on();
+    scmp_tb.u_axi_checker.power_on();
+    scmp_tb.u_driver.power_on();
+    scmp_tb.u_ring.power_on();
+    scmp_tb.u_lane0.power_on();
+    scmp_tb.u_lane1.power_on();
+    scmp_tb.u_lane2.power_on();
+    scmp_tb.u_lane3.power_on();
+    scmp_tb.u_faults.power_on();
+    scmp_tb.u_runs_stream.power_on();
+    scmp_tb.u_runs_check.power_on();
+    scmp_tb.u_runs_memory.power_on();
+    state_init();
+
+    // the next test starts on a whole microsecond
+    stop_ns = $realtime;
+    #(real'(longint'(stop_ns / 1000.0) + 1) * 1000.0 - stop_ns);
+    scmp_tb.origin_ns = $realtime;
+  endtask
+
+  task automatic finish();
+    int total;
+    conclude();
     if (!scmp_tb.u_vectors.done) begin
       fail("vector check did not run");
     end
     total = bench_errors + scmp_tb.u_noc.error_count + scmp_tb.u_axi_checker.error_count
             + scmp_tb.u_driver.error_count + scmp_tb.u_ring.error_count + scmp_tb.u_faults.error_count
-            + scmp_tb.u_vectors.error_count;
+            + scmp_tb.u_vectors.error_count + earlier_lane_errors;
     for (int channel = 0; channel < 4; channel++) begin
       total += lane[channel].error_count;
-      $display("NOTE lane %0d: %0d frames shown, %0d distinct, %0d blank, %0d underflow blanks, %0d errors",
-               channel, lane[channel].frames_shown, lane[channel].distinct_frames, lane[channel].frames_blank,
-               lane[channel].underflow_blanks, lane[channel].error_count);
     end
-    $display("NOTE errors: bench %0d, NoC %0d, AXI %0d, stream %0d, ring %0d, faults %0d, vectors %0d",
+    $display("NOTE errors: bench %0d, NoC %0d, AXI %0d, stream %0d, ring %0d, faults %0d, vectors %0d, lanes of earlier tests %0d",
              bench_errors, scmp_tb.u_noc.error_count, scmp_tb.u_axi_checker.error_count, scmp_tb.u_driver.error_count,
-             scmp_tb.u_ring.error_count, scmp_tb.u_faults.error_count, scmp_tb.u_vectors.error_count);
+             scmp_tb.u_ring.error_count, scmp_tb.u_faults.error_count, scmp_tb.u_vectors.error_count,
+             earlier_lane_errors);
     $display("SUMMARY test %s: %0.1f us, frames shown %0d/%0d/%0d/%0d, %0d stream beats, %0d AXI write and %0d read beats, %0d ring packets, %0d checks passed, %0d errors",
-             scmp_tb.test_name, $realtime / 1000.0, lane[0].frames_shown, lane[1].frames_shown, lane[2].frames_shown,
-             lane[3].frames_shown, scmp_tb.u_driver.accepted_beats, scmp_tb.u_noc.write_beats_done,
-             scmp_tb.u_noc.read_beats_done, scmp_tb.u_ring.packets_returned, checks_passed, total);
+             scmp_tb.run_name, $realtime / 1000.0, earlier_frames[0] + lane[0].frames_shown,
+             earlier_frames[1] + lane[1].frames_shown, earlier_frames[2] + lane[2].frames_shown,
+             earlier_frames[3] + lane[3].frames_shown, earlier_stream_beats + scmp_tb.u_driver.accepted_beats,
+             earlier_write_beats + scmp_tb.u_noc.write_beats_done, earlier_read_beats + scmp_tb.u_noc.read_beats_done,
+             earlier_packets + scmp_tb.u_ring.packets_returned, checks_passed, total);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -14,10 +14,10 @@ set_load 10 [all_outputs]
 # rest goes to our pins, which are captured or launched by registers next to
 # them. The top's side takes as long in shift, so the figure stays.
 set link_budget [expr {888 / 3}]
-set core_inputs [get_ports {link_bg_valid link_bg_data[*] link_bg_sof link_side_valid link_side_kind
+set core_inputs [get_ports {link_bg_valid link_bg_data[*] link_bg_sof link_bg_epoch link_side_valid link_side_kind
   link_side_data[*] channel_run core_rst_n}]
 set core_outputs [get_ports {link_bg_credit link_side_credit link_icon_request link_icon_layer
-  link_icon_row[*] link_blank channel_stopped}]
+  link_icon_row[*] link_blank link_blank_epoch channel_stopped}]
 set_input_delay {*}[at_mean_arrival core_clk] -max $link_budget $core_inputs
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
 set_output_delay {*}[at_mean_arrival core_clk] -max $link_budget $core_outputs

@@ -70,11 +70,12 @@ set middle [expr {$width / 2}]
 # partition. Faults sit at the west end, nearest the top's fault pins, and
 # core_clk in the middle of the link.
 set south_west [port_names {fault_crc fault_region fault_underflow channel_stopped channel_run \
-  core_rst_n link_bg_valid link_bg_sof}]
+  core_rst_n link_bg_valid link_bg_sof link_bg_epoch}]
 set south_west [concat $south_west [lrange [port_names {link_bg_data[*]}] 0 127]]
 set south_east [lrange [port_names {link_bg_data[*]}] 128 end]
 set south_east [concat $south_east [port_names {link_bg_credit link_side_valid link_side_kind \
-  link_side_data[*] link_side_credit link_icon_request link_icon_layer link_icon_row[*] link_blank}]]
+  link_side_data[*] link_side_credit link_icon_request link_icon_layer link_icon_row[*] link_blank \
+  link_blank_epoch}]]
 place_row $south_west south M5 1.0 [expr {$middle - 0.5}]
 place_row [port_names core_clk] south M5 $middle $middle
 place_row $south_east south M5 [expr {$middle + 0.5}] [expr {$width - 1.0}]

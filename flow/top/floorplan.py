@@ -124,11 +124,11 @@ def write_standin(rtl, packages, out_dir):
     data = named(r"link_bg_data\[\d+\]")
     rows = [
         ("south", named("fault_crc", "fault_region", "fault_underflow", "channel_stopped", "channel_run",
-                        "core_rst_n", "link_bg_valid", "link_bg_sof") + data[:128], 1.0, middle - 0.5),
+                        "core_rst_n", "link_bg_valid", "link_bg_sof", "link_bg_epoch") + data[:128], 1.0, middle - 0.5),
         ("south", ["core_clk"], middle, middle),
         ("south", data[128:] + named("link_bg_credit", "link_side_valid", "link_side_kind", r"link_side_data\[\d+\]",
                                      "link_side_credit", "link_icon_request", "link_icon_layer",
-                                     r"link_icon_row\[\d+\]", "link_blank"), middle + 0.5, width - 1.0),
+                                     r"link_icon_row\[\d+\]", "link_blank", "link_blank_epoch"), middle + 0.5, width - 1.0),
     ]
     pixels = named(r"lane_pixel\[\d+\]")
     west = pixels[:30] + named("lane_de", "lane_hs", "fwd_clk")

@@ -5,17 +5,14 @@
 # beside each partition's pix_clk pin (pre_cts.tcl), so their data from the core
 # logic south of the partitions crosses the partition row. The partitions block
 # M1 to M6, so such a net can cross only on M7, 87 um from the rows below
-# the partitions to the north strip, with no place for a buffer between. The
-# stage's repair put a BUFx3 at one end of three such nets over u_channel1 (its
-# estimate read them within the limit): at sign-off (top-final-10) their loads
-# read 0.331 to 0.365 ns of slew at SS against the 0.32 ns limit, with the drivers
-# SLVT already, out of reach of the metal-free ECO round. Here the driver of
-# every net with pins on both sides of the row, a load among them above a
-# partition's span, becomes a BUFx12f of its threshold voltage when it is a
-# weaker buffer, or gets one beside it for the far loads when it is not a
-# buffer. Returns the number of nets. A trial tree stage (ten threads, scratch
-# work folder) gave 15 such nets: 9 buffers (BUFx2 and BUFx3) swapped, 5 other
-# drivers buffered, and a BUFx16f that it swapped down, which is now left.
+# the partitions to the north strip, with no place for a buffer between. Here
+# the driver of every net with pins on both sides of the row, with the driver or
+# a load above a partition's span, becomes a BUFx12f of its threshold voltage
+# when it is a weaker buffer, or gets one beside it for the far loads when it is
+# not a buffer. The net across is then held from later repair, since the
+# routing stage's repair would otherwise put a weak wire buffer at its far end
+# and leave the 87 um on that buffer's input.
+# Returns the number of nets.
 proc partition_row_drivers {prefix} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -50,25 +47,31 @@ proc partition_row_drivers {prefix} {
       set over 0
       foreach span $spans {
         lassign $span left right
-        if {$lx > $left && $lx < $right && $dx > $left && $dx < $right} {
+        if {($lx > $left && $lx < $right) || ($dx > $left && $dx < $right)} {
           set over 1
         }
       }
       if {$over} {
         lappend far [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
+        set far_load $load
       }
     }
     if {![llength $far]} continue
     if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} [$master getName] -> size vt]} {
       # a driver as strong already stays (a first trial swapped a BUFx16f down)
-      if {$size >= 12} continue
+      if {$size >= 12} {
+        $net setDoNotTouch 1
+        continue
+      }
       $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+      $net setDoNotTouch 1
       utl::info FLW 951 [format "Partition row: net %s, %d loads across, driver %s %s -> BUFx12f." \
         [$net getName] [llength $far] [$inst getName] [$master getName]]
     } else {
       insert_buffer -net [get_nets [string map {\\ {}} [$net getName]]] -load_pins [get_pins $far] \
         -buffer_cell BUFx12f_ASAP7_75t_L -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
         -buffer_name ${prefix}buf_$count -net_name ${prefix}net_$count
+      [$far_load getNet] setDoNotTouch 1
       utl::info FLW 951 [format "Partition row: net %s, %d loads across, a BUFx12f beside its driver %s." \
         [$net getName] [llength $far] [$inst getName]]
     }

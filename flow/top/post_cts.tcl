@@ -91,7 +91,8 @@ estimate_parasitics -placement
 # Sign-off holds clock pins to 60 ps at TT. At this stage the estimate read the
 # clock nets' slew within 3% of sign-off's extraction at the median (top-final-1,
 # 1,160 clock nets), but 88 ps where the extraction read 202, so the loads get a
-# buffer from 50 ps at the slow corner.
+# buffer from 45 ps at the slow corner. From 50 ps, six registers of one leaf
+# (channel 2's signature SRAM in top-final-11) read up to 62.3 ps at TT.
 # Tree levels: on top-final-7 the tree builder's tap net
 # clknet_4_13__leaf_shared_clock_regs ran from its BUFx24 at (285, 33) to twelve
 # leaf buffers 50 to 60 um north, 212 um of routed wire. This stage's estimate
@@ -108,7 +109,7 @@ estimate_parasitics -placement
 # only the branch points above the delay chains were balanced).
 source $::env(PROJECT_ROOT)/flow/top/clock_slew.tcl
 set buffered [partition_clock_buffers clkgap_]
-if {[clock_slew_buffers 50 90 25 clkslew_ 0] + $buffered > 0} {
+if {[clock_slew_buffers 45 90 25 clkslew_ 0] + $buffered > 0} {
   estimate_parasitics -placement
 }
 

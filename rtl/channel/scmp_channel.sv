@@ -16,6 +16,7 @@ module scmp_channel
   input  logic                       link_bg_valid,
   input  logic [LINK_BG_WIDTH-1:0]   link_bg_data,
   input  logic                       link_bg_sof,
+  input  logic                       link_bg_epoch,
   input  logic                       link_side_valid,
   input  logic                       link_side_kind,
   input  logic [LINK_SIDE_WIDTH-1:0] link_side_data,
@@ -25,6 +26,7 @@ module scmp_channel
   output logic                       link_icon_layer,
   output logic [5:0]                 link_icon_row,
   output logic                       link_blank,
+  output logic                       link_blank_epoch,
 
   input  logic                       channel_run,
   output logic                       channel_stopped,
@@ -84,6 +86,7 @@ module scmp_channel
   logic                       background_valid;
   logic [LINK_BG_WIDTH-1:0]   background_data;
   logic                       background_sof;
+  logic                       background_epoch;
   logic                       background_pop;
   logic                       side_valid;
   logic                       side_kind;
@@ -97,6 +100,7 @@ module scmp_channel
     .link_bg_valid(link_bg_valid),
     .link_bg_data(link_bg_data),
     .link_bg_sof(link_bg_sof),
+    .link_bg_epoch(link_bg_epoch),
     .link_side_valid(link_side_valid),
     .link_side_kind(link_side_kind),
     .link_side_data(link_side_data),
@@ -105,6 +109,7 @@ module scmp_channel
     .background_valid(background_valid),
     .background_data(background_data),
     .background_sof(background_sof),
+    .background_epoch(background_epoch),
     .background_pop(background_pop),
     .side_valid(side_valid),
     .side_kind(side_kind),
@@ -303,21 +308,27 @@ module scmp_channel
   end
 
   // pixel FIFO
-  logic [2:0]  output_flags;
+  logic        group_epoch;
+  logic [3:0]  output_flags;
   logic        fifo_write_reset;
   logic        fifo_read_reset;
   logic        head_valid;
-  logic [60:0] head_data;
+  logic [61:0] head_data;
   logic        head_pop;
 
+  // epoch of the link head, registered alongside the unpacker's group
+  always_ff @(posedge core_clk) begin
+    group_epoch <= background_epoch;
+  end
+
   scmp_delay_line #(
-    .WIDTH(3),
+    .WIDTH(4),
     .STAGES(PIPELINE_STAGES),
     .RESET(1'b1)
   ) u_flag_delay (
     .clock(core_clk),
     .reset_n(core_rst_n),
-    .data_in({group_x[0], group_frame_first, group_valid}),
+    .data_in({group_epoch, group_x[0], group_frame_first, group_valid}),
     .data_out(output_flags)
   );
 
@@ -333,6 +344,7 @@ module scmp_channel
     .group_valid(output_flags[0]),
     .group_marker(output_flags[1]),
     .group_odd(output_flags[2]),
+    .group_epoch(output_flags[3]),
     .group_pixels(blended),
     .write_reset(fifo_write_reset),
     .pixel_clock(pix_clk),
@@ -440,6 +452,10 @@ module scmp_channel
       link_blank <= !fifo_write_reset & channel_run & (blank_synced != blank_seen);
     end
   end
+
+  // The top stamps the frame-start word of each take with this value, the
+  // blanking epoch that the take acted on.
+  assign link_blank_epoch = blank_seen;
 
   // sticky faults
   logic fault_crc_flag;

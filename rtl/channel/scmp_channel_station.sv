@@ -108,6 +108,7 @@ module scmp_channel_station (
       .source_clock(core_clock),
       .source_reset_n(core_reset_n),
       .source_data(region_signature[layer]),
+      .source_busy(),
       .destination_clock(ring_clock),
       .destination_reset_n(ring_reset_n),
       .destination_data(signature_ring[layer])
@@ -120,6 +121,7 @@ module scmp_channel_station (
     .source_clock(pixel_clock),
     .source_reset_n(pixel_reset_n),
     .source_data(underflow_count),
+    .source_busy(),
     .destination_clock(ring_clock),
     .destination_reset_n(ring_reset_n),
     .destination_data(underflow_ring)

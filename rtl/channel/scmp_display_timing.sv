@@ -1,9 +1,11 @@
 // Display timing and frame selection on the pixel clock
 // Line and frame phases run from the H_ and V_ registers. At a frame's first
-// active cycle the frame is shown if its frame-start entry is at the FIFO
-// head, and its entries are then taken one per active cycle. An empty FIFO
-// during a shown frame is an underflow: it is counted, the rest of the frame
-// is blank, and entries are discarded up to the next frame-start entry.
+// active cycle the frame is shown if the FIFO head is the frame-start entry of
+// the take at this frame's blanking, and its entries are then taken one per
+// active cycle. An empty FIFO during a shown frame is an underflow: it is
+// counted and the rest of the frame is blank. While no frame is shown every
+// entry is discarded, except that frame-start entry, which waits at the head
+// through vertical blanking.
 module scmp_display_timing (
   input  logic        clock,
   input  logic        reset_n,
@@ -16,7 +18,7 @@ module scmp_display_timing (
 
   input  logic        fifo_reset,
   input  logic        head_valid,
-  input  logic [60:0] head_data,
+  input  logic [61:0] head_data,
   output logic        pop,
 
   output logic [59:0] lane_pixel_next,
@@ -109,26 +111,37 @@ module scmp_display_timing (
   logic show_now;
   logic underflow;
   logic head_marker;
+  logic head_epoch;
+  logic head_frame;
+  logic head_wait;
 
   assign active = (h_phase == PHASE_ACTIVE) & (v_phase == PHASE_ACTIVE);
   assign frame_start = active & line_first_cycle & frame_first_line;
   assign frame_last = active & h_phase_end & v_phase_end;
   assign run = channel_run & !fifo_reset;
   assign head_marker = head_data[60];
+  assign head_epoch = head_data[61];
+
+  // The core side takes a frame buffer at each blanking that blank_toggle
+  // marks, and stamps the frame-start entry of that take with the toggle's
+  // value. An entry of an earlier take, or one that comes after its frame's
+  // first active cycle, is never shown.
+  assign head_frame = head_marker & (head_epoch == blank_toggle);
+  assign head_wait = head_frame & (v_phase != PHASE_ACTIVE);
 
   always_comb begin
     show_now = 1'b0;
     underflow = 1'b0;
     pop = 1'b0;
     if (run && frame_start) begin
-      show_now = head_valid & head_marker;
+      show_now = head_valid & head_frame;
       pop = head_valid;
     end else if (run && showing && active) begin
       show_now = head_valid;
       underflow = !head_valid;
       pop = head_valid;
     end else if (!showing) begin
-      pop = head_valid & !head_marker;
+      pop = head_valid & !head_wait;
     end
   end
 

@@ -8,6 +8,7 @@ module scmp_link_receiver
   input  logic                       link_bg_valid,
   input  logic [LINK_BG_WIDTH-1:0]   link_bg_data,
   input  logic                       link_bg_sof,
+  input  logic                       link_bg_epoch,
   input  logic                       link_side_valid,
   input  logic                       link_side_kind,
   input  logic [LINK_SIDE_WIDTH-1:0] link_side_data,
@@ -17,6 +18,7 @@ module scmp_link_receiver
   output logic                       background_valid,
   output logic [LINK_BG_WIDTH-1:0]   background_data,
   output logic                       background_sof,
+  output logic                       background_epoch,
   input  logic                       background_pop,
 
   output logic                       side_valid,
@@ -28,6 +30,7 @@ module scmp_link_receiver
   logic                       bg_valid_q;
   logic [LINK_BG_WIDTH-1:0]   bg_data_q;
   logic                       bg_sof_q;
+  logic                       bg_epoch_q;
   logic                       side_valid_q;
   logic                       side_kind_q;
   logic [LINK_SIDE_WIDTH-1:0] side_data_q;
@@ -46,21 +49,22 @@ module scmp_link_receiver
   always_ff @(posedge clock) begin
     bg_data_q <= link_bg_data;
     bg_sof_q <= link_bg_sof;
+    bg_epoch_q <= link_bg_epoch;
     side_kind_q <= link_side_kind;
     side_data_q <= link_side_data;
   end
 
   // background words
   scmp_link_fifo #(
-    .WIDTH(LINK_BG_WIDTH + 1),
+    .WIDTH(LINK_BG_WIDTH + 2),
     .DEPTH(LINK_BG_DEPTH)
   ) u_background_fifo (
     .clock(clock),
     .reset_n(reset_n),
     .write_valid(bg_valid_q),
-    .write_data({bg_sof_q, bg_data_q}),
+    .write_data({bg_sof_q, bg_epoch_q, bg_data_q}),
     .head_valid(background_valid),
-    .head_data({background_sof, background_data}),
+    .head_data({background_sof, background_epoch, background_data}),
     .pop(background_pop)
   );
 

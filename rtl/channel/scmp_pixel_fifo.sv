@@ -1,10 +1,11 @@
 // Pixel FIFO from the core clock to the pixel clock
-// Entries hold two pixels and a frame-start marker. The core side keeps a
-// count of free pixel places that covers the groups still in the blend
-// pipeline, so a group is started only when its place is reserved, and the
-// FIFO never fills. Either side's reset empties both sides through a
-// request/echo handshake, and the core side stays in reset DRAIN cycles
-// longer so that no group of the old stream is still in flight.
+// Entries hold two pixels, a frame-start marker and the blanking epoch that
+// goes with the marker. The core side keeps a count of free pixel places that
+// covers the groups still in the blend pipeline, so a group is started only
+// when its place is reserved, and the FIFO never fills. Either side's reset
+// empties both sides through a request/echo handshake, and the core side stays
+// in reset DRAIN cycles longer so that no group of the old stream is still in
+// flight.
 //
 // 16 entries: the core side refills at two pixels a core cycle, more than
 // four times the display's rate, and the credit loop (two-stage Gray
@@ -24,6 +25,7 @@ module scmp_pixel_fifo
   input  logic                group_valid,
   input  logic                group_marker,
   input  logic                group_odd,
+  input  logic                group_epoch,
   input  logic [30*LANES-1:0] group_pixels,
   output logic                write_reset,
 
@@ -31,7 +33,7 @@ module scmp_pixel_fifo
   input  logic                pixel_reset_n,
   output logic                read_reset,
   output logic                head_valid,
-  output logic [60:0]         head_data,
+  output logic [61:0]         head_data,
   input  logic                pop
 );
 
@@ -53,7 +55,7 @@ module scmp_pixel_fifo
     return binary;
   endfunction
 
-  logic [60:0] entries [DEPTH];
+  logic [61:0] entries [DEPTH];
 
   // core side: reset handshake
   logic                   request;
@@ -91,24 +93,26 @@ module scmp_pixel_fifo
 
   // core side: pair packing
   logic        write_valid;
-  logic [60:0] write_data;
+  logic [61:0] write_data;
 
   if (LANES == 1) begin : g_pack_one
     logic [29:0] even_pixel;
     logic        even_marker;
+    logic        even_epoch;
 
     always_ff @(posedge core_clock) begin
       if (group_valid && !group_odd) begin
         even_pixel <= group_pixels;
         even_marker <= group_marker;
+        even_epoch <= group_epoch;
       end
     end
 
     assign write_valid = group_valid & group_odd;
-    assign write_data = {even_marker, group_pixels, even_pixel};
+    assign write_data = {even_epoch, even_marker, group_pixels, even_pixel};
   end else if (LANES == 2) begin : g_pack_two
     assign write_valid = group_valid;
-    assign write_data = {group_marker, group_pixels};
+    assign write_data = {group_epoch, group_marker, group_pixels};
   end else begin : g_pack_four
     // groups come at most every other cycle, see scmp_tile_crc
     logic        upper_valid;
@@ -129,7 +133,7 @@ module scmp_pixel_fifo
     end
 
     assign write_valid = group_valid | upper_valid;
-    assign write_data = upper_valid ? {1'b0, upper_pixels} : {group_marker, group_pixels[59:0]};
+    assign write_data = upper_valid ? {2'b00, upper_pixels} : {group_epoch, group_marker, group_pixels[59:0]};
   end
 
   // core side: write pointer

@@ -59,6 +59,7 @@ module scmp_channel_control (
   logic       stop_request;
   logic       pixel_parked_core;
   logic       blank_seen;
+  logic       enable_dropped;
   logic [4:0] fault_held;
 
   // requests on the ungated leaf, since they must open the gate
@@ -186,12 +187,26 @@ module scmp_channel_control (
 
   assign blank_take = blank_seen & channel_run;
 
+  // ENABLE seen at 0 since the channel last ran
+  // This flop sits on the ungated leaf, because a disable and enable of a
+  // stopped channel can pass while its gate is closed.
+  always_ff @(posedge clock_ungated) begin
+    if (!core_reset_n) begin
+      enable_dropped <= 1'b1;
+    end else if (!enable_core) begin
+      enable_dropped <= 1'b1;
+    end else if (state == STATE_RUN) begin
+      enable_dropped <= 1'b0;
+    end
+  end
+
   // Faults stay visible through the stop, whose reset clears them at their
-  // source, and clear on the next enable.
+  // source, and clear only on a start that follows a disable. A restart after
+  // a pixel reset keeps them.
   always_ff @(posedge clock) begin
     if (!core_reset_n) begin
       fault_held <= 5'd0;
-    end else if (state == STATE_START) begin
+    end else if (state == STATE_START && enable_dropped) begin
       fault_held <= 5'd0;
     end else begin
       fault_held <= fault_held | fault_in;

@@ -14,6 +14,7 @@ module scmp_clock_control (
   input  logic [3:0] channel_clock_request,
   input  logic [3:0] icon_clock_request,
   input  logic       shared_idle,
+  input  logic       status_busy,
   output logic [3:0] channel_clock,
   output logic       shared_clock,
 
@@ -92,7 +93,9 @@ module scmp_clock_control (
   end
 
   // intake or bypass
-  assign shared_request = (|channel_clock_request) | ~shared_idle;
+  // The shared gate also stays open until the ring station has taken the
+  // last value of every status field, which a stop's channel reset changes.
+  assign shared_request = (|channel_clock_request) | ~shared_idle | status_busy;
 
   always_comb begin
     intake_selected_next = intake_selected;

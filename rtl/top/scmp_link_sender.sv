@@ -3,6 +3,7 @@
 // each one on the side link before the first word of its tile's segment in the
 // tile row's last line, and answers icon row requests with two side words each.
 // Both links spend credits that the partition returns as its FIFO entries free.
+// A frame's first word carries the blanking epoch of the take that read it.
 module scmp_link_sender (
   input  logic         clock,
   input  logic         reset_n,
@@ -10,6 +11,12 @@ module scmp_link_sender (
   // static configuration of the channel
   input  logic [4:0]   frame_tiles,
   input  logic [11:0]  frame_lines,
+
+  // blanking take
+  input  logic         read_hold,
+  input  logic         read_start,
+  input  logic         blank_epoch,
+  output logic         segment_open,
 
   // prefetch buffer
   input  logic         read_available,
@@ -37,6 +44,7 @@ module scmp_link_sender (
   output logic         link_bg_valid,
   output logic [255:0] link_bg_data,
   output logic         link_bg_sof,
+  output logic         link_bg_epoch,
   output logic         link_side_valid,
   output logic         link_side_kind,
   output logic [63:0]  link_side_data,
@@ -126,11 +134,31 @@ module scmp_link_sender (
   assign crc_needed = read_first ? frame_start_needs_crc : segment_needs_crc;
   assign crc_wait = crc_needed & ~crc_sent;
 
+  // blanking take
+  // While a take waits, and in the cycle it starts, no new segment is begun.
+  // The take then empties the prefetch buffer between two segments, and every
+  // reference CRC sent so far has its whole segment on the link.
+  logic take_hold;
+  logic segment_hold;
+  logic frame_epoch;
+
+  assign take_hold = read_hold | read_start;
+  assign segment_open = (word != 4'd0) | crc_sent | cursor_armed;
+  assign segment_hold = take_hold & ~segment_open;
+
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      frame_epoch <= 1'b0;
+    end else if (read_start) begin
+      frame_epoch <= blank_epoch;
+    end
+  end
+
   // The CRC cursor is started when the first word of a frame reaches the head
   // of the prefetch buffer, and that word waits one cycle for it.
-  assign cursor_start = read_first & ~cursor_armed;
+  assign cursor_start = read_first & ~cursor_armed & ~take_hold;
 
-  assign bg_read = read_ready & (bg_credits != 3'd0) & ~crc_wait & ~cursor_start;
+  assign bg_read = read_ready & (bg_credits != 3'd0) & ~crc_wait & ~cursor_start & ~segment_hold;
   assign read_enable = bg_read;
 
   always_ff @(posedge clock) begin
@@ -309,7 +337,7 @@ module scmp_link_sender (
   // its segment's first word to be in the buffer, so that a frame cut short by
   // the re-fetch leaves no reference behind in the partition. An icon word
   // leaves the SRAM a cycle after its read, so a CRC skips that cycle.
-  assign crc_wanted = crc_wait & crc_valid & read_available & ~cursor_start;
+  assign crc_wanted = crc_wait & crc_valid & read_available & ~cursor_start & ~segment_hold;
   assign crc_send = crc_wanted & (side_credits != 3'd0) & ~icon_pending;
   assign icon_read = (icon_count != 2'd0) & icon_read_ready & (side_credits != 3'd0) & ~crc_wanted;
 
@@ -342,6 +370,7 @@ module scmp_link_sender (
 
   always_ff @(posedge clock) begin
     link_bg_data <= read_data;
+    link_bg_epoch <= frame_epoch;
     if (icon_pending) begin
       link_side_data <= icon_read_data;
     end else begin

@@ -64,6 +64,11 @@ module scmp_memory_path (
   output logic [3:0]          prefetch_write_buffer,
   input  logic [3:0][8:0]     prefetch_free,
 
+  // blanking takes towards the link senders
+  output logic [3:0]          read_start,
+  output logic [3:0]          read_hold,
+  input  logic [3:0]          segment_open,
+
   // reference CRCs
   input  logic [3:0]          reference_request_valid,
   output logic [3:0]          reference_request_ready,
@@ -113,10 +118,9 @@ module scmp_memory_path (
   logic [3:0]   write_error;
   logic         writer_idle;
   logic [3:0]   write_outstanding;
-  logic [3:0]   read_start;
   logic [3:0]   read_buffer;
-  logic [3:0]   read_hold;
   logic [3:0]   read_outstanding;
+  logic [3:0]   take_wait;
   logic [3:0]   read_error;
   logic         refetch_idle;
   logic [255:0] corrected_data;
@@ -196,6 +200,11 @@ module scmp_memory_path (
     .writer_idle(writer_idle)
   );
 
+  // The take also waits for the link sender to finish the segment it has
+  // begun, because the take empties the prefetch buffer and a tile whose
+  // reference CRC is already sent must reach the partition whole.
+  assign take_wait = read_outstanding | segment_open;
+
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
     scmp_buffer_manager u_buffer_manager (
       .clock(clk_shared),
@@ -212,7 +221,7 @@ module scmp_memory_path (
       .write_error(write_error[channel]),
       .store_done_last(store_done_last[channel]),
       .blank_take(blank_take[channel]),
-      .read_outstanding(read_outstanding[channel]),
+      .read_outstanding(take_wait[channel]),
       .read_error(read_error[channel]),
       .read_hold(read_hold[channel]),
       .read_start(read_start[channel]),

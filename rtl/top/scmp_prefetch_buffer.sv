@@ -1,10 +1,12 @@
 // Prefetch buffer of one channel: 256 background words in raster order, written
 // by the re-fetch and read by the link sender. A write is never refused, so it
 // takes the SRAM port and a read waits for a cycle without a write. The first
-// word of every frame is marked in a small queue beside the SRAM.
+// word of every frame is marked in a small queue beside the SRAM. A blanking
+// take empties the buffer, so that the new frame's first word comes next.
 module scmp_prefetch_buffer (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         flush,
 
   // re-fetch side
   input  logic         write_valid,
@@ -51,12 +53,19 @@ module scmp_prefetch_buffer (
   assign read_ready = not_empty & ~write_valid;
 
   // pointers and fill
+  // No read of the old frame is outstanding at a take, so a word written in
+  // the flush cycle is its last one and is dropped with the rest.
   assign free_next = free_words - 9'(write_valid) + 9'(read_enable);
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
+      not_empty <= 1'b0;
+      free_words <= 9'd256;
+    end else if (flush) begin
+      write_pointer <= write_pointer + 8'(write_valid);
+      read_pointer <= write_pointer + 8'(write_valid);
       not_empty <= 1'b0;
       free_words <= 9'd256;
     end else begin
@@ -80,7 +89,7 @@ module scmp_prefetch_buffer (
   assign read_first_buffer = first_buffer[first_head];
 
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_n || flush) begin
       first_valid <= '0;
       first_head <= 1'b0;
       first_tail <= 1'b0;

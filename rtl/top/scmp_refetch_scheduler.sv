@@ -68,6 +68,7 @@ module scmp_refetch_scheduler (
   logic [3:0][8:0]    reserved;
   logic [3:0][8:0]    available;
   logic [3:0]         eligible;
+  logic [3:0]         pickable;
   logic [3:0][5:0]    segments_outstanding;
   logic [3:0]         winner;
   logic [1:0]         winner_channel;
@@ -103,17 +104,22 @@ module scmp_refetch_scheduler (
     end
   end
 
+  // A channel whose take waits drops out at once. The registered eligibility
+  // sees the hold a cycle late, and a read picked in that cycle would be issued
+  // from the old position after the take and then overwrite the new one.
+  assign pickable = eligible & ~read_hold;
+
   // emptiest buffer first, lower channel on a tie
   always_comb begin
     for (int channel = 0; channel < 4; channel++) begin
-      winner[channel] = eligible[channel];
+      winner[channel] = pickable[channel];
       for (int other = 0; other < 4; other++) begin
         if (other < channel) begin
-          if (eligible[other] && available[other] >= available[channel]) begin
+          if (pickable[other] && available[other] >= available[channel]) begin
             winner[channel] = 1'b0;
           end
         end else if (other > channel) begin
-          if (eligible[other] && available[other] > available[channel]) begin
+          if (pickable[other] && available[other] > available[channel]) begin
             winner[channel] = 1'b0;
           end
         end

@@ -11,6 +11,7 @@ module scmp_reset_control (
 
   output logic       core_reset_n,
   output logic       ring_reset_n,
+  output logic       core_reset_ring_n,
   output logic [3:0] pix_reset_n,
   output logic [3:0] partition_pix_reset_n,
   output logic [3:0] pixel_reset_active
@@ -27,6 +28,13 @@ module scmp_reset_control (
     .clock(ring_clk),
     .reset_in_n(ring_rst_n),
     .reset_out_n(ring_reset_n)
+  );
+
+  // core reset of the ring station's copies of core status
+  scmp_reset_sync u_core_reset_ring (
+    .clock(ring_clk),
+    .reset_in_n(core_rst_n),
+    .reset_out_n(core_reset_ring_n)
   );
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_pixel

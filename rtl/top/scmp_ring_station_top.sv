@@ -1,8 +1,8 @@
 // Station 0 of the register ring: channel enables, status, icon loads and the
 // memory configuration of every channel. Configuration writes and icon loads are
-// taken only while the channel's stopped status, synchronized into the ring
-// clock, is set. A ring reset clears the enables at once and each channel's
-// configuration once that channel has stopped.
+// taken only while the channel's ENABLE bit is 0 and its stopped status,
+// synchronized into the ring clock, is set. A ring reset clears the enables at
+// once and each channel's configuration once that channel has stopped.
 module scmp_ring_station_top (
   input  logic          clock,
   input  logic          reset_n,
@@ -17,6 +17,10 @@ module scmp_ring_station_top (
   output logic          ring_ready,
 
   // core status, synchronized here
+  input  logic          status_clock,
+  input  logic          status_reset_n,
+  input  logic          core_reset_ring_n,
+  output logic          status_busy,
   input  logic [3:0]    channel_stopped,
   input  logic [3:0]    channel_running,
   input  logic [3:0]    fault_memory,
@@ -58,6 +62,7 @@ module scmp_ring_station_top (
   localparam logic [2:0] OFFSET_ECC_COUNT = 3'd5;
   localparam logic [2:0] OFFSET_BUFFERS = 3'd6;
 
+  logic         ready_flop;
   logic [7:0]   address;
   logic [31:0]  read_data;
   logic         address_known;
@@ -131,18 +136,21 @@ module scmp_ring_station_top (
     .write_data(write_data)
   );
 
-  // Every station leaves reset on the same edge as this flop.
+  // Every station leaves reset on the same edge as this flop. The reset is
+  // applied to the port as well, because the flop takes it only at the next
+  // edge and no byte may be sent while the stations are in reset.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      ring_ready <= 1'b0;
+      ready_flop <= 1'b0;
     end else begin
-      ring_ready <= 1'b1;
+      ready_flop <= 1'b1;
     end
   end
 
-  // Core status is quasi-static: the stopped, running and fault bits change
-  // rarely, and a counter read while it changes may mix old and new bits.
-  // Faults and counters need no reset here, since they follow the core
+  assign ring_ready = reset_n & ready_flop;
+
+  // The stopped, running and fault bits are levels, each through its own
+  // synchronizer. Faults need no reset here, since they follow the core
   // within two edges.
   for (genvar index = 0; index < 4; index++) begin : g_status_sync
 
@@ -189,29 +197,49 @@ module scmp_ring_station_top (
     );
   end
 
-  for (genvar index = 0; index < 64; index++) begin : g_counter_sync
+  // Counters and buffer states by handshake, one 16-bit field at a time, so
+  // that a read returns a value the field has held. The copies are reset with
+  // the core as well, since a core reset clears the fields and a handshake
+  // reset on one side alone would leave the old value here.
+  logic         status_ring_reset_n;
+  logic [7:0]   field_busy;
 
-    scmp_sync_bit #(
-      .RESET_VALUE(1'b0)
-    ) u_ecc_count (
-      .clock(clock),
-      .reset_n(1'b1),
-      .data_in(ecc_count[index]),
-      .data_out(ecc_count_ring[index])
+  assign status_ring_reset_n = reset_n & core_reset_ring_n;
+
+  for (genvar index = 0; index < 4; index++) begin : g_counter_sync
+
+    scmp_sync_bus #(
+      .WIDTH(16)
+    ) u_ecc_count_sync (
+      .source_clock(status_clock),
+      .source_reset_n(status_reset_n),
+      .source_data(ecc_count[16 * index +: 16]),
+      .source_busy(field_busy[2 * index]),
+      .destination_clock(clock),
+      .destination_reset_n(status_ring_reset_n),
+      .destination_data(ecc_count_ring[16 * index +: 16])
     );
 
-    scmp_sync_bit #(
-      .RESET_VALUE(1'b0)
-    ) u_buffer_status (
-      .clock(clock),
-      .reset_n(1'b1),
-      .data_in(buffer_status[index]),
-      .data_out(buffer_status_ring[index])
+    scmp_sync_bus #(
+      .WIDTH(16)
+    ) u_buffer_status_sync (
+      .source_clock(status_clock),
+      .source_reset_n(status_reset_n),
+      .source_data(buffer_status[16 * index +: 16]),
+      .source_busy(field_busy[2 * index + 1]),
+      .destination_clock(clock),
+      .destination_reset_n(status_ring_reset_n),
+      .destination_data(buffer_status_ring[16 * index +: 16])
     );
 
   end
 
-  assign config_open = stopped_ring;
+  // keeps the shared clock running until every field's last value is across
+  assign status_busy = |field_busy;
+
+  // A stopped channel whose ENABLE bit is still 1 restarts by itself when a
+  // pixel or core reset ends, so it takes no configuration.
+  assign config_open = stopped_ring & ~channel_enable;
 
   // address decode
   assign channel_space = (address[7:4] == 4'h1) || (address[7:4] == 4'h2);
@@ -220,9 +248,9 @@ module scmp_ring_station_top (
   assign icon_channel = icon_pointer[9:8];
   assign icon_pending = (|icon_request) | (|icon_ack_ring);
 
-  // A channel's stopped status falls at most two ring edges after its ENABLE
-  // write takes effect, and the earliest following packet samples
-  // write_allowed six edges after that, so no write lands on a starting channel.
+  // config_open falls on the edge at which an ENABLE write sets the bit, and
+  // a channel starts only once the bit is set, so no write lands on a
+  // starting channel.
   always_comb begin
     read_data = 32'h0;
     address_known = 1'b1;

@@ -270,11 +270,10 @@ module scmp_stream_intake (
             frame_write[held_channel] <= 1'b0;
             beat_state <= BEAT_CHECK;
           end else if (held_sof) begin
+            // A frame start in a frame still active cuts that frame short at
+            // a tile boundary, which is legal, so it raises no fault.
             tile_channel <= held_channel;
             frame_start[held_channel] <= 1'b1;
-            if (frame_mode[held_channel] == FRAME_ACTIVE) begin
-              fault_stream[held_channel] <= 1'b1;
-            end
             beat_state <= BEAT_GRANT;
           end else if (frame_mode[held_channel] == FRAME_ACTIVE) begin
             tile_channel <= held_channel;

@@ -102,6 +102,7 @@ module scmp_top (
   logic [3:0]          pix_rst_n;
   logic                core_reset_n;
   logic                ring_reset_n;
+  logic                core_reset_ring_n;
   logic [3:0]          pix_reset_n;
   logic [3:0]          partition_pix_reset_n;
   logic [3:0]          pixel_reset_active;
@@ -146,6 +147,9 @@ module scmp_top (
   logic [3:0]          prefetch_write_first;
   logic [3:0]          prefetch_write_buffer;
   logic [3:0][8:0]     prefetch_free;
+  logic [3:0]          read_start;
+  logic [3:0]          read_hold;
+  logic [3:0]          segment_open;
   logic [3:0]          reference_request_valid;
   logic [3:0]          reference_request_ready;
   logic [3:0]          reference_request_buffer;
@@ -158,6 +162,9 @@ module scmp_top (
   logic [3:0]          station_fault_stream;
   logic [3:0][15:0]    ecc_count;
   logic [3:0][15:0]    buffer_status;
+  logic                status_busy;
+  logic                memory_bready;
+  logic                memory_rready;
 
   // partitions
   logic [3:0]          partition_fault_crc;
@@ -178,6 +185,7 @@ module scmp_top (
   logic [3:0]          link_bg_valid;
   logic [3:0][255:0]   link_bg_data;
   logic [3:0]          link_bg_sof;
+  logic [3:0]          link_bg_epoch;
   logic [3:0]          link_side_valid;
   logic [3:0]          link_side_kind;
   logic [3:0][63:0]    link_side_data;
@@ -187,6 +195,7 @@ module scmp_top (
   logic [3:0]          link_icon_layer;
   logic [3:0][5:0]     link_icon_row;
   logic [3:0]          link_blank;
+  logic [3:0]          link_blank_epoch;
 
   assign pix_clk = {pix_clk3, pix_clk2, pix_clk1, pix_clk0};
   assign pix_rst_n = {pix_rst_n3, pix_rst_n2, pix_rst_n1, pix_rst_n0};
@@ -201,6 +210,7 @@ module scmp_top (
     .channel_reset(channel_reset),
     .core_reset_n(core_reset_n),
     .ring_reset_n(ring_reset_n),
+    .core_reset_ring_n(core_reset_ring_n),
     .pix_reset_n(pix_reset_n),
     .partition_pix_reset_n(partition_pix_reset_n),
     .pixel_reset_active(pixel_reset_active)
@@ -213,6 +223,7 @@ module scmp_top (
     .channel_clock_request(channel_clock_request),
     .icon_clock_request(icon_clock_request),
     .shared_idle(shared_idle),
+    .status_busy(status_busy),
     .channel_clock(channel_clock),
     .shared_clock(shared_clock),
     .cmp_valid(cmp_valid),
@@ -230,8 +241,9 @@ module scmp_top (
 
   // register ring: top station, then channels 0 to 3
   // The station's configuration outputs cross into the core domain as static
-  // values, since they change only while their channel is stopped and in
-  // reset. Enables, icon loads and status cross through synchronizers.
+  // values, since they change only while their channel's ENABLE bit is 0 and
+  // the channel is stopped and in reset. Enables, icon loads and status cross
+  // through synchronizers.
   assign ring_data[0] = ring_in_data;
   assign ring_valid[0] = ring_in_valid;
   assign ring_sop[0] = ring_in_sop;
@@ -250,6 +262,10 @@ module scmp_top (
     .ring_out_valid(station_out_valid),
     .ring_out_sop(station_out_sop),
     .ring_ready(ring_ready),
+    .status_clock(shared_clock),
+    .status_reset_n(core_reset_n),
+    .core_reset_ring_n(core_reset_ring_n),
+    .status_busy(status_busy),
     .channel_stopped(stopped),
     .channel_running(running),
     .fault_memory(station_fault_memory),
@@ -291,7 +307,7 @@ module scmp_top (
     .axi_wstrb(axi_wstrb),
     .axi_wlast(axi_wlast),
     .axi_bvalid(axi_bvalid),
-    .axi_bready(axi_bready),
+    .axi_bready(memory_bready),
     .axi_bid(axi_bid),
     .axi_bresp(axi_bresp),
     .axi_arvalid(axi_arvalid),
@@ -302,7 +318,7 @@ module scmp_top (
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready),
+    .axi_rready(memory_rready),
     .axi_rid(axi_rid),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
@@ -321,6 +337,9 @@ module scmp_top (
     .prefetch_write_first(prefetch_write_first),
     .prefetch_write_buffer(prefetch_write_buffer),
     .prefetch_free(prefetch_free),
+    .read_start(read_start),
+    .read_hold(read_hold),
+    .segment_open(segment_open),
     .reference_request_valid(reference_request_valid),
     .reference_request_ready(reference_request_ready),
     .reference_request_buffer(reference_request_buffer),
@@ -333,6 +352,11 @@ module scmp_top (
     .buffer_status(buffer_status),
     .shared_idle(shared_idle)
   );
+
+  // The reset is applied to the response readies as well, because their flops
+  // take it only at the next edge and no response may be taken in reset.
+  assign axi_bready = core_reset_n & memory_bready;
+  assign axi_rready = core_reset_n & memory_rready;
 
   // channels
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
@@ -396,6 +420,7 @@ module scmp_top (
     scmp_prefetch_buffer u_prefetch (
       .clock(channel_clock[channel]),
       .reset_n(partition_core_reset_n[channel]),
+      .flush(read_start[channel]),
       .write_valid(prefetch_write_valid[channel]),
       .write_data(prefetch_write_data[channel]),
       .write_first(prefetch_write_first[channel]),
@@ -429,6 +454,10 @@ module scmp_top (
       .reset_n(partition_core_reset_n[channel]),
       .frame_tiles(frame_tiles[channel]),
       .frame_lines(frame_lines[channel]),
+      .read_hold(read_hold[channel]),
+      .read_start(read_start[channel]),
+      .blank_epoch(link_blank_epoch[channel]),
+      .segment_open(segment_open[channel]),
       .read_available(read_available),
       .read_ready(read_ready),
       .read_first(read_first),
@@ -448,6 +477,7 @@ module scmp_top (
       .link_bg_valid(link_bg_valid[channel]),
       .link_bg_data(link_bg_data[channel]),
       .link_bg_sof(link_bg_sof[channel]),
+      .link_bg_epoch(link_bg_epoch[channel]),
       .link_side_valid(link_side_valid[channel]),
       .link_side_kind(link_side_kind[channel]),
       .link_side_data(link_side_data[channel]),
@@ -482,6 +512,7 @@ module scmp_top (
     .link_bg_valid(link_bg_valid[0]),
     .link_bg_data(link_bg_data[0]),
     .link_bg_sof(link_bg_sof[0]),
+    .link_bg_epoch(link_bg_epoch[0]),
     .link_side_valid(link_side_valid[0]),
     .link_side_kind(link_side_kind[0]),
     .link_side_data(link_side_data[0]),
@@ -491,6 +522,7 @@ module scmp_top (
     .link_icon_layer(link_icon_layer[0]),
     .link_icon_row(link_icon_row[0]),
     .link_blank(link_blank[0]),
+    .link_blank_epoch(link_blank_epoch[0]),
     .channel_run(channel_run[0]),
     .channel_stopped(channel_stopped[0]),
     .fault_crc(partition_fault_crc[0]),
@@ -524,6 +556,7 @@ module scmp_top (
     .link_bg_valid(link_bg_valid[1]),
     .link_bg_data(link_bg_data[1]),
     .link_bg_sof(link_bg_sof[1]),
+    .link_bg_epoch(link_bg_epoch[1]),
     .link_side_valid(link_side_valid[1]),
     .link_side_kind(link_side_kind[1]),
     .link_side_data(link_side_data[1]),
@@ -533,6 +566,7 @@ module scmp_top (
     .link_icon_layer(link_icon_layer[1]),
     .link_icon_row(link_icon_row[1]),
     .link_blank(link_blank[1]),
+    .link_blank_epoch(link_blank_epoch[1]),
     .channel_run(channel_run[1]),
     .channel_stopped(channel_stopped[1]),
     .fault_crc(partition_fault_crc[1]),
@@ -566,6 +600,7 @@ module scmp_top (
     .link_bg_valid(link_bg_valid[2]),
     .link_bg_data(link_bg_data[2]),
     .link_bg_sof(link_bg_sof[2]),
+    .link_bg_epoch(link_bg_epoch[2]),
     .link_side_valid(link_side_valid[2]),
     .link_side_kind(link_side_kind[2]),
     .link_side_data(link_side_data[2]),
@@ -575,6 +610,7 @@ module scmp_top (
     .link_icon_layer(link_icon_layer[2]),
     .link_icon_row(link_icon_row[2]),
     .link_blank(link_blank[2]),
+    .link_blank_epoch(link_blank_epoch[2]),
     .channel_run(channel_run[2]),
     .channel_stopped(channel_stopped[2]),
     .fault_crc(partition_fault_crc[2]),
@@ -608,6 +644,7 @@ module scmp_top (
     .link_bg_valid(link_bg_valid[3]),
     .link_bg_data(link_bg_data[3]),
     .link_bg_sof(link_bg_sof[3]),
+    .link_bg_epoch(link_bg_epoch[3]),
     .link_side_valid(link_side_valid[3]),
     .link_side_kind(link_side_kind[3]),
     .link_side_data(link_side_data[3]),
@@ -617,6 +654,7 @@ module scmp_top (
     .link_icon_layer(link_icon_layer[3]),
     .link_icon_row(link_icon_row[3]),
     .link_blank(link_blank[3]),
+    .link_blank_epoch(link_blank_epoch[3]),
     .channel_run(channel_run[3]),
     .channel_stopped(channel_stopped[3]),
     .fault_crc(partition_fault_crc[3]),

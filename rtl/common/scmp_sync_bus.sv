@@ -8,6 +8,7 @@ module scmp_sync_bus #(
   input  logic             source_clock,
   input  logic             source_reset_n,
   input  logic [WIDTH-1:0] source_data,
+  output logic             source_busy,
 
   input  logic             destination_clock,
   input  logic             destination_reset_n,
@@ -30,6 +31,9 @@ module scmp_sync_bus #(
       request <= !request;
     end
   end
+
+  // a value not yet taken by the destination
+  assign source_busy = (request != acknowledge_synced) | (source_data != held);
 
   scmp_sync_bit #(
     .RESET_VALUE(1'b0)
