@@ -392,72 +392,104 @@ module scmp_tb_runs_reset;
     scmp_tb.u_tasks.wait_shown(channel, 1, 60);
   endtask
 
-  // one write SLVERR in the buffer that channel 3 is not showing
-  localparam int HELD = 3;
+  // A channel's fault pins stay set through a stop and fall only when it is enabled again or in a
+  // core reset. A pixel reset stops the channel as a disable does, but without the enable going to 0,
+  // so fault_memory of channels 0 and 3 must stay set through pixel resets of 30 ns, 1 us and 10 us.
+  // Each channel's control keeps its own record of the enable, so two channels are held.
+  localparam int HELD [2] = '{0, 3};
+  localparam logic [3:0] HELD_MASK = 4'b1001;
+  localparam real HOLD_PULSES_NS [3] = '{30.0, 1000.0, 10000.0};
 
-  task automatic write_error();
+  // one write SLVERR in the buffer that a channel is not showing
+  task automatic write_error(input int channel);
     int region;
     int cycles;
-    region = scmp_tb.u_noc.last_read_region[HELD] ^ 1;
+    int delivered;
+    region = scmp_tb.u_noc.last_read_region[channel] ^ 1;
+    delivered = scmp_tb.u_noc.write_errors_delivered;
     scmp_tb.u_noc.write_error_low = scmp_tb.u_noc.region_base[region];
     scmp_tb.u_noc.write_error_high = scmp_tb.u_noc.region_base[region] + 40'(TILE_BYTES);
     scmp_tb.u_noc.write_error_count = 1;
-    scmp_tb.u_faults.allowed[3][HELD] = 1;
+    scmp_tb.u_faults.allowed[3][channel] = 1;
     cycles = 0;
-    while (!scmp_tb.fault_memory[HELD] && cycles < 40000) begin
+    while (!scmp_tb.fault_memory[channel] && cycles < 40000) begin
       scmp_tb.u_tasks.core_cycles(16);
       cycles += 16;
     end
-    scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD] && scmp_tb.u_noc.write_errors_delivered > 0,
-                                "a write SLVERR of channel 3 raises fault_memory[3]");
+    scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[channel] && scmp_tb.u_noc.write_errors_delivered > delivered,
+                                $sformatf("a write SLVERR of channel %0d raises fault_memory[%0d]", channel, channel));
   endtask
 
-  // A channel's fault pins stay set through a stop and fall only when it is enabled again or in a
-  // core reset. A pixel reset stops the channel as a disable does, but without the enable going to 0,
-  // so fault_memory[3] must stay set through pixel resets of 30 ns, 1 us and 10 us.
-  localparam real HOLD_PULSES_NS [3] = '{30.0, 1000.0, 10000.0};
+  // pixel resets of both held channels at once
+  task automatic held_pixel_resets(input real reset_ns);
+    fork
+      pixel_reset_pulse(HELD[0], reset_ns);
+      pixel_reset_pulse(HELD[1], reset_ns);
+    join
+    foreach (HELD[index]) begin
+      scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD[index]],
+                                  $sformatf("fault_memory[%0d] stays set through a pixel reset of %0.0f ns", HELD[index], reset_ns));
+    end
+  endtask
 
   task automatic fault_hold();
     scmp_tb.watchdog_ns = 300000;
-    scmp_tb.u_tasks.set_format(HELD, 1, 20, 3, 3, 2, 1, 1, 1);
-    scmp_tb.u_tasks.program_channel(HELD);
+    foreach (HELD[index]) begin
+      scmp_tb.u_tasks.set_format(HELD[index], 1, 20, 3, 3, 2, 1, 1, 1);
+      scmp_tb.u_tasks.program_channel(HELD[index]);
+    end
     scmp_tb.u_ring.flush();
     scmp_tb.u_driver.rate = 1769;
-    scmp_tb.u_tasks.set_enables(4'b1000);
-    scmp_tb.u_tasks.feed[HELD] = 1;
-    lane[HELD].every_frame = 1;
-    scmp_tb.u_tasks.wait_shown(HELD, 2, 60);
-    write_error();
-    foreach (HOLD_PULSES_NS[index]) begin
-      pixel_reset_pulse(HELD, HOLD_PULSES_NS[index]);
-      scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD],
-                                  $sformatf("fault_memory[3] stays set through a pixel reset of %0.0f ns", HOLD_PULSES_NS[index]));
+    scmp_tb.u_tasks.set_enables(HELD_MASK);
+    foreach (HELD[index]) begin
+      scmp_tb.u_tasks.feed[HELD[index]] = 1;
+      lane[HELD[index]].every_frame = 1;
     end
-    scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'h8, "ENABLE kept through the pixel resets");
+    scmp_tb.u_tasks.wait_all_shown(HELD_MASK, 2, 60);
+    foreach (HELD[index]) begin
+      write_error(HELD[index]);
+    end
+    foreach (HOLD_PULSES_NS[index]) begin
+      held_pixel_resets(HOLD_PULSES_NS[index]);
+    end
+    scmp_tb.u_tasks.expect_register(TOP, 8'h01, 32'hF, 32'(HELD_MASK), "ENABLE kept through the pixel resets");
 
-    // a stop keeps the pin and the next enable clears it
-    scmp_tb.u_tasks.feed[HELD] = 0;
-    scmp_tb.u_driver.hold[HELD] = 1;
-    scmp_tb.u_driver.invalidate(HELD);
+    // a stop keeps the pins and the next enable clears them
+    foreach (HELD[index]) begin
+      scmp_tb.u_tasks.feed[HELD[index]] = 0;
+      scmp_tb.u_driver.hold[HELD[index]] = 1;
+      scmp_tb.u_driver.invalidate(HELD[index]);
+    end
     scmp_tb.u_tasks.set_enables(4'b0000);
-    scmp_tb.u_tasks.wait_stopped(4'b1000);
-    scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD], "fault_memory[3] stays set through the stop");
-    scmp_tb.u_tasks.set_enables(4'b1000);
-    scmp_tb.u_tasks.expect_true(!scmp_tb.fault_memory[HELD], "the enable clears fault_memory[3]");
-    scmp_tb.u_driver.hold[HELD] = 0;
-    scmp_tb.u_tasks.feed[HELD] = 1;
-    scmp_tb.u_tasks.wait_shown(HELD, 2, 60);
+    scmp_tb.u_tasks.wait_stopped(HELD_MASK);
+    scmp_tb.u_tasks.expect_true((scmp_tb.fault_memory & HELD_MASK) == HELD_MASK,
+                                $sformatf("fault_memory %b stays set on channels 0 and 3 through the stop", scmp_tb.fault_memory));
+    scmp_tb.u_tasks.set_enables(HELD_MASK);
+    scmp_tb.u_tasks.expect_true((scmp_tb.fault_memory & HELD_MASK) == 4'd0,
+                                $sformatf("the enable clears fault_memory of channels 0 and 3 (now %b)", scmp_tb.fault_memory));
+    foreach (HELD[index]) begin
+      scmp_tb.u_driver.hold[HELD[index]] = 0;
+      scmp_tb.u_tasks.feed[HELD[index]] = 1;
+    end
+    scmp_tb.u_tasks.wait_all_shown(HELD_MASK, 2, 60);
 
     // raised again, kept through a pixel reset of 100 ns, and cleared by a core reset
-    write_error();
-    pixel_reset_pulse(HELD, 100.0);
-    scmp_tb.u_tasks.expect_true(scmp_tb.fault_memory[HELD], "fault_memory[3] stays set through a pixel reset of 100 ns");
+    foreach (HELD[index]) begin
+      write_error(HELD[index]);
+    end
+    held_pixel_resets(100.0);
     core_reset_pulse(64);
     scmp_tb.u_tasks.core_cycles(8);
-    scmp_tb.u_tasks.expect_true(!scmp_tb.fault_memory[HELD], "the core reset clears fault_memory[3]");
-    scmp_tb.u_faults.allowed[3][HELD] = 0;
-    scmp_tb.u_tasks.wait_shown(HELD, 2, 60);
-    scmp_tb.u_tasks.expect_true(lane[HELD].error_count == 0, "lane 3 shows clean frames after the resets");
+    scmp_tb.u_tasks.expect_true((scmp_tb.fault_memory & HELD_MASK) == 4'd0,
+                                $sformatf("the core reset clears fault_memory of channels 0 and 3 (now %b)", scmp_tb.fault_memory));
+    foreach (HELD[index]) begin
+      scmp_tb.u_faults.allowed[3][HELD[index]] = 0;
+    end
+    scmp_tb.u_tasks.wait_all_shown(HELD_MASK, 2, 60);
+    foreach (HELD[index]) begin
+      scmp_tb.u_tasks.expect_true(lane[HELD[index]].error_count == 0,
+                                  $sformatf("lane %0d shows clean frames after the resets", HELD[index]));
+    end
   endtask
 
   // ring_ready must be low at every ring edge at which ring_rst_n is low, the first one included.
