@@ -507,7 +507,8 @@ The partition's flow holds its outline at these 301 rows since 84d5a33: its synt
 keeps state encodings since 5a72cc7 (28,919 cells, 58.1% of the frozen core), which
 had taken channel-final-7 one row taller when the height followed the area.
 A later RTL change needs a reason from a report, a design review row or a failing test,
-and is listed here with it.
+and is listed here with it. With the changes below the partition synthesizes to 28,984 cells and
+the top to 35,953.
 
 .. list-table:: RTL changes after the freeze
    :header-rows: 1

@@ -46,5 +46,94 @@ views of an unrouted partition without clock propagation; the stage is not judge
 channel-final-10
 ----------------
 
-``make channel-abstract CHANNEL_THREADS=11 CHANNEL_CPUS=0-10`` from 12:05, the flow
-of this commit on the mended RTL. Results are added below as the stages end.
+``make channel-abstract CHANNEL_THREADS=11 CHANNEL_CPUS=0-10`` from 12:05 on 6eb50d6
+(the mended RTL and its flow), 76 min 31 s to the views (channel-final-9 took 3 h 32
+min on the 2.0 GHz machine). Synthesis 28,984 cells (28,919 at the frozen RTL).
+
+.. code-block:: text
+
+   stage                     wall time
+   synthesis                 0:57
+   floorplan                 0:57
+   placement                 2:39
+   tree stage                1:49
+   global routing            3:36
+   detailed routing          31:39   violations 7,103 / 1,015 / 857 / 14 / 4 / 0
+   ECO round                 about 28 min (16 cells, 32 nets, router 506 / 487 / 487 / 7 / 0)
+   final stage               1:43
+
+   5_4_eco.log: ECO before slow: worst setup 10.175721 ps, worst hold 15.32896 ps
+                ECO before fast: worst setup 75.058739 ps, worst hold 5.398647 ps
+                ECO before: 0 slew and 0 capacitance violations
+
+The routed partition met setup and hold before its ECO round, whose hold margin still
+added 16 cells. Its sign-off runs beside the top's flow (below).
+
+Sign-off of channel-final-10 (``taskset -c 12-14 signoff run signoff/scmp_channel.toml
+-j 3``, 13:23 to 14:10, beside the top's flow): **SIGNOFF FAIL**, 27 passed, failed
+record only, since the design's figures moved from the recorded ones of
+channel-final-9 (``excepted_endpoints: 2100, recorded as 2096``; the pixel FIFO's
+62nd bit adds four qualified endpoints). Every other check passed: setup +8.97 ps
+(output ``fault_crc``) and hold +5.64 ps at their worst corners, IR 0.358% VSS and
+0.339% VDD (at most 0.5), power 8.01 mW, 5,126.1 um2 of cells, 28,984 cells at
+synthesis, mutants 28 of 30 and 17 of 20, crossings, equivalence, gate simulation,
+DRC and LVS. The tb/ edits of 10f779b were being made while its bench ran. A second
+run with ``--record`` follows, to take the new figures into runs/signoff.csv.
+
+top-final-12: global routing overflows
+--------------------------------------
+
+``make top-final TOP_THREADS=12 TOP_CPUS=0-11`` from 13:23 on channel-final-10's views.
+Synthesis 35,953 cells, floorplan and placement in 7 minutes, tree stage 14 minutes:
+the partition-row step gave 8 nets a strong driver (two of them beside a driver over a
+partition, the pixel-3 restart synchronizer's among them), the slew step 20 clock
+buffers for 44 loads over 45 ps, hold repair 8,270 buffers (top-final-11: 7,520), and
+setup repair ended at -16.8 ps on ``fault_crc[3]`` in the stage's estimate. Global
+routing then stopped after its 30 extra iterations (32 min):
+
+.. code-block:: text
+
+   5_1_grt.log
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1072024        235536           21.97%             1 /  0 /  2
+   M3             1328057        425715           32.06%             0 /  1 / 10
+   M4             1021736        238526           23.35%             2 /  0 / 31
+   M5             1226343        284217           23.18%             0 /  1 / 16
+   M6             1169587        233043           19.93%             1 /  0 / 71
+   M7             1184124        117050            9.88%             0 /  2 / 40
+   Total          7001871       1534087           21.91%             4 /  4 / 170
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+   overflow by iteration (congestion-N.rpt): 4,271 (5), 148 (10), 89 (15), 179 (20)
+
+Every one of the 159 congested cells of the final report lies in x 250 to 300 um and y
+30 to 90 um: the pocket above channel 2's icon SRAM (x 265.6 to 282.4, open above y
+43.1, with channel 2's high prefetch SRAM west of it and its signature SRAM east of the
+8 um pin channel at x 282.4 to 290.6). A map of the tree stage's cells and the
+congested cells (2 um bins, ``X`` congested, ``#`` SRAM, ``@`` over 70% of the bin's
+area in cells) shows walls of congestion along both SRAM edges and across the icon
+SRAM's top edge:
+
+.. code-block:: text
+
+        x = 196 ...                      265    282  290
+    84  #########:@:: ########::.#######XX@@@@@@@@:o:XXX###############
+    70  #########.  : ########o..#######XX@@o::@o.....XXX##############
+    52  #########...  ######## .:####X#XXXo:oooo@o : :XXX##############
+    42  #########   . ########::o#######XXXXXXXXXXXX:oXXX##############
+    38  #########     ########   ########X##X#####    X################
+
+It is the spot where top-final-9's first global route left its 3 overflows (the
+north-east corner of that icon SRAM, runs/top_route.rst), which the layer adjustment of
+22% then cleared. The tree stage's channel step moved 12 data buffers to one point,
+(283.9, 45.8), at that corner (``FLW-0960``), and most of the congested cells carry
+``axi_wdata`` nets or SRAM data nets of channel 2. The pocket was as full in
+top-final-11's picture, so the mended RTL's extra logic and hold buffers have most
+likely pushed a corner that was at its limit over it; the run does not show which
+nets are new there.
+
+A first trial on top-final-12's tree-stage database, a scratch global route with the
+layer adjustment lowered from 0.22 to 0.10 in the box x 255 to 300, y 35 to 90
+(``set_global_routing_region_adjustment`` on M2 to M7), made it worse: 2,298 congested
+cells at the tenth extra iteration against the stage's 148, spread over the same box.
+It was stopped there, and the box is not used.

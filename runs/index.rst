@@ -287,3 +287,21 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - not run
      - not run
      - not read
+   * - channel-final-10
+     - 6eb50d6 (the mended RTL and its flow), eleven threads
+     - GDS and sign-off (fifth_pass.rst): every check passed but record (figures moved from channel-final-9's); a run with --record follows
+     - +8.97 (sign-off, output fault_crc)
+     - 0
+     - +5.64 (sign-off)
+     - 0
+     - 0 router violations; DRC deck clean
+     - 5,126.1 (die 100.17 x 83.43 um)
+   * - top-final-12
+     - 6eb50d6 (the mended RTL and its flow), on channel-final-10's views, twelve threads
+     - global routing, stopped with GRT-0116 (fifth_pass.rst)
+     - -16.8 (tree stage's estimate, fault_crc[3])
+     - not read
+     - not read
+     - 170 (M6 71, M7 40, M4 31), all in the pocket above channel 2's icon SRAM
+     - not run
+     - not read
