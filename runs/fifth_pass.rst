@@ -78,7 +78,16 @@ channel-final-9 (``excepted_endpoints: 2100, recorded as 2096``; the pixel FIFO'
 0.339% VDD (at most 0.5), power 8.01 mW, 5,126.1 um2 of cells, 28,984 cells at
 synthesis, mutants 28 of 30 and 17 of 20, crossings, equivalence, gate simulation,
 DRC and LVS. The tb/ edits of 10f779b were being made while its bench ran. A second
-run with ``--record`` follows, to take the new figures into runs/signoff.csv.
+run with ``--record`` (cores 12 to 14, ``-j 3``, from 14:11 on 10f779b's tree, 41 min)
+took the new figures into runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS scmp_channel: 27 passed; not applicable: frozen, macros, antenna,
+   rebuilt, levels, faults, record
+   record: 17 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=28984 cell_area_um2=5126.1 power_mw=8.01
+            setup_slack_ns=0.008966 hold_slack_ns=0.005637 excepted_endpoints=2100
 
 top-final-12: global routing overflows
 --------------------------------------

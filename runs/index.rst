@@ -289,7 +289,7 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - not read
    * - channel-final-10
      - 6eb50d6 (the mended RTL and its flow), eleven threads
-     - GDS and sign-off (fifth_pass.rst): every check passed but record (figures moved from channel-final-9's); a run with --record follows
+     - GDS and sign-off (fifth_pass.rst): SIGNOFF PASS, 27 checks, with --record; the run before failed only record (figures moved from channel-final-9's)
      - +8.97 (sign-off, output fault_crc)
      - 0
      - +5.64 (sign-off)
