@@ -146,3 +146,41 @@ layer adjustment lowered from 0.22 to 0.10 in the box x 255 to 300, y 35 to 90
 (``set_global_routing_region_adjustment`` on M2 to M7), made it worse: 2,298 congested
 cells at the tenth extra iteration against the stage's 148, spread over the same box.
 It was stopped there, and the box is not used.
+
+top-final-13: soft blockages over the pockets (scratch worktree)
+----------------------------------------------------------------
+
+The floorplan already puts soft blockages over the gaps of the SRAM row, so that global
+placement leaves the SRAMs' pin channels to the hold buffers. The pocket above an SRAM
+that is lower than both its neighbours (the four icon SRAMs, 43.1 um against 85.1 um)
+is the same kind of space, and it was the densest part of the top in top-final-11's
+picture as well. ``flow/top/keepouts.tcl`` now puts a soft blockage over each such
+pocket (``FLW-0949``, 4 pockets). The run was made in a scratch worktree of the commit
+that lands this change (its own build folder, channel-final-10's views, twelve threads
+on cores 0 to 11), so that the main build folder keeps top-final-12.
+
+Its tree stage first stopped on the scan chain walk: ``[ERROR FLW-0981] Chain 4 reaches
+7757 of its 7773 flops from scan_in``. The walk (``flow/common/scan_reorder.tcl``)
+followed a hop through at most six buffers, and the new placement gave the hop from
+``g_channel[3].u_prefetch.u_sram.held_data[184]`` (x 377.6 um) to
+``u_ring_station.g_counter_sync[0].u_buffer_status_sync.held[12]`` (x 113.7 um) eight
+(``wire11107`` to ``wire11114``). The walk now goes 16 deep. This file is also an input
+of the partition's tree stage, so ``make`` at this commit builds the partition again
+from its tree stage; its chains never reached the old limit, so the walk finds the same
+order there (reasoned, not run).
+
+.. code-block:: text
+
+   tree stage: 6 nets with a strong driver, 27 clock buffers for 108 loads over 45 ps,
+               6,046 hold buffers (top-final-12: 8,270), setup -31.9 ps (fault_region[3])
+   5_1_grt.log (18 min 29 s):
+   M2 24.55%  M3 36.81%  M4 26.12%  M5 25.78%  M6 17.86%  M7 10.11%   overflow 0 / 0 / 0
+   Total 23.76%, no overflow after 8 extra iterations
+   repair: 532 buffers for 77 slew and 293 fanout violations; setup -33.9 ps on
+           fault_crc[3] (3 endpoints, TNS -62.3 ps); 736 hold buffers
+
+Global routing is clean where top-final-12's overflowed, so the pocket's cells were the
+cause. The setup miss sits on the partitions' fault outputs to the top's fault pins
+(``fault_crc[3]``, ``fault_region[3]``), which top-final-11 met at sign-off by +13.1 ps;
+top-final-11's routing stage read -10.8 ps before its ECO round. Detailed routing started
+at 15:17; its figures are below if it ended in this session.

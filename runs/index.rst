@@ -305,3 +305,12 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 170 (M6 71, M7 40, M4 31), all in the pocket above channel 2's icon SRAM
      - not run
      - not read
+   * - top-final-13
+     - the commit after c899404 (soft blockages over the pockets above the icon SRAMs, scan walk 16 deep), on channel-final-10's views, twelve threads, scratch worktree
+     - global routing clean (0 overflow), detailed routing started (fifth_pass.rst)
+     - -33.9 (global routing, fault_crc[3])
+     - -62.3
+     - +15.0 after the stage's hold repair (estimate)
+     - 0
+     - not read
+     - not read

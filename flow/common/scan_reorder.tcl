@@ -15,7 +15,7 @@ set band [expr {5 * $dbu}]
 proc chain_terminals {net} {
   set found {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
     set next {}
     foreach candidate $frontier {
       foreach bterm [$candidate getBTerms] {
@@ -63,10 +63,11 @@ proc sweep_loadless_buffers {net} {
 }
 
 # The net past any buffers that repair put on a hop, where the next scan
-# input hangs
+# input hangs. A hop across the top took eight (264 um from channel 3's
+# prefetch registers to the ring station), so the walk goes 16 deep.
 proc past_buffers {net by_input} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set next {}
     foreach candidate $frontier {
       if {[dict exists $by_input [$candidate getName]]} {

@@ -41,6 +41,21 @@ foreach east [concat $row [list [list [$core xMax] [$core xMax] [$core yMin]]]] 
 }
 utl::info FLW 945 "Soft blockages over $gaps gaps of the SRAM row."
 
+# The pocket above an SRAM lower than both its neighbours is such a gap too: the
+# one above channel 2's icon SRAM, walled by SRAMs on three sides, overflowed in
+# global routing (top-final-12).
+set pockets 0
+for {set index 1} {$index < [llength $row] - 1} {incr index} {
+  lassign [lindex $row $index] low high top
+  set ceiling [expr {min([lindex $row $index-1 2], [lindex $row $index+1 2])}]
+  if {$ceiling - $top > $snap} {
+    set blockage [odb::dbBlockage_create $block $low $top $high $ceiling]
+    $blockage setSoft
+    incr pockets
+  }
+}
+utl::info FLW 949 "Soft blockages over $pockets pockets above the SRAM row."
+
 # North strip: only the lane buffers and the pixel clock control of each channel
 # belong there, beside the lane pins above the partition. Elsewhere the strip's rows
 # are removed, so that the core logic that the crossings would pull in cannot go there.
