@@ -182,5 +182,57 @@ order there (reasoned, not run).
 Global routing is clean where top-final-12's overflowed, so the pocket's cells were the
 cause. The setup miss sits on the partitions' fault outputs to the top's fault pins
 (``fault_crc[3]``, ``fault_region[3]``), which top-final-11 met at sign-off by +13.1 ps;
-top-final-11's routing stage read -10.8 ps before its ECO round. Detailed routing started
-at 15:17; its figures are below if it ended in this session.
+top-final-11's routing stage read -10.8 ps before its ECO round.
+
+Detailed routing took 55 min 49 s (17,557 violations after the first pass, then 12,780,
+1,717, 1,128, 22, 8, 7, 5, 5, 0), against top-final-11's 2 h 23 min on the 2.0 GHz
+machine. The final stage's ``make top-final`` first found the tree stage's key changed,
+because the scan walk's comment had been added to the worktree after that stage ran,
+and began the tree stage again; it was stopped, the comment taken out of the worktree
+and the key written again with its old date, so the ECO round and the final stage ran on
+the routed database of the flow as it had run (the committed file differs from it by
+that comment only). The ECO round:
+
+.. code-block:: text
+
+   ECO swap before slow: worst setup -11.95577 ps, worst hold 35.339676 ps
+   ECO swap before fast: worst setup 104.281914 ps, worst hold -4.450496 ps
+   ECO swap before: 41 slew violations
+   Clock trim: flat core clock 501.3 to 598.2 ps at the slow corner before
+   Clock trim: 2 swaps; flat core clock 501.3 to 589.8 ps at the slow corner after
+   ECO swap: 2 clock cells trimmed, 1 cells to a faster twin for setup (0 undone),
+             26 for slew, 17 to a slower one, 0 swaps undone; no cell moved, no wire changed.
+   ECO swap after slow: worst setup -10.600632 ps, worst hold 35.339676 ps
+   ECO swap after fast: worst setup 104.281914 ps, worst hold 3.63376 ps
+   ECO swap after: 1 slew violations
+
+A part of the top's sign-off ran on the final database (``signoff run
+signoff/scmp_top.toml --only slack,electrical,clocks -j 10``, cores 0 to 9, 12 min, in
+the worktree):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row scmp_top:electrical: remove the row
+         slew/func/SS: 0 pins over; worst _43788_/A1 0.3172 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed
+         fail output_setup/func/SS: -0.004866 ns, u_channel3/fault_crc to fault_crc[3];
+              1 of 630 endpoints miss
+         setup/func/SS +7.0 ps, hold/func/FF +4.4 ps, output_hold/func/FF +32.4 ps
+   FAIL  clocks       40 of 41 items passed
+         fail pending/*: nothing fails under the pending row scmp_top:clocks: remove the row
+         slew/func/TT: 50.444 ps (at most 60), 0 of 8537 pins over
+         port_skew/func/SS/core_clk: 34.6 ps (at most 44.4)
+
+.. image:: pictures/top_final_13.png
+   :width: 60%
+
+So the tree-stage changes for the electrical and clocks rows work on this run: no slew
+pin over its limit at any corner (top-final-11: 2 at SS) and no clock pin over 60 ps at
+TT (top-final-11: 6, worst 62.3 ps). Those two rows of ``signoff/pending`` stay until a
+whole sign-off of the main build confirms them. The one miss is the output
+``fault_crc[3]`` by 4.9 ps: the path leaves ``u_channel3/fault_crc`` at 688 ps (the
+partition's clock-to-output 383 ps behind a 305 ps clock) and takes 239 ps of SLVT
+buffers and a NAND2 across the top to the west pin, so the ECO round's swaps have no
+faster twin left on it. Not run on top-final-13: the rest of the sign-off, the own
+checks and ``make views``. The main build folder still holds top-final-12.

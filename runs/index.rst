@@ -306,11 +306,11 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - not run
      - not read
    * - top-final-13
-     - the commit after c899404 (soft blockages over the pockets above the icon SRAMs, scan walk 16 deep), on channel-final-10's views, twelve threads, scratch worktree
-     - global routing clean (0 overflow), detailed routing started (fifth_pass.rst)
-     - -33.9 (global routing, fault_crc[3])
-     - -62.3
-     - +15.0 after the stage's hold repair (estimate)
+     - f685eb8 (soft blockages over the pockets above the icon SRAMs, scan walk 16 deep), on channel-final-10's views, twelve threads, scratch worktree
+     - GDS; sign-off of slack, electrical and clocks only (fifth_pass.rst): electrical and clocks pass, slack misses output fault_crc[3] by 4.9 ps
+     - -4.9 (sign-off, output fault_crc[3]; +7.0 inside; -12.0 before the ECO round)
+     - -4.9
+     - +4.4 (sign-off, at FF)
      - 0
-     - not read
+     - 0 router violations; DRC not run
      - not read
