@@ -236,3 +236,9 @@ partition's clock-to-output 383 ps behind a 305 ps clock) and takes 239 ps of SL
 buffers and a NAND2 across the top to the west pin, so the ECO round's swaps have no
 faster twin left on it. Not run on top-final-13: the rest of the sign-off, the own
 checks and ``make views``. The main build folder still holds top-final-12.
+
+The main build folder then ran ``make top-cts TOP_THREADS=12 TOP_CPUS=0-11`` at 4e5943b
+(16:45 to 17:03): its tree stage gave the same counts as top-final-13's (27 clock
+buffers for 108 loads over 45 ps, 6 nets with a strong driver, 6,046 hold buffers) and
+a database of the same size; the two files differ in their bytes, which was not looked
+into. Routing from it was not started in this session.
