@@ -46,6 +46,13 @@ module scmp_noc_model (
   bit reset_offered = 0;
   int reset_offer_edges = 0;
 
+  // responses still offered on the first edges after the reset's release, before the
+  // first edge on which the interface lets the port take a transfer
+  int offer_after_release = 0;
+  int release_edges = 0;
+  bit release_offered = 0;
+  int release_offer_edges = 0;
+
   // frame buffers of the bench, region 2c+b is channel c buffer b
   bit          region_valid [8];
   logic [39:0] region_base [8];
@@ -383,6 +390,7 @@ module scmp_noc_model (
   always @(posedge clock) begin
     if (!reset_n) begin
       clear_state();
+      release_edges = 0;
       if (reset_offered) begin
         reset_offer_edges++;
         if (rvalid && rready) begin
@@ -393,6 +401,16 @@ module scmp_noc_model (
         end
       end
     end else begin
+      release_edges++;
+      if (release_offered) begin
+        release_offer_edges++;
+        if (rvalid && rready) begin
+          report($sformatf("an R beat offered on core edge %0d after the reset's release was taken", release_edges));
+        end
+        if (bvalid && bready) begin
+          report($sformatf("a B response offered on core edge %0d after the reset's release was taken", release_edges));
+        end
+      end
       cycle++;
 
       if (awvalid && awready) begin
@@ -600,6 +618,16 @@ module scmp_noc_model (
           rlast <= 0;
         end
       end
+
+      // no request is outstanding this soon after a reset, so the offer drives the ports alone
+      release_offered = release_edges < offer_after_release;
+      if (release_offered) begin
+        bvalid <= 1;
+        bresp <= 0;
+        rvalid <= 1;
+        rlast <= 1;
+        rresp <= 0;
+      end
     end
   end
 
@@ -619,6 +647,9 @@ module scmp_noc_model (
     offer_in_reset = 0;
     reset_offered = 0;
     reset_offer_edges = 0;
+    offer_after_release = 0;
+    release_offered = 0;
+    release_offer_edges = 0;
     write_error_low = 0;
     write_error_high = 0;
     write_error_count = 0;

@@ -79,8 +79,15 @@ module scmp_tb_runs_reset;
     scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.reset_offer_edges >= 40,
                                 $sformatf("responses offered on %0d core edges in reset", scmp_tb.u_noc.reset_offer_edges));
     scmp_tb.u_driver.clear_first_accept();
+
+    // both responses offered again from the last cycles of the reset up to the first allowed
+    // edge (the fourth after the release), and neither may be taken before it
+    scmp_tb.u_noc.offer_in_reset = 1;
+    scmp_tb.u_noc.offer_after_release = 3;
+    scmp_tb.u_tasks.core_cycles(2);
     @(negedge scmp_tb.core_clk);
     scmp_tb.core_rst_n = 1;
+    scmp_tb.u_noc.offer_in_reset = 0;
     for (int channel = 0; channel < 4; channel++) begin
       lane_start(channel);
     end
@@ -99,6 +106,9 @@ module scmp_tb_runs_reset;
       end
       begin
         scmp_tb.u_tasks.core_cycles(8);
+        scmp_tb.u_tasks.expect_true(scmp_tb.u_noc.release_offer_edges == 3,
+                                    $sformatf("responses offered on %0d core edges after the release, expected 3",
+                                              scmp_tb.u_noc.release_offer_edges));
         scmp_tb.u_tasks.expect_true(scmp_tb.u_driver.first_accept_edge == 4,
                                     $sformatf("first beat after core reset taken on edge %0d, expected 4",
                                               scmp_tb.u_driver.first_accept_edge));
