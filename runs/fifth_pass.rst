@@ -242,3 +242,73 @@ The main build folder then ran ``make top-cts TOP_THREADS=12 TOP_CPUS=0-11`` at 
 buffers for 108 loads over 45 ps, 6 nets with a strong driver, 6,046 hold buffers) and
 a database of the same size; the two files differ in their bytes, which was not looked
 into. Routing from it was not started in this session.
+
+top-final-14: the port paths' nets on the upper layers (main build)
+---------------------------------------------------------------------
+
+The output ``fault_crc[3]`` of top-final-13 missed by 4.9 ps because its top-level nets
+ran on M2 and M4 along the band under the partitions (one 47 um net read 1,670 ohm,
+mostly M2). Two ways to put those nets on the upper layers were tried first on
+top-final-13's routed database (scratch, three threads, cores 12 to 14):
+
+- incremental global routing of the path's nets with their signal type set to clock:
+  a fresh session holds no global route, so the router rerouted nothing (``rerouting 0
+  nets``) and the guides stayed as they were;
+- ``set_nets_to_route`` with the path's nets alone on M5 to M7 (then on M4 to M7), their
+  wires taken off, and the detailed router on the routed database: the new guides ran
+  on M6 (M4 in the second trial), but the detailed router stopped in its first pass
+  with DRT-0255, unable to reach the pins of two of the path's repeaters (``place4657/A``,
+  ``wire11714``) through the finished wiring around them.
+
+So the nets are routed again before detailed routing, which then routes every net
+together: a hook of the routing stage (``flow/top/pre_detail_route.tcl``) times the
+placement's estimate, takes every port path under 10 ps at SS, and routes that path's
+top-level nets alone on M5 to M7; every other net keeps the guide of the stage's global
+route. The main build's routing stage of f685eb8 had written its global route (17:55)
+and was stopped in detailed routing; the hook and the rest of the stage then ran on
+that global route (``do-5_2_route`` to ``do-5_route`` with the stage's settings, twelve
+threads), which is what the routing stage at this commit does after its global route,
+and the stage's key was written for the new inputs.
+
+.. code-block:: text
+
+   [INFO FLW-0970] Port paths under 10 ps at SS: 25 top-level nets routed again on M5-M7.
+   path u_channel3/fault_region -> fault_region[3]: -30.2 ps
+   path u_channel3/fault_crc -> fault_crc[3]: -27.7 ps
+   path u_channel3/fault_underflow -> fault_underflow[3]: -13.0 ps
+
+Detailed routing took 53 min 21 s to 0 violations (17,571 after the first pass, then
+2,354, 1,368, 16, 1, 1, 0). The ECO round read setup -7.8 ps at SS before its swaps
+(top-final-13: -12.0) and +9.8 ps after one swap, hold -4.7 ps at FF before and +3.5
+after, and trimmed the flat core clock from 597.7 to 588.5 ps. Sign-off's slack,
+electrical and clocks checks on its final database (``--only slack,electrical,clocks -j
+10``, cores 0 to 9):
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+         setup/func/SS +9.8 ps, hold/func/FF +5.2 ps, output_setup/func/SS +27.0 ps
+         (u_channel2/lane_pixel[59] to lane2_pixel[59]), output_hold/func/FF +32.4 ps
+   PASS  clocks       40 of 40 items passed
+         slew/func/TT 51.4 ps (at most 60); port_skew/func/SS/core_clk 34.3 ps (at most 44.4)
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 11 pins over; worst _43968_/A1 0.3253 ns (at most 0.32)
+         fail slew/shift/SS: the same 11 pins
+
+So the port paths now pass with room (every output at least +27.0 ps at SS, the fault
+outputs not among the worst). The 11 slew pins are all OAI21 inputs on one net,
+``net21891``: 32 loads and 96 um of wire (44 um on M3, 18 on M2) behind
+``fanout21898``, a BUFx2 that the repair after global routing put in when it split the
+net at the fanout limit of 32. In top-final-13 the same pins read up to 0.3172 ns. The
+placement's estimate on the stage's global route already read 18 pins over 0.32 ns
+(worst 0.3225 ns): the repair after global routing had left them, and the ECO round's
+slew step could only swap the buffer to SLVT. The routing stage's hook therefore also
+repairs slew on the placement's estimate 5% inside the limit before the guides are
+laid (top-final-15).
+
+The picture shows the placement of top-final-13 (runs/pictures/top_final_13.png), which
+the routing stage does not move; with the route of the ``fault_crc[3]`` path drawn on
+top (white, M5 to M7 guides), top-final-14's database gives:
+
+.. image:: pictures/top_final_14.png
+   :width: 60%

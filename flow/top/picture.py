@@ -1,13 +1,16 @@
 """Layout picture of scmp_top: macros, standard cells, placement blockages and ports.
 
-    openroad -python -exit flow/top/picture.py dump DESIGN.odb SHAPES.txt
+    openroad -python -exit flow/top/picture.py dump DESIGN.odb SHAPES.txt [NETS.txt]
     $PYTHON_EXE flow/top/picture.py draw SHAPES.txt PICTURE.png
+
+NETS.txt (optional) is the routing stage's wires.txt: the global routes of the nets
+that it names (lines that begin with two spaces) are drawn on M5 to M7, in white.
 """
 
 import sys
 
 
-def dump(odb_path, shapes_path):
+def dump(odb_path, shapes_path, nets_path=None):
     import odb
 
     db = odb.dbDatabase.create()
@@ -33,6 +36,17 @@ def dump(odb_path, shapes_path):
             box = blockage.getBBox()
             kind = "soft" if blockage.isSoft() else "blockage"
             out.write(f"{kind} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        if nets_path:
+            with open(nets_path) as nets:
+                names = [line.strip() for line in nets if line.startswith("  ")]
+            for name in names:
+                net = block.findNet(name)
+                if net is None:
+                    sys.exit(f"picture: no net {name} in {odb_path}")
+                for guide in net.getGuides():
+                    if guide.getLayer().getName() in ("M5", "M6", "M7"):
+                        box = guide.getBox()
+                        out.write(f"route {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
         for bterm in block.getBTerms():
             if bterm.getSigType() in ("POWER", "GROUND"):
                 continue
@@ -54,6 +68,7 @@ def draw(shapes_path, picture_path):
         "partition": (0x30a050, 2, 0x30a050, 0), "cell": (0xd0a020, 3, 0xd0a020, 0),
         "register": (0xe04040, 4, 0xe04040, 0), "port": (0xffffff, 5, 0xffffff, 0),
         "soft": (0x00c0c0, 6, 0x00c0c0, 1), "blockage": (0xc000c0, 7, 0xc000c0, 1),
+        "route": (0xffffff, 8, 0xffffff, 0),
     }
     indices = {kind: layout.layer(number, 0) for kind, (_, number, _, _) in styles.items()}
     scale = 1.0
@@ -85,8 +100,8 @@ def draw(shapes_path, picture_path):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 4 and sys.argv[1] == "dump":
-        dump(sys.argv[2], sys.argv[3])
+    if len(sys.argv) in (4, 5) and sys.argv[1] == "dump":
+        dump(*sys.argv[2:])
     elif len(sys.argv) == 4 and sys.argv[1] == "draw":
         draw(sys.argv[2], sys.argv[3])
     else:

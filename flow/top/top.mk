@@ -120,13 +120,14 @@ $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts.inputs
 # the flow reads FASTROUTE_TCL only at its floorplan, so the routing stage sources it
 # in its own pre-global-route hook (flow/top/pre_global_route.tcl)
 TOP_FASTROUTE = $(TOP_ROOT)/flow/top/fastroute.tcl
-# Ahead of detailed routing, the top-level nets of port paths under
-# TOP_WIRES_TARGET ps of setup at SS (placement estimate) are routed again
-# globally on TOP_WIRES_LAYERS (flow/top/pre_detail_route.tcl).
-TOP_WIRES = TOP_WIRES_TARGET=10 TOP_WIRES_LAYERS=M5-M7
+# Ahead of detailed routing, slew is repaired TOP_SLEW_MARGIN percent inside the
+# limit on the placement's estimate, and the top-level nets of port paths under
+# TOP_WIRES_TARGET ps of setup at SS are routed again globally on TOP_WIRES_LAYERS
+# (flow/top/pre_detail_route.tcl).
+TOP_WIRES = TOP_SLEW_MARGIN=5 TOP_WIRES_TARGET=10 TOP_WIRES_LAYERS=M5-M7
 top-route: $(TOP_BUILD)/route/5_route.odb
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/cts/4_cts.odb FORCE
-	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/pre_global_route.tcl $(TOP_ROOT)/flow/top/pre_global_route.tcl $(TOP_FASTROUTE) $(TOP_ROOT)/flow/top/pre_detail_route.tcl,$(TOP_WIRES))
+	$(call top_hash,$@,$< $(TOP_SDC) $(TOP_CONFIG) $(TOP_ROOT)/flow/common/pre_global_route.tcl $(TOP_ROOT)/flow/top/pre_global_route.tcl $(TOP_FASTROUTE) $(TOP_ROOT)/flow/top/pre_detail_route.tcl $(TOP_ROOT)/flow/common/supply_connect.tcl,$(TOP_WIRES))
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route.inputs
 	$(TOP_ORFS) PRE_GLOBAL_ROUTE_TCL=$(TOP_ROOT)/flow/top/pre_global_route.tcl FASTROUTE_TCL=$(TOP_FASTROUTE) \
 	  PRE_DETAIL_ROUTE_TCL=$(TOP_ROOT)/flow/top/pre_detail_route.tcl $(TOP_WIRES) do-route
