@@ -116,15 +116,15 @@ reason = "ECC_COUNT and BUFFERS handshake data, held until the synchronized ackn
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_channel[*].u_control.channel_run"]
+from = ["g_channel[*].u_control.channel_run", "g_channel[*].u_control.running"]
 to = ["u_ring_station.g_status_sync[*].u_running.first_stage"]
-reason = "the channel's run level, read by the ring station"
+reason = "the channel's run level, read by the ring station (synthesis merges the equal registers channel_run and running, and keeps either name)"
 
 [[crossing]]
 scheme = "other"
-from = ["g_channel[*].u_control.channel_run"]
+from = ["g_channel[*].u_control.channel_run", "g_channel[*].u_control.running"]
 to = ["u_channel*.channel_run"]
-reason = "the run level enters the partition on core_clk and is synchronized there into the pixel side (the partition's own crossing list)"
+reason = "the run level enters the partition on core_clk and is synchronized there into the pixel side (the partition's own crossing list); synthesis merges the equal registers channel_run and running, and keeps either name"
 
 [[crossing]]
 scheme = "qualified"
