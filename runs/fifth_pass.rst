@@ -312,3 +312,71 @@ top (white, M5 to M7 guides), top-final-14's database gives:
 
 .. image:: pictures/top_final_14.png
    :width: 60%
+
+top-final-15: slew repaired ahead of detailed routing (main build)
+-------------------------------------------------------------------
+
+The same global route (the main build's of f685eb8's flow) with the routing stage's
+hook of c7cdf01: slew repair 5% inside the limit on the placement's estimate, then the
+port paths' nets on M5 to M7 (twelve threads, cores 0 to 11, 19:25 to 20:28):
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 5 buffers in 2 nets.
+   [INFO FLW-0974] Slew repair on the placement's estimate: 18 pins over the limit before,
+                   0 after; 7 nets to route again.
+   [INFO FLW-0970] Port paths under 10 ps at SS: 25 top-level nets routed again on M5-M7.
+
+Detailed routing with the hook took 62 min 39 s to 0 violations (17,377 after the first
+pass, then 2,331, 1,393, 31, 14, 3, 0). The repaired nets keep guides on M1 to M3 and the
+port paths' nets run on M5 and M6 (``net21891``, the 32-load net: M1 to M3; ``net13339``
+of the ``fault_crc[3]`` path: up to M6, read back from the routed database). The ECO round
+read setup -10.2 ps at SS before its swaps and +9.5 ps after two, hold -5.7 ps at FF
+before and +4.1 after, 10 slew pins over its 304 ps mark before and 1 after, and trimmed
+the flat core clock from 597.5 to 589.6 ps with two swaps (``make top-final``, 20:28 to
+20:43).
+
+.. image:: pictures/top_final_15.png
+   :width: 60%
+
+top-final-15's final database (``flow/top/picture.py`` with the hook's ``wires.txt``):
+partitions green, SRAMs blue, registers red, other cells yellow, and the M5 to M7 guides
+of the three port paths' nets in white, from channel 3's pins at the bottom edge of
+the fourth partition to the west ports.
+
+The first whole sign-off of top-final-15 (``signoff run signoff/scmp_top.toml -j 10
+--record``, cores 0 to 9, from 20:43) passed every check it had reached but one:
+``crossings`` found 2 unlisted crossings from ``g_channel[1].u_control.running``.
+``channel_run`` and ``running`` of the channel control are one register (both
+``state_next == STATE_RUN`` with one reset); synthesis merges them and keeps the name
+``channel_run`` in channels 0, 2 and 3 and ``running`` in channel 1, so the crossing
+entries that named ``channel_run`` alone missed channel 1. The mended RTL's crossings
+had been checked before only on the synthesized netlist with a private copy of the
+configuration. The run was stopped, both run-level entries of
+``signoff/scmp_top.toml`` now name both registers (83f285f), ``--only crossings``
+passed 11 of 11, and the whole sign-off ran again from 21:00 to 21:45:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42  setup/func/SS +2.3 ps (axi_wready to _57624_/ENA),
+                                hold/func/FF +4.9 ps, output_setup/func/SS +27.0 ps,
+                                output_hold/func/FF +32.4 ps
+   PASS  electrical   13 of 13  slew/func/SS 0 pins over; worst 0.3029 ns (at most 0.32)
+   PASS  clocks       40 of 40  slew/func/TT 53.4 ps (at most 60);
+                                port_skew/func/SS/core_clk 35.4 ps (at most 44.4)
+   PASS  crossings    11 of 11
+   PASS  ir            2 of 2   VSS 1.394 %, VDD 0.906 % (at most 2.5)
+   PASS  drc           3 of 3   deck ran 258 rules
+   PASS  mutants       2 of 2   28 of 30 and 17 of 20 caught
+   PASS  power         8 of 8   165.7 mW (test=workload, TT)
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS scmp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The own checks on top-final-15 and channel-final-10 (``bash scripts/own_checks.sh
+--lanes``, cores 10 to 14, 20:43 to 21:46): 19 of 19 pass. Flat timing: setup +6.3 ps
+at the top and +7.7 ps in the partitions at SS, hold +2.0 ps at the top and +5.6 ps in
+the partitions at FF. Flat core clock 592.8 ps of insertion and 92.3 ps of skew at SS,
+387.2 and 75.6 at FF; pixel clocks at most 20.4 ps of skew at SS and 9.1 at FF. Lane
+window -46.7 to +42.6 ps at SS and -34.7 to +16.5 ps at FF. Standby standard-cell
+power 2.093 mW, 4.08% of the workload's. SLVT cells 6.70%.

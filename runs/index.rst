@@ -314,3 +314,21 @@ runs are in this folder, and their pictures in ``runs/pictures``.
      - 0
      - 0 router violations; DRC not run
      - not read
+   * - top-final-14
+     - f685eb8's global route, then the routing stage's hook of 1da76f3 (port paths' nets on M5 to M7), on channel-final-10's views, twelve threads, main build
+     - GDS; sign-off of slack, electrical and clocks only (fifth_pass.rst): slack and clocks pass, electrical fails on 11 pins of one 32-load net (0.3253 ns)
+     - +9.8 (sign-off; every output at least +27.0; -7.8 before the ECO round)
+     - 0
+     - +5.2 (sign-off, at FF)
+     - 0
+     - 0 router violations; DRC not run
+     - not read
+   * - top-final-15
+     - the same global route, then the routing stage's hook of c7cdf01 (slew repair, then the port paths' nets on M5 to M7), on channel-final-10's views, twelve threads, main build
+     - GDS and sign-off (fifth_pass.rst): SIGNOFF PASS, 29 checks, with --record (after one run that failed crossings on a merged register's name)
+     - +2.3 (sign-off, axi_wready to a clock gate's enable; -10.2 before the ECO round)
+     - 0
+     - +4.9 (sign-off, at FF)
+     - 0
+     - 0 router violations; DRC deck clean
+     - 7,810.8 (die 97,260 um2)

@@ -19,17 +19,17 @@ scmp_channel,wire_length_um,174585
 scmp_top,bench_stream_pixels_per_kcycle,1998
 scmp_top,bench_workload_load_from_ns,78066
 scmp_top,bench_workload_load_to_ns,227666
-scmp_top,cell_area_um2,7589.6
+scmp_top,cell_area_um2,7810.8
 scmp_top,core_area_um2,95836.2
 scmp_top,die_area_um2,97260.3
-scmp_top,excepted_endpoints,5768
+scmp_top,excepted_endpoints,5848
 scmp_top,exceptions,18
-scmp_top,hold_slack_ns,0.006233
+scmp_top,hold_slack_ns,0.004922
 scmp_top,max_delays_ns,4.255
 scmp_top,multicycles,-1
 scmp_top,period_ns,0.888
-scmp_top,power_mw,165.323
-scmp_top,setup_slack_ns,0.008544
-scmp_top,synth_cells,34828
-scmp_top,timed_endpoints,42372
-scmp_top,wire_length_um,851383
+scmp_top,power_mw,165.683
+scmp_top,setup_slack_ns,0.002255
+scmp_top,synth_cells,35933
+scmp_top,timed_endpoints,43042
+scmp_top,wire_length_um,959635
