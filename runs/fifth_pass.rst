@@ -380,3 +380,18 @@ the partitions at FF. Flat core clock 592.8 ps of insertion and 92.3 ps of skew 
 387.2 and 75.6 at FF; pixel clocks at most 20.4 ps of skew at SS and 9.1 at FF. Lane
 window -46.7 to +42.6 ps at SS and -34.7 to +16.5 ps at FF. Standby standard-cell
 power 2.093 mW, 4.08% of the workload's. SLVT cells 6.70%.
+
+The partition at this commit (main build, 21:47 to 23:03)
+-----------------------------------------------------------
+
+``make channel-abstract CHANNEL_THREADS=11 CHANNEL_CPUS=0-10`` rebuilt the partition from
+its tree stage, whose scan walk changed in f685eb8 (channel-final-10's folder was copied
+aside first). The tree stage's database came out byte for byte the same as
+channel-final-10's; detailed routing gave the same violation counts (11,185, 1,348,
+1,083, 14, 4, 0) and wire length (174,530 um); the final netlist and SDC, the LEF and
+the three Liberty views are byte for byte the same, the SPEF differs only in its date
+line, and the GDS in its time stamps (KLayout's LayoutDiff: identical content). So
+channel-final-10's sign-off is the sign-off of the partition at this commit.
+channel-final-10's GDS file was put back in place of the rebuilt one, so that the
+top's final stage, which hashes it, keeps its key. ``make views`` then wrote the
+hand-off views from top-final-15 and this partition (three cores, 0 to 2).
